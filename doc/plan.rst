@@ -1,0 +1,270 @@
+Plan of the completion reorder buffer
+=====================================
+
+The completion reorder buffer (``crb``) takes read requests from the DMA engines, tags them and forwards a header to the PCIe 6.0 x8 controller, writes the completions that return out of order into a 64 KB ring of 64-byte lines, and releases each request's data in request order.
+It is one flat level on ASAP7, closed at 1.0625 GHz (941 ps) at SS (0.63 V, 100 C) with 5% OCV, with hold also at FF (0.77 V, 0 C).
+What is seen at the ports and registers is specified in the interface note (*Interface of the completion reorder buffer*); this note gives the architecture, sizes, floorplan and clocking.
+The units and their pipelines are described in *Units of the completion reorder buffer*.
+
+Sizing
+------
+
+The link carries 64 GB/s in each direction.
+The ring takes two line writes and gives one line read a cycle, so reads run at 64 B x 1.0625 GHz = 68 GB/s, 6% above the link.
+Two line writes a cycle (136 GB/s) absorb a beat that finishes two lines, and leave room for a bank to catch up after losing a cycle to a read.
+
+The tag window bounds the requests in flight.
+By Little's law, 64-byte reads at 64 GB/s need 10^9 requests a second, so a 1 µs round trip needs 1,000 tags for full rate and 512 tags give half rate.
+We plan 1,024 tags (``TAG_WINDOW``) and accept 512 to 1,024 after the first synthesis, whichever lands nearest 50,000 placed cells.
+
+The ring is 64 KB (1,024 lines) at any ``TAG_WINDOW``.
+At the sustained workload (512-byte reads, 0.5 µs round trip) about 32 KB are in flight, half the ring.
+A request takes one to nine lines, and the allocator waits for nine free lines and two free tags, so its ready output does not depend on the request it would take.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 20 22 10 48
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - data ring
+     - ``fakeram7_256x256``
+     - 8
+     - four banks (line bits [1:0]) of two halves (bytes 0 to 31 and 32 to 63), 256 lines a bank
+   * - tag context
+     - ``fakeram7_256x32``
+     - 4
+     - four banks (tag bits [1:0]): start line 10, offset 6, length 10, queue 4, continuation 1
+   * - done and error bits
+     - flip-flops
+     - 2 x ``TAG_WINDOW``
+     - set by the completion path, cleared at release
+   * - written bits
+     - flip-flops
+     - 1,024
+     - one a ring line, set at the bank write, cleared at the read
+
+The macros are single-port, with a 218 ps clock-to-output and 50 ps setup and hold.
+They have a typical timing view only, so sign-off derates them by 10%, and every figure that rests on them is an estimate.
+Their area is 8 x 33.25 x 84 + 4 x 8.36 x 42 = 23,749 um2.
+
+Data flow
+---------
+
+Requests arrive on the east edge.
+The allocator gives tags in request order and a contiguous run of ring lines, so release order, tag order and ring order are the same.
+A request that crosses 4 KB or spans more than 128 doublewords is split into two tags, the second with a continuation bit, and is released as one packet over the same run of lines.
+
+Completions arrive on the west edge, up to two starting a beat.
+The parser splits each beat into its completions, decodes the headers and checks the tags, and looks up each tag's context.
+Each completion's line follows from its byte count (``line = start + ((offset + bytes - byte count) >> 6)``) and its doubleword shift from its lower address, so the realigner lanes rotate the payload while the context read is in flight.
+The controller splits completions at 64 or 128-byte boundaries, so each ring line belongs to exactly one completion and is written once, whole, without a mask.
+
+Each line sets its written bit when it is in its bank.
+The release engine releases the head request line by line as its written bits come up, so the last completion of a long request does not wait for the lines before it.
+A part's done bit is set only when every one of its line writes has landed (write-before-done), and an error completion sets done and error under the same rule, so no late write can leave a written bit behind a released line.
+The release engine reads done bits for the head and the next two tags from registered indexes, so one-line requests release back to back.
+It reads one line a cycle in ring order, which visits the four banks in turn.
+
+Release loop
+~~~~~~~~~~~~
+
+The release loop is one cycle by architecture: the head pointer, the done-bit lookup across all tags, and the context that gives the next request's line count together decide the next head.
+We keep it one cycle by registering the lookups of the head and the next two indexes and by prefetching contexts into a short queue ahead of the head, so the cycle that advances the head only selects among registered values.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The requirement is 15 cycles from the edge that takes a completion's last beat to the release of the beat that carries its last byte, for a request at the head with no bank conflict.
+It holds for any length because the head is released line by line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Stage
+   * - 1
+     - input register
+   * - 2
+     - parser register (slot split, fields)
+   * - 3
+     - realigner rotate; context macro read
+   * - 4
+     - line assembled, line index from context
+   * - 5
+     - bank write
+   * - 6
+     - written bit set
+   * - 7
+     - written-bit lookup register at the release engine
+   * - 8
+     - line read issued to the macro
+   * - 9
+     - read data registered after the bank mux
+   * - 10
+     - output realigner register
+   * - 11
+     - output register, ``rel_tvalid``
+
+Four cycles are left for stages that timing adds, and the bench run ``test=latency`` checks the bound.
+
+Throughput hazards
+~~~~~~~~~~~~~~~~~~
+
+A release read wins its bank, and a write that loses waits in its bank's queue (depth two).
+Every stage of the completion path has a hold, and ``cpl_tready`` comes from a flop with a two-beat skid behind it, so beats in flight when a queue fills are kept.
+Two completions in one beat that hit one bank take two cycles, and so does a beat that completes more than two lines.
+Tag-context arbitration gives lookups the first slots (two lookups of one tag share a read, and two in one bank hold the second a cycle), then the allocator write, then the release prefetch, which reads only tags whose context write has landed.
+
+Errors, timeouts and settings
+-----------------------------
+
+A completion for a tag that is not outstanding, or with a byte count over its request's length, is dropped and counted.
+An error completion ends its request with the error flag, and the release sends the rest of the request at once, with the flag set from then on through ``tlast``.
+
+A completion timeout stops the allocator until nothing is outstanding.
+The core then moves to the next tag window that it has not left since its reset, and drops completions of old windows, because the host can still answer a timed-out read late.
+A window left is not used again until a core reset, and with none left the allocator stays stopped.
+There are ``16384 / TAG_WINDOW`` windows.
+
+The tag window base is the only setting read per request.
+It crosses from ``clk_fab`` through a transfer register that only changes while its handshake is idle, into a holding register in the core, and is applied only when nothing is outstanding, so a reset of either side in any cycle leaves the core with a whole value.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Clock
+     - Period
+     - Edge
+     - Use
+   * - ``clk_core``
+     - 941 ps
+     - west, middle
+     - the controller's user clock, main domain
+   * - ``clk_fab``
+     - 2.5 ns
+     - north
+     - AHB-Lite registers, asynchronous to ``clk_core``
+   * - ``clk_scan``
+     - 5 ns
+     - south
+     - scan shift only
+
+Setup uncertainty is 3% of each period (28.3 ps, 75 ps and 150 ps) and hold uncertainty 10 ps.
+``crb_clock_mux`` selects ``clk_scan`` for both domains when ``scan_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``clk_fab``
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_scan`` through both muxes
+
+Each reset is asserted asynchronously and released through ``crb_reset_sync`` in its own domain.
+Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+The handshake outputs are gated after their flops by the synchronized reset, so they fall when the reset asserts.
+The reset lengths and what each reset does alone are given in the interface note.
+
+Clock gates (``crb_clock_gate``, the ASAP7 ICG with its test enable on ``scan_en``) sit on every wide register group, high enough in the tree that the ungated part is small, because the 15% idle limit counts the clock tree itself.
+
+Scan
+~~~~
+
+Sixteen chains: fifteen on ``clk_core`` flops and one on ``clk_fab`` flops, so no chain changes domain.
+Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement.
+The scan ports stand in the RTL with their outputs tied, and sign-off lists them as inserted.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Edge
+     - Ports
+     - Budget
+   * - west
+     - ``cpl_``, ``hdr_``
+     - 380 ps in and out
+   * - east
+     - ``req_``, ``rel_``
+     - 470 ps in, 500 ps out
+   * - north
+     - ``ahb_``
+     - 1.25 ns in and out
+
+Budgets count from the mean clock arrival at the registers, with minimum delays of zero.
+Every port has a register directly behind it, so a 941 ps cycle leaves 561 ps (west) or 441 ps (east, outputs) for the pin, the wire and the register.
+
+Floorplan
+---------
+
+The outline is 1.5 times taller than wide at 52% utilization with macros, so the wide buses get the long west and east edges and data runs west to east across the middle.
+The floorplan script derives every size below from the synthesized area.
+
+- Two macro rows: banks 0 and 1 along the north edge, banks 2 and 3 along the south edge.
+  In a bank the two 256x256 macros face each other (``MY`` and ``R0``) across a channel of about 24 um, so their pin edges share it and it opens onto the logic band.
+  A bank has 1,046 signal pins on M4 and the macros block M1 to M4, so the channel is kept for routing, with no cells and no straps.
+- The logic band in the middle: parser and realigner lanes in the west third, bank queues and the read mux under the channel mouths, tag-context macros, done bits and release engine in the centre, output realigner, request input and allocator in the east third.
+  The header register sits at the west edge.
+- The AHB registers sit in a corner of the band under the north edge's margin, beside their pins.
+- Halos around the macros, soft blockages in the channels' far ends, and pins spread over the band's height on each long edge.
+
+Signals use M1 to M7.
+
+Clock tree and schedule
+-----------------------
+
+The ``clk_core`` tree is built from the west-edge port with ``set_wire_rc -clock`` on M5 and a strong buffer.
+Its insertion delay must stay within 350 ps at SS, to balance with the controller's tree across the west interface, and skew among flops without a scheduled offset within 80 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Group
+     - Planned offset
+     - Reason
+   * - SRAM clock pins, all 12
+     - about -35 ps
+     - 50 ps input hold at every corner on about 2,300 pins, and the 218 ps read access
+   * - release loop registers
+     - 0 until a report asks
+     - the loop is one cycle by architecture
+
+The SRAMs take their clock from a tree level above the clock gates, which gives the early arrival.
+A structural offset scales with the corner (cells run about twice as fast at FF), so each target sits between what SS and FF give, and the SRAM branch uses the same cell types as the flop branch.
+Every offset stays within 100 ps of nominal and is reached within 25 ps of its one target at SS and at FF.
+
+Power
+-----
+
+Rails on M1 and M2, straps on M5 and M6 over cells and macros (the macros' supply pins are M4 stripes), and an M8 and M9 mesh with the block's supply pins on M9.
+M7 carries signals.
+Static drop stays within 3% on each rail at the workload's power, with 6 mW per 256x256 macro and 1.5 mW per 256x32 macro (54 mW for the twelve).
+Cells are RVT and LVT, with SLVT only on paths that need it (at most 32% of cells).
+Idle standard-cell power, with ``clk_core`` running and nothing outstanding, must stay within 15% of the sustained workload's.
+
+Hierarchy
+---------
+
+The block is one flat level, so flat timing across a hierarchy has nothing to judge here.
+At about 50,000 cells and 12 macros the whole block lays out in minutes, and a partition would only add boundary budgets.
