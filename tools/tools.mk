@@ -1,0 +1,22 @@
+# TOOLS
+# Synthesis, layout and equivalence checking, by step. The versions are in tools/README.rst.
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+
+# SYNTHESIS
+SYNTH_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+	$(wildcard $(SYNTH_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(SYNTH_LIB_DIR)/fakeram7_256x256.lib $(SYNTH_LIB_DIR)/fakeram7_256x32.lib
+SYNTH_TOOL_FILES = tools/tools.mk tools/synth.tcl
+synth_run = SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
+
+# LAYOUT
+# The stock flow runs every stage on the layout tool, and the project's own scripts run on it too.
+LAYOUT_EXE = $(LAYPNR)
+LAYOUT_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS)
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR)
+
+# EQUIVALENCE
+equivalence_run = SYNTH_LIBS="$(SYNTH_LIBS)" tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
