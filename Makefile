@@ -1,0 +1,102 @@
+PROJECT_ROOT := $(CURDIR)
+BUILD := build/flow
+THREADS := 8
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+# DESIGN
+# design.json lists the RTL; until it does, a stand-in in the build folder serves the floorplan.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL_FILES),)
+RTL_FILES := $(wildcard $(BUILD)/standin/*.sv)
+endif
+TAG_WINDOW ?= 1024
+
+SYNTH_DIR := $(BUILD)/synth
+ORFS_HOME := $(BUILD)/orfs
+RESULTS := $(ORFS_HOME)/results/asap7/crb/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	WORK_HOME=$(PROJECT_ROOT)/$(ORFS_HOME) PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_DIR=$(PROJECT_ROOT)/$(SYNTH_DIR) \
+	NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) \
+	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*'
+
+# STAGE STAMPS
+# A stage runs again when the content of one of its inputs changes. Its stamp holds the hash of the inputs
+# and of the stamp of the stage before it.
+stage_hash = $$(cat $(1) | sha256sum | cut -c1-32)
+define stage
+	@mkdir -p $(dir $(2))
+	@hash=$(call stage_hash,$(1)); \
+	if [ -f $(2) ] && [ "$$hash" = "$$(cat $(2))" ]; then echo "$(3): up to date"; else \
+		rm -f $(2); echo "$(3): running"; ( $(4) ) && echo $$hash > $(2); fi; test -f $(2)
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) constraints/crb_func.sdc $(SYNTH_TOOL_FILES) Makefile
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_func.sdc flow/config.mk \
+	flow/setrc.tcl flow/plan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
+	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
+PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/write_def.tcl
+
+.PHONY: synth floorplan place report picture check-floorplan check-floorplan-cases ci ci-flow ci-checks eqcheck clean
+
+synth:
+	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
+		rm -rf $(SYNTH_DIR)/stages && $(call synth_run,$(SYNTH_DIR),constraints/crb_func.sdc,$(TAG_WINDOW),$(RTL_FILES)))
+
+floorplan: synth
+	$(call stage,$(FLOORPLAN_INPUTS),$(ORFS_HOME)/floorplan.stamp,floorplan,\
+		mkdir -p $(RESULTS) && cp $(SYNTH_DIR)/crb.v $(RESULTS)/1_2_yosys.v && \
+		echo "source $(PROJECT_ROOT)/constraints/crb_flow.sdc" > $(RESULTS)/1_2_yosys.sdc && \
+		$(ORFS) do-1_synth do-floorplan)
+
+place: floorplan
+	$(call stage,$(PLACE_INPUTS),$(ORFS_HOME)/place.stamp,place,\
+		$(ORFS) do-place && \
+		RESULTS_DIR=$(RESULTS) STAGE=3_place $(LAYOUT_RUN) flow/write_def.tcl > $(ORFS_HOME)/write_def.log 2>&1)
+
+# REPORTS
+FLOW_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(SYNTH_LIBS)" \
+	RESULTS_DIR=$(RESULTS)
+
+report: place
+	$(FLOW_ENV) STAGE=3_place $(LAYOUT_RUN) flow/report_place.tcl > $(BUILD)/report_place.txt 2>&1
+	grep '^summary:' $(BUILD)/report_place.txt
+
+picture: place
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=runs/crb_place.png WIDTH=400 \
+		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# FLOORPLAN AND SCAN RULES
+check-floorplan: place
+	scripts/check_floorplan $(RESULTS)/3_place.def > $(BUILD)/check_floorplan.txt 2>&1 || \
+		{ grep '^FAIL\|^check_floorplan' $(BUILD)/check_floorplan.txt; exit 1; }
+	grep '^check_floorplan' $(BUILD)/check_floorplan.txt
+
+# Each bad input must make the check fail.
+check-floorplan-cases: place
+	@for case in tests/cases/floorplan/*.tcl; do \
+		if scripts/check_floorplan $(RESULTS)/3_place.def $$case > $(BUILD)/case.txt 2>&1; then \
+			echo "$$case: passed, but should fail"; exit 1; fi; \
+		grep -q '^check_floorplan: .* failed' $(BUILD)/case.txt || { echo "$$case: no verdict"; exit 1; }; \
+		echo "$$case: fails as it should"; done
+
+# CI
+# The flow through placement, held to its constraints, macros and supplies, then the equivalence check of
+# its netlist against the RTL.
+ci: ci-checks check-floorplan check-floorplan-cases eqcheck
+
+ci-checks: place
+	@for sdc in constraints/crb_func.sdc constraints/crb_shift.sdc constraints/crb_flow.sdc; do \
+		$(FLOW_ENV) STAGE=3_place SDC=$$sdc $(LAYOUT_RUN) flow/ci_checks.tcl > $(BUILD)/ci_$$(basename $$sdc).txt 2>&1; \
+		status=$$?; grep '^ci:' $(BUILD)/ci_$$(basename $$sdc).txt; \
+		[ $$status -eq 0 ] || { echo "ci checks failed on $$sdc"; exit 1; }; done
+
+eqcheck: place
+	$(FLOW_ENV) STAGE=3_place NETLIST=$(BUILD)/eqcheck_net.v $(LAYOUT_RUN) flow/eq_netlist.tcl > $(BUILD)/eq_netlist.log 2>&1
+	$(call equivalence_run,$(BUILD)/eqcheck,$(BUILD)/eqcheck_net.v,$(SYNTH_DIR)/stages,$(TAG_WINDOW),$(RTL_FILES)) || \
+		{ tail -5 $(BUILD)/eqcheck/run.log; exit 1; }
+	tail -2 $(BUILD)/eqcheck/run.log
+
+clean:
+	rm -rf $(BUILD)/synth $(ORFS_HOME)

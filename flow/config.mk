@@ -1,0 +1,38 @@
+# DESIGN
+export DESIGN_NAME = crb
+export DESIGN_NICKNAME = crb
+export PLATFORM = asap7
+export FLOW_VARIANT ?= base
+
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/crb.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_flow.sdc
+
+# LIBRARIES
+# Slow corner, all three thresholds. RVT comes first, so flops, clock buffers and taps are RVT.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/setrc.tcl
+
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 0.52
+export CORE_ASPECT = 1.5
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/pdn_open.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100

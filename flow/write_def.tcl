@@ -1,0 +1,3 @@
+read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
+write_def $::env(RESULTS_DIR)/$::env(STAGE).def
+write_verilog $::env(RESULTS_DIR)/$::env(STAGE).v
