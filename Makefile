@@ -32,13 +32,13 @@ define stage
 		rm -f $(2); echo "$(3): running"; ( $(4) ) && echo $$hash > $(2); fi; test -f $(2)
 endef
 
-SYNTH_INPUTS = $(RTL_FILES) constraints/crb_func.sdc $(SYNTH_TOOL_FILES) Makefile
+SYNTH_INPUTS = $(RTL_FILES) constraints/crb_func.sdc $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_func.sdc flow/config.mk \
 	flow/setrc.tcl flow/plan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
 PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/write_def.tcl
 
-.PHONY: synth floorplan place report picture check-floorplan check-floorplan-cases ci ci-flow ci-checks eqcheck clean
+.PHONY: synth floorplan place early report picture check-floorplan check-floorplan-cases ci ci-flow ci-checks eqcheck clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -55,13 +55,18 @@ place: floorplan
 		$(ORFS) do-place && \
 		RESULTS_DIR=$(RESULTS) STAGE=3_place $(LAYOUT_RUN) flow/write_def.tcl > $(ORFS_HOME)/write_def.log 2>&1)
 
+# EARLY SIGN-OFF
+# Constraints and taps of the placed design, in every mode.
+early: place
+	signoff run signoff/crb.toml --early $(RESULTS)/3_place.def
+
 # REPORTS
 FLOW_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(SYNTH_LIBS)" \
 	RESULTS_DIR=$(RESULTS)
 
 report: place
-	$(FLOW_ENV) STAGE=3_place $(LAYOUT_RUN) flow/report_place.tcl > $(BUILD)/report_place.txt 2>&1
-	grep '^summary:' $(BUILD)/report_place.txt
+	@$(FLOW_ENV) STAGE=3_place $(LAYOUT_RUN) flow/report_place.tcl > $(BUILD)/report_place.txt 2>&1
+	@grep '^summary:' $(BUILD)/report_place.txt
 
 picture: place
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=runs/crb_place.png WIDTH=400 \
@@ -69,9 +74,9 @@ picture: place
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: place
-	scripts/check_floorplan $(RESULTS)/3_place.def > $(BUILD)/check_floorplan.txt 2>&1 || \
+	@scripts/check_floorplan $(RESULTS)/3_place.def > $(BUILD)/check_floorplan.txt 2>&1 || \
 		{ grep '^FAIL\|^check_floorplan' $(BUILD)/check_floorplan.txt; exit 1; }
-	grep '^check_floorplan' $(BUILD)/check_floorplan.txt
+	@grep '^check_floorplan' $(BUILD)/check_floorplan.txt
 
 # Each bad input must make the check fail.
 check-floorplan-cases: place
@@ -93,10 +98,10 @@ ci-checks: place
 		[ $$status -eq 0 ] || { echo "ci checks failed on $$sdc"; exit 1; }; done
 
 eqcheck: place
-	$(FLOW_ENV) STAGE=3_place NETLIST=$(BUILD)/eqcheck_net.v $(LAYOUT_RUN) flow/eq_netlist.tcl > $(BUILD)/eq_netlist.log 2>&1
-	$(call equivalence_run,$(BUILD)/eqcheck,$(BUILD)/eqcheck_net.v,$(SYNTH_DIR)/stages,$(TAG_WINDOW),$(RTL_FILES)) || \
+	@$(FLOW_ENV) STAGE=3_place NETLIST=$(BUILD)/eqcheck_net.v $(LAYOUT_RUN) flow/eq_netlist.tcl > $(BUILD)/eq_netlist.log 2>&1
+	@$(call equivalence_run,$(BUILD)/eqcheck,$(BUILD)/eqcheck_net.v,$(SYNTH_DIR)/stages,$(TAG_WINDOW),$(RTL_FILES)) || \
 		{ tail -5 $(BUILD)/eqcheck/run.log; exit 1; }
-	tail -2 $(BUILD)/eqcheck/run.log
+	@tail -1 $(BUILD)/eqcheck/run.log
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME)
