@@ -19,7 +19,9 @@ gatesyn ref --top crb -G TAG_WINDOW="$tag_window" --remove-port scan_out --findi
 
 libs=$(printf "'%s', " $SYNTH_LIBS)
 cat > "$work/job.yaml" <<JOB
-input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/net.v', 'in/ref.v.boxes']]
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'crb'
 verilog_design2_top: 'crb'
 liberty_files: [${libs%, }]
