@@ -9,7 +9,7 @@ module wrappers_tb;
 
   task automatic check(input logic condition, input string what);
     checks++;
-    if (!condition) begin
+    if (condition !== 1'b1) begin
       failures++;
       $display("FAIL at %0t ps: %s", $time, what);
     end
