@@ -68,9 +68,11 @@ report: place
 	@$(FLOW_ENV) STAGE=3_place $(LAYOUT_RUN) flow/report_place.tcl > $(BUILD)/report_place.txt 2>&1
 	@grep '^summary:' $(BUILD)/report_place.txt
 
+# Cells show only in a large rendering, which is then scaled down to keep the committed picture small.
 picture: place
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=runs/crb_place.png WIDTH=400 \
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$(BUILD)/place_large.png WIDTH=1600 \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	convert $(BUILD)/place_large.png -resize 500x -colors 64 runs/crb_place.png
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: place

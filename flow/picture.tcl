@@ -7,5 +7,5 @@ read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(DEF)
 
-
-save_image -width $::env(WIDTH) $::env(IMAGE)
+# The supply grid hides the cells, so it is left out.
+save_image -width $::env(WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
