@@ -23,15 +23,11 @@ module regs_tb #(
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
   localparam logic [11:0] ADDRESS_COUNTS = 12'h010;
 
+  // A value and the time from which it held
   typedef struct {
     longint start;
     int     value;
-  } history_entry_t;
-
-  typedef struct {
-    longint start;
-    int     value;
-  } offer_t;
+  } dated_value_t;
 
   // CHECKS
 
@@ -178,34 +174,33 @@ module regs_tb #(
   // Models the counters cycle by cycle and keeps a short history of them and of the status inputs, so that a
   // value read over AHB can be dated.
 
-  int     model_base = 0;
-  logic   monitor_write = 1'b0;
-  longint fab_release_time = 0;
-  logic   fab_reset_last_edge = 1'b1;
-  longint last_write_time = 0;
-  int     core_edges = 0;
-
-  int             model_events [4];
-  int             model_counts [4];
-  history_entry_t count_history [4][$];
-  history_entry_t status_history [$];
-  logic           core_reset_last_edge = 1'b1;
-  logic           core_reset_unsure = 1'b0;
-  longint         core_reset_assert_time = -1;
-  longint         core_sample_time = 0;
+  int                   model_base = 0;
+  logic                 monitor_write = 1'b0;
+  longint               fab_release_time = 0;
+  logic                 fab_reset_last_edge = 1'b1;
+  longint               last_write_time = 0;
+  int                   core_edges = 0;
+  int                   model_events [4];
+  int                   model_counts [4];
+  dated_value_t         count_history [4][$];
+  dated_value_t         status_history [$];
+  logic                 core_reset_last_edge = 1'b1;
+  logic                 core_reset_unsure = 1'b0;
+  longint               core_reset_assert_time = -1;
+  longint               core_sample_time = 0;
   logic [BASE_BITS-1:0] last_settings_base = '0;
-  int             loads = 0;
-  int             core_resets = 0;
-  longint         core_release_time = 0;
-  logic           core_wanting = 1'b1;
-  longint         first_load_after_release = -1;
-  offer_t         offers [$];
+  int                   loads = 0;
+  int                   core_resets = 0;
+  longint               core_release_time = 0;
+  logic                 core_wanting = 1'b1;
+  longint               first_load_after_release = -1;
+  dated_value_t         offers [$];
 
   function automatic int status_value();
     return (int'(active_window) << 2) | (int'(windows_exhausted) << 1) | int'(core_idle);
   endfunction
 
-  function automatic void add_history(ref history_entry_t history [$], input int value);
+  function automatic void add_history(ref dated_value_t history [$], input int value);
     if (history.size() == 0 || history[$].value != value) begin
       history.push_back('{start: now(), value: value});
     end
@@ -376,7 +371,7 @@ module regs_tb #(
   real max_status_age = 0.0;
 
   // Age in ps of a value against a history, -1 when it was never held
-  function automatic longint age_of(ref history_entry_t history [$], input int value, input longint at);
+  function automatic longint age_of(ref dated_value_t history [$], input int value, input longint at);
     for (int i = history.size() - 1; i >= 0; i--) begin
       if (history[i].start <= at && history[i].value == value) begin
         return (i == history.size() - 1 || history[i + 1].start > at) ? 0 : at - history[i + 1].start;
