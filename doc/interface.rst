@@ -373,7 +373,7 @@ It reaches the core in two steps, so that a reset of either side in any cycle ca
 
 1. After every write of ``WINDOW_BASE``, and whenever the core asks, the fabric side copies the register into a transfer register and raises a request.
    The transfer register changes only while that handshake is idle, and reset does not clear it.
-   The core copies it into a holding register, acknowledges at once, and ``SETTINGS_BUSY`` falls once the acknowledge is back, within 16 ``clk_fab`` cycles with both sides out of reset.
+   The core copies it into a holding register, acknowledges at once, and ``SETTINGS_BUSY`` falls once the acknowledge is back, within 20 ``clk_fab`` cycles with both sides out of reset.
 2. The core applies the held value when nothing is outstanding.
    From taking the value until then, ``req_ready`` is 0.
    Requests accepted before the core takes the value use the old window, and every request accepted after ``SETTINGS_BUSY`` reads 0 uses the new one.
