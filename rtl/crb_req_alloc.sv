@@ -1,0 +1,381 @@
+// Request allocator: request skid, split into parts, tag and line allocation, context write and header build.
+module crb_req_alloc #(
+  parameter int TAG_WINDOW = 1024
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+  input  logic [63:0]                      req_addr,
+  input  logic [8:0]                       req_len,
+  input  logic [3:0]                       req_queue,
+  input  logic                             req_valid,
+  output logic                             req_ready,
+  output logic [127:0]                     hdr_data,
+  output logic                             hdr_valid,
+  input  logic                             hdr_ready,
+  input  logic [13-$clog2(TAG_WINDOW):0]   settings_base,
+  input  logic                             settings_new,
+  input  logic                             timeout,
+  input  logic [$clog2(TAG_WINDOW):0]      head,
+  input  logic [10:0]                      read_pointer,
+  output logic [$clog2(TAG_WINDOW):0]      tail,
+  output logic [13-$clog2(TAG_WINDOW):0]   active_window,
+  output logic                             windows_exhausted,
+  output logic                             idle,
+  output logic                             write_valid,
+  output logic [$clog2(TAG_WINDOW)-1:0]    write_index,
+  output logic [31:0]                      write_data,
+  input  logic                             write_grant
+);
+
+  localparam int TAG_BITS = $clog2(TAG_WINDOW);
+  localparam int BASE_BITS = 14 - TAG_BITS;
+  localparam int WINDOWS = 1 << BASE_BITS;
+
+  // REQUEST SKID
+  logic [1:0] skid_count;
+  logic [1:0] skid_kept;
+  logic [1:0] skid_count_next;
+  logic request_push;
+  logic request_pop;
+  logic [1:0] skid_load;
+  logic [63:0] skid_addr;
+  logic [8:0] skid_len;
+  logic [3:0] skid_queue;
+
+  assign request_push = req_valid && req_ready;
+  assign skid_kept = skid_count - {1'b0, request_pop};
+  assign skid_count_next = skid_kept + {1'b0, request_push};
+  assign skid_load[0] = (request_pop && skid_count == 2'd2) || (request_push && skid_kept == 2'd0);
+  assign skid_load[1] = request_push && skid_kept == 2'd1;
+
+  logic [76:0] port_word;
+  logic [1:0][76:0] skid_word;
+
+  assign port_word = {req_queue, req_len, req_addr};
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic clock_entry;
+    logic [76:0] word_q;
+
+    crb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_load[entry]),
+      .test_enable (scan_en),
+      .clk_gated   (clock_entry)
+    );
+
+    always_ff @(posedge clock_entry) begin
+      if (entry == 0 && request_pop && skid_count == 2'd2) begin
+        word_q <= skid_word[1];
+      end else begin
+        word_q <= port_word;
+      end
+    end
+
+    assign skid_word[entry] = word_q;
+  end
+
+  assign {skid_queue, skid_len, skid_addr} = skid_word[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+    end else begin
+      skid_count <= skid_count_next;
+    end
+  end
+
+  // SPLIT
+  // A request that crosses 4 KB is cut there. One that spans more than 128 doublewords is
+  // cut at its first 64-byte boundary. The second part is built from the first one while
+  // the first one is being sent.
+  logic part_valid;
+  logic [63:0] part_addr;
+  logic [9:0] part_bytes;
+  logic [3:0] part_lines;                 // lines less one
+  logic [7:0] part_dwords;
+  logic [3:0] part_first_be;
+  logic [3:0] part_last_be;
+  logic [3:0] part_queue;
+  logic part_continuation;
+  logic part_split;
+  logic second_pending;
+  logic emit;
+  logic part_free;
+  logic load_part;
+
+  logic [63:0] head_addr;
+  logic [9:0] request_bytes;
+  logic cross_page;
+  logic wide;
+  logic split;
+  logic [9:0] first_bytes;
+
+  assign head_addr = skid_addr;
+  assign request_bytes = {1'b0, skid_len} + 10'd1;
+  assign cross_page = {1'b0, head_addr[11:0]} + {4'd0, skid_len} > 13'd4095;
+  assign wide = {8'd0, head_addr[1:0]} + {1'b0, skid_len} > 10'd511;
+  assign split = cross_page || wide;
+
+  always_comb begin
+    if (cross_page) begin
+      first_bytes = 10'd512 - {1'b0, head_addr[8:0]};
+    end else if (wide) begin
+      first_bytes = 10'd64 - {4'd0, head_addr[5:0]};
+    end else begin
+      first_bytes = request_bytes;
+    end
+  end
+
+  logic [63:0] next_addr;
+  logic [9:0] next_bytes;
+  logic [5:0] next_offset;
+  logic [3:0] next_lines;
+  logic [9:0] next_dword_end;
+  logic [1:0] next_last_byte;
+  logic next_single;
+
+  always_comb begin
+    if (second_pending) begin
+      next_addr = part_addr + {54'd0, part_bytes};
+      next_bytes = request_bytes - part_bytes;
+      next_offset = 6'd0;
+    end else begin
+      next_addr = head_addr;
+      next_bytes = first_bytes;
+      next_offset = head_addr[5:0];
+    end
+    next_lines = 4'(({4'd0, next_offset} + next_bytes - 10'd1) >> 6);
+    next_dword_end = {8'd0, next_offset[1:0]} + next_bytes - 10'd1;
+    next_last_byte = next_dword_end[1:0];
+    next_single = next_dword_end[9:2] == 8'd0;
+  end
+
+  assign part_free = !part_valid || emit;
+  assign load_part = skid_count != 2'd0 && part_free;
+  assign request_pop = load_part && (second_pending || !split);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+      second_pending <= 1'b0;
+    end else begin
+      if (load_part) begin
+        part_valid <= 1'b1;
+        second_pending <= !second_pending && split;
+      end else if (emit) begin
+        part_valid <= 1'b0;
+      end
+    end
+  end
+
+  logic clock_part;
+
+  crb_clock_gate u_gate_part (
+    .clk         (clk),
+    .enable      (load_part),
+    .test_enable (scan_en),
+    .clk_gated   (clock_part)
+  );
+
+  always_ff @(posedge clock_part) begin
+    part_addr <= next_addr;
+    part_bytes <= next_bytes;
+    part_lines <= next_lines;
+    part_dwords <= 8'(next_dword_end[9:2] + 8'd1);
+    part_first_be <= (4'hF << next_offset[1:0]) & (next_single ? 4'hF >> (2'd3 - next_last_byte) : 4'hF);
+    part_last_be <= next_single ? 4'h0 : 4'hF >> (2'd3 - next_last_byte);
+    part_queue <= skid_queue;
+    part_continuation <= second_pending;
+    part_split <= !second_pending && split;
+  end
+
+  // ALLOCATION
+  // A part goes out when a tag and its lines are free, the header output has room and its
+  // context write wins its bank. The context then lands at the edge that moves the tail.
+  logic [TAG_BITS:0] tail_pointer;
+  logic [10:0] line_tail;
+  logic [TAG_BITS:0] tags_in_use;
+  logic [10:0] lines_in_use;
+  logic [11:0] lines_needed;
+  logic header_room;
+  logic timeout_pending;
+  logic can_emit;
+
+  assign tags_in_use = tail_pointer - head;
+  assign lines_in_use = line_tail - read_pointer;
+  assign lines_needed = {1'b0, lines_in_use} + {8'd0, part_lines} + 12'd1;
+  assign can_emit = part_valid && !tags_in_use[TAG_BITS] && lines_needed <= 12'd1024 && header_room && !timeout_pending;
+  assign emit = can_emit && write_grant;
+
+  assign write_valid = can_emit;
+  assign write_index = tail_pointer[TAG_BITS-1:0];
+  assign write_data = {part_split, part_continuation, part_queue, part_bytes, part_addr[5:0], line_tail[9:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_pointer <= '0;
+      line_tail <= 11'd0;
+    end else if (emit) begin
+      tail_pointer <= tail_pointer + 1'b1;
+      line_tail <= line_tail + {7'd0, part_lines} + 11'd1;
+    end
+  end
+
+  assign tail = tail_pointer;
+
+  // HEADER OUTPUT
+  logic [1:0] header_count;
+  logic [1:0] header_kept;
+  logic header_pop;
+  logic [1:0] header_load;
+  logic [1:0][127:0] header_entry;
+  logic [127:0] header_new;
+
+  assign header_new = {22'd0, part_bytes, active_window, tail_pointer[TAG_BITS-1:0], part_last_be, part_first_be, {2'd0, part_dwords}, part_addr};
+  assign header_room = header_count != 2'd2;
+  assign header_pop = hdr_valid && hdr_ready;
+  assign header_kept = header_count - {1'b0, header_pop};
+  assign header_load[0] = (header_pop && header_count == 2'd2) || (emit && header_kept == 2'd0);
+  assign header_load[1] = emit && header_kept == 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_count <= 2'd0;
+      hdr_valid <= 1'b0;
+    end else begin
+      header_count <= header_kept + {1'b0, emit};
+      hdr_valid <= header_kept + {1'b0, emit} != 2'd0;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_header
+    logic clock_entry;
+    logic [127:0] header_q;
+
+    crb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (header_load[entry]),
+      .test_enable (scan_en),
+      .clk_gated   (clock_entry)
+    );
+
+    always_ff @(posedge clock_entry) begin
+      if (entry == 0 && header_pop && header_count == 2'd2) begin
+        header_q <= header_entry[1];
+      end else begin
+        header_q <= header_new;
+      end
+    end
+
+    assign header_entry[entry] = header_q;
+  end
+
+  assign hdr_data = header_entry[0];
+
+  // WINDOWS AND SETTINGS
+  // A timeout freezes the allocator until the head meets the tail, then the window is left
+  // for good. A new base waits until nothing is held or outstanding.
+  logic settings_seen;
+  logic settings_pending;
+  logic [BASE_BITS-1:0] held_base;
+  logic exhausted;
+  logic [WINDOWS-1:0] retired;
+  logic drained;
+  logic quiet;
+  logic timeout_move;
+  logic settings_apply;
+  logic [WINDOWS-1:0] retired_next;
+  logic [BASE_BITS-1:0] search_start;
+  logic found;
+  logic [BASE_BITS-1:0] choice;
+
+  assign drained = tail_pointer == head;
+  assign quiet = drained && skid_count == 2'd0 && !part_valid;
+  assign timeout_move = timeout_pending && drained;
+  assign settings_apply = settings_pending && quiet && !timeout_pending;
+
+  always_comb begin
+    retired_next = retired;
+    if (timeout_move) begin
+      retired_next[active_window] = 1'b1;
+    end
+    search_start = settings_apply ? held_base : active_window + 1'b1;
+    found = 1'b0;
+    choice = search_start;
+    for (int step = WINDOWS - 1; step >= 0; step--) begin
+      if (!retired_next[search_start + BASE_BITS'(step)]) begin
+        found = 1'b1;
+        choice = search_start + BASE_BITS'(step);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settings_seen <= 1'b0;
+      settings_pending <= 1'b0;
+      held_base <= '0;
+      timeout_pending <= 1'b0;
+      exhausted <= 1'b0;
+      retired <= '0;
+      active_window <= '0;
+    end else begin
+      if (settings_new) begin
+        settings_pending <= 1'b1;
+        held_base <= settings_base;
+      end else if (settings_apply) begin
+        settings_pending <= 1'b0;
+      end
+      if (settings_apply) begin
+        settings_seen <= 1'b1;
+      end
+      if (timeout) begin
+        timeout_pending <= 1'b1;
+      end else if (timeout_move) begin
+        timeout_pending <= 1'b0;
+      end
+      if (timeout_move || settings_apply) begin
+        retired <= retired_next;
+        exhausted <= !found;
+        if (found) begin
+          active_window <= choice;
+        end
+      end
+    end
+  end
+
+  assign windows_exhausted = exhausted;
+  assign idle = quiet;
+
+  // READY
+  // Judged on the free space alone, so it can come from a flop.
+  logic [TAG_BITS:0] tail_next;
+  logic [10:0] line_tail_next;
+  logic [TAG_BITS:0] tags_next;
+  logic [10:0] lines_next;
+  logic settings_pending_next;
+  logic timeout_pending_next;
+  logic settings_seen_next;
+  logic exhausted_next;
+
+  assign tail_next = tail_pointer + {{TAG_BITS{1'b0}}, emit};
+  assign line_tail_next = emit ? line_tail + {7'd0, part_lines} + 11'd1 : line_tail;
+  assign tags_next = tail_next - head;
+  assign lines_next = line_tail_next - read_pointer;
+  assign settings_pending_next = settings_new || (settings_pending && !settings_apply);
+  assign timeout_pending_next = timeout || (timeout_pending && !timeout_move);
+  assign settings_seen_next = settings_seen || settings_apply;
+  assign exhausted_next = (timeout_move || settings_apply) ? !found : exhausted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= settings_seen_next && !settings_pending_next && !timeout_pending_next && !exhausted_next &&
+                   skid_count_next <= 2'd1 && tags_next <= (TAG_BITS+1)'(TAG_WINDOW - 2) && lines_next <= 11'd1015;
+    end
+  end
+
+endmodule
