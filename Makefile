@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_f
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
 PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/write_def.tcl
 
-.PHONY: synth floorplan place early report picture check-floorplan check-floorplan-cases ci ci-flow ci-checks eqcheck clean
+.PHONY: synth floorplan place early report picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -82,7 +82,7 @@ check-floorplan: place
 
 # Each bad input must make the check fail.
 check-floorplan-cases: place
-	@for case in tests/cases/floorplan/*.tcl; do \
+	@for case in tests/cases/floorplan/rules/*.tcl; do \
 		if scripts/check_floorplan $(RESULTS)/3_place.def $$case > $(BUILD)/case.txt 2>&1; then \
 			echo "$$case: passed, but should fail"; exit 1; fi; \
 		grep -q '^check_floorplan: .* failed' $(BUILD)/case.txt || { echo "$$case: no verdict"; exit 1; }; \
@@ -91,13 +91,22 @@ check-floorplan-cases: place
 # CI
 # The flow through placement, held to its constraints, macros and supplies, then the equivalence check of
 # its netlist against the RTL.
-ci: ci-checks check-floorplan check-floorplan-cases eqcheck
+ci: ci-checks ci-checks-cases check-floorplan check-floorplan-cases eqcheck
 
 ci-checks: place
 	@for sdc in constraints/crb_func.sdc constraints/crb_shift.sdc constraints/crb_flow.sdc; do \
 		$(FLOW_ENV) STAGE=3_place SDC=$$sdc $(LAYOUT_RUN) flow/ci_checks.tcl > $(BUILD)/ci_$$(basename $$sdc).txt 2>&1; \
 		status=$$?; grep '^ci:' $(BUILD)/ci_$$(basename $$sdc).txt; \
 		[ $$status -eq 0 ] || { echo "ci checks failed on $$sdc"; exit 1; }; done
+
+# Each bad constraint file or damaged layout must make the checks fail.
+ci-checks-cases: place
+	@for case in tests/cases/floorplan/flow/*; do \
+		case $$case in *.sdc) inputs="SDC=$$case";; *) inputs="SDC=constraints/crb_flow.sdc DAMAGE=$$case";; esac; \
+		if env $(FLOW_ENV) STAGE=3_place $$inputs $(LAYOUT_RUN) flow/ci_checks.tcl > $(BUILD)/case.txt 2>&1; then \
+			echo "$$case: passed, but should fail"; exit 1; fi; \
+		grep -q '^ci: FAIL' $(BUILD)/case.txt || { echo "$$case: no verdict"; exit 1; }; \
+		echo "$$case: fails as it should ($$(grep -c '^ci: FAIL' $(BUILD)/case.txt) failures)"; done
 
 eqcheck: place
 	@$(FLOW_ENV) STAGE=3_place NETLIST=$(BUILD)/eqcheck_net.v $(LAYOUT_RUN) flow/eq_netlist.tcl > $(BUILD)/eq_netlist.log 2>&1

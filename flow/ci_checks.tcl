@@ -2,6 +2,9 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(LIB_FILES) { read_liberty $lib }
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 set block [ord::get_db_block]
+if {[info exists ::env(DAMAGE)] && $::env(DAMAGE) ne ""} {
+    source $::env(DAMAGE)
+}
 set failures 0
 proc fail {text} {
     puts "ci: FAIL $text"

@@ -73,10 +73,21 @@ set tag_left [expr {($core_left + $core_right - $tag_block_width) / 2}]
 set tag_bottom [expr {round(($band_middle - $tag_height / 2 - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 
 # DATA BUFFER BANK AND HALF
-# The instance path holds the bank index and then the half index, as in u_data_buf.g_bank[2].g_half[1].
+# The instance path holds the bank index, then the half as an index or as low and high, as in
+# u_data_buf.u_bank2.u_high.u_macro. Half 0 (low) holds data bits 255 to 0.
 proc bank_and_half {inst} {
-    if {![regexp {u_data_buf\D*(\d+)\D+(\d+)} [$inst getName] -> bank half]} {
-        error "no bank and half index in [$inst getName]"
+    set name [$inst getName]
+    if {![regexp {u_data_buf\D*?(\d+)(.*)$} $name -> bank rest]} {
+        error "no bank index in $name"
     }
-    list $bank $half
+    if {[regexp {^\D*?(\d+)} $rest -> half]} {
+        return [list $bank $half]
+    }
+    if {[regexp -nocase {low} $rest]} {
+        return [list $bank 0]
+    }
+    if {[regexp -nocase {high} $rest]} {
+        return [list $bank 1]
+    }
+    error "no half in $name"
 }

@@ -8,8 +8,10 @@ estimate_parasitics -placement
 # SUMMARY
 foreach clock {clk_core clk_fab clk_scan} {
     foreach delay {max min} {
-        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -to [get_clocks $clock]] 0]
-        set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        set slacks [lmap path [find_timing_paths -path_delay $delay -group_path_count 1 -to [get_clocks $clock]] {
+            get_property $path slack
+        }]
+        set slack [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
         puts "summary: $::env(STAGE) $clock [expr {$delay eq "max" ? "setup" : "hold"}] worst slack $slack ps"
     }
 }

@@ -83,9 +83,12 @@ if {[llength $data_macros] != 8 || [llength $tag_macros] != 4} {
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set channels {}
 foreach inst $data_macros {
-    if {![regexp {u_data_buf\D*(\d+)\D+(\d+)} [$inst getName] -> bank half]} {
-        fail "no bank and half index in [$inst getName]"
+    if {![regexp {u_data_buf\D*?(\d+)(.*)$} [$inst getName] -> bank rest]} {
+        fail "no bank index in [$inst getName]"
         continue
+    }
+    if {![regexp {^\D*?(\d+)} $rest -> half]} {
+        set half [expr {[regexp -nocase {high} $rest] ? 1 : 0}]
     }
     set macro($bank,$half) $inst
     set want [expr {$half == 0 ? "MY" : "R0"}]

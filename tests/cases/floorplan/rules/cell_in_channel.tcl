@@ -1,10 +1,11 @@
-# Moves one flop into the middle of bank 1's pin channel.
+# Moves one scan flop into the middle of the pin channel east of the first mirrored data buffer macro.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [regexp {u_data_buf\D*1\D+0} [$inst getName]]} {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256" && [$inst getOrient] eq "MY"} {
         set box [$inst getBBox]
         set x [expr {[$box xMax] + 10000}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
     }
 }
 foreach inst [$block getInsts] {
