@@ -1,20 +1,22 @@
 #!/bin/bash
-# tools/eqcheck.sh WORK_DIR NETLIST STAGES_DIR TAG_WINDOW RTL...
-# Proves a netlist of the flow equal to the RTL. eqcheck refuses paths through links and inputs in its own
-# folder, so it runs in the real work folder with its inputs in in/.
 set -euo pipefail
 work=$(realpath -m "$1")
 netlist=$2
 stages=$3
 tag_window=$4
 shift 4
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real work folder
+# with its inputs one folder below.
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 # The scan outputs carry only the chains, which the reference lacks; scan_en is held at 0 below.
-gatesyn ref --top crb -G TAG_WINDOW="$tag_window" --remove-port scan_out --findings "$work/in/findings.txt" \
+# TAG_WINDOW 'rtl' keeps the RTL's own value.
+parameters=()
+if [ "$tag_window" != rtl ]; then parameters=(-G "TAG_WINDOW=$tag_window"); fi
+gatesyn ref --top crb "${parameters[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
     $(printf -- '--lib %s ' $SYNTH_LIBS) -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 libs=$(printf "'%s', " $SYNTH_LIBS)

@@ -1,4 +1,3 @@
-# gatesyn tools/synth.tcl OUT_DIR SDC TAG_WINDOW FILE...
 lassign $argv out_dir sdc tag_window
 set sources [lrange $argv 3 end]
 set libs $::env(SYNTH_LIBS)
@@ -15,7 +14,9 @@ set_tie_cells -per_port -z_outputs
 set_port_buffer -none
 
 # SOURCES
-read_rtl -top crb -parameter TAG_WINDOW=$tag_window -unit_per_file -ignore_assertions {*}$sources
+# TAG_WINDOW 'rtl' keeps the RTL's own value.
+set parameters [expr {$tag_window eq "rtl" ? {} : [list -parameter TAG_WINDOW=$tag_window]}]
+read_rtl -top crb {*}$parameters -unit_per_file -ignore_assertions {*}$sources
 
 # REGISTERS
 # Registers stay as written, never complemented, so that sign-off's register checks and the equivalence
