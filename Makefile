@@ -11,7 +11,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 ifeq ($(RTL_FILES),)
 RTL_FILES := $(wildcard $(BUILD)/standin/*.sv)
 endif
-TAG_WINDOW ?= 1024
+# TAG_WINDOW=N overrides the RTL's own value for a trial synthesis.
+TAG_WINDOW ?= rtl
 
 SYNTH_DIR := $(BUILD)/synth
 ORFS_HOME := $(BUILD)/orfs

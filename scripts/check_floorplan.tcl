@@ -1,4 +1,3 @@
-# openroad -exit -no_init scripts/check_floorplan.tcl, with DEF, CONFIG, SDC and optionally DAMAGE in the environment
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
