@@ -260,7 +260,6 @@ module crb_cpl_parse #(
   end
 
   // STAGE A
-  logic [1:0] a_new;
   logic [1:0][2:0] a_status;
   logic [1:0][12:0] a_count;
   logic [1:0][6:0] a_lower;
@@ -276,6 +275,13 @@ module crb_cpl_parse #(
 
   always_ff @(posedge clock_a) begin
     beat_data <= skid_data;
+    lane_mask <= lane_mask_next;
+    lane_shift <= lane_shift_next;
+    a_tag <= lane_tag_next;
+    a_status <= lane_status_next;
+    a_count <= lane_count_next;
+    a_lower <= lane_lower_next;
+    a_length <= lane_length_next;
   end
 
   always_ff @(posedge clk) begin
@@ -284,15 +290,7 @@ module crb_cpl_parse #(
       lane_active <= 2'd0;
       lane_new <= 2'd0;
       lane_end <= 2'd0;
-      lane_mask <= '0;
-      lane_shift <= '0;
       first_lane <= 1'b0;
-      a_new <= 2'd0;
-      a_tag <= '0;
-      a_status <= '0;
-      a_count <= '0;
-      a_lower <= '0;
-      a_length <= '0;
       a_port <= 2'd0;
       a_pending <= 2'd0;
       a_arriving <= 2'd0;
@@ -302,15 +300,7 @@ module crb_cpl_parse #(
       lane_active <= lane_active_next;
       lane_new <= lane_new_next;
       lane_end <= lane_end_next;
-      lane_mask <= lane_mask_next;
-      lane_shift <= lane_shift_next;
       first_lane <= first_exists ? first_owner : second_owner;
-      a_new <= lane_new_next;
-      a_tag <= lane_tag_next;
-      a_status <= lane_status_next;
-      a_count <= lane_count_next;
-      a_lower <= lane_lower_next;
-      a_length <= lane_length_next;
       a_port <= lane_port_next;
       for (int lane = 0; lane < 2; lane++) begin
         a_arriving[lane] <= lane_new_next[lane] && lookup_grant[lane_port_next[lane]];
@@ -380,37 +370,38 @@ module crb_cpl_parse #(
   logic [1:0][12:0] b_count;
   logic [1:0][31:0] b_context;
   logic b_first;
+  logic clock_b;
+
+  crb_clock_gate u_gate_b (
+    .clk         (clk),
+    .enable      (a_move),
+    .test_enable (scan_en),
+    .clk_gated   (clock_b)
+  );
+
+  always_ff @(posedge clock_b) begin
+    b_tag <= a_tag;
+    b_check <= check_next;
+    b_carries_last <= carries_last_next;
+    b_status <= a_status;
+    b_count <= a_count;
+    for (int lane = 0; lane < 2; lane++) begin
+      b_context[lane] <= a_held[lane] ? a_context[lane] : lookup_data[a_port[lane]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_new <= 2'd0;
-      b_tag <= '0;
-      b_check <= 2'd0;
-      b_carries_last <= 2'd0;
-      b_status <= '0;
-      b_count <= '0;
       b_first <= 1'b0;
     end else if (a_move) begin
       b_valid <= 1'b1;
-      b_new <= a_new;
-      b_tag <= a_tag;
-      b_check <= check_next;
-      b_carries_last <= carries_last_next;
-      b_status <= a_status;
-      b_count <= a_count;
+      b_new <= lane_new;
       b_first <= first_lane;
     end else if (b_finish) begin
       b_valid <= 1'b0;
       b_new <= 2'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_move) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        b_context[lane] <= a_held[lane] ? a_context[lane] : lookup_data[a_port[lane]];
-      end
     end
   end
 

@@ -59,12 +59,18 @@ module crb_dw_align (
     );
 
     logic [511:0] rotated_q;
+    logic [15:0] mask_q;
+    logic [3:0] shift_q;
 
     always_ff @(posedge clock_rotated[lane]) begin
       rotated_q <= rotated_next[lane];
+      mask_q <= mask_next[lane];
+      shift_q <= lane_shift[lane];
     end
 
     assign rotated[lane] = rotated_q;
+    assign mask[lane] = mask_q;
+    assign shift[lane] = shift_q;
   end
 
   always_ff @(posedge clk) begin
@@ -72,15 +78,11 @@ module crb_dw_align (
       active <= 2'd0;
       new_completion <= 2'd0;
       ends <= 2'd0;
-      mask <= '0;
-      shift <= '0;
       first <= 1'b0;
     end else if (a_move) begin
       active <= lane_active;
       new_completion <= lane_new;
       ends <= lane_end;
-      mask <= mask_next;
-      shift <= lane_shift;
       first <= first_lane;
     end else if (b_finish) begin
       active <= 2'd0;

@@ -35,27 +35,32 @@ module crb_out_align (
   // LINE QUEUE
   // Three lines cover the read latency, so the release keeps one read a cycle with
   // rel_tready at 1. The release counts them as credits.
+  localparam int ENTRY_BITS = 512 + 20;
+
   logic [1:0] count;
-  logic [2:0][511:0] entry_data;
-  logic [2:0] entry_merge;
-  logic [2:0] entry_own;
-  logic [2:0] entry_last;
-  logic [2:0][5:0] entry_keep;
-  logic [2:0] entry_error;
-  logic [2:0][3:0] entry_queue;
-  logic [2:0][5:0] entry_offset;
+  logic [2:0][ENTRY_BITS-1:0] entry;
+  logic [ENTRY_BITS-1:0] incoming;
+  logic [511:0] head_data;
+  logic head_merge;
+  logic head_own;
+  logic head_last;
+  logic [5:0] head_keep;
+  logic head_error;
+  logic [3:0] head_queue;
+  logic [5:0] head_offset;
   logic pop;
   logic [1:0] kept;
   logic [2:0] shift;
   logic [2:0] fill;
-  logic [2:0] clock_entry;
 
   assign kept = count - {1'b0, pop};
+  assign incoming = {line_offset, line_queue, line_error, line_keep, line_last, line_own, line_merge, coarse};
+  assign {head_offset, head_queue, head_error, head_keep, head_last, head_own, head_merge, head_data} = entry[0];
 
   always_comb begin
-    for (int entry = 0; entry < 3; entry++) begin
-      shift[entry] = pop && entry < 2 && count > 2'(entry + 1);
-      fill[entry] = line_valid && kept == 2'(entry);
+    for (int index = 0; index < 3; index++) begin
+      shift[index] = pop && index < 2 && count > 2'(index + 1);
+      fill[index] = line_valid && kept == 2'(index);
     end
   end
 
@@ -67,47 +72,27 @@ module crb_out_align (
     end
   end
 
-  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+  for (genvar index = 0; index < 3; index++) begin : g_entry
+    logic clock_entry;
+    logic [ENTRY_BITS-1:0] entry_q;
+
     crb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (shift[entry] || fill[entry]),
+      .enable      (shift[index] || fill[index]),
       .test_enable (scan_en),
-      .clk_gated   (clock_entry[entry])
+      .clk_gated   (clock_entry)
     );
 
-    logic [511:0] data_q;
-
-    always_ff @(posedge clock_entry[entry]) begin
-      if (fill[entry]) begin
-        data_q <= coarse;
+    // An entry takes the line behind it when the queue moves up, else the read data.
+    always_ff @(posedge clock_entry) begin
+      if (fill[index]) begin
+        entry_q <= incoming;
       end else begin
-        data_q <= entry_data[(entry+1) % 3];
+        entry_q <= entry[(index+1) % 3];
       end
     end
 
-    assign entry_data[entry] = data_q;
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 3; entry++) begin
-      if (fill[entry]) begin
-        entry_merge[entry] <= line_merge;
-        entry_own[entry] <= line_own;
-        entry_last[entry] <= line_last;
-        entry_keep[entry] <= line_keep;
-        entry_error[entry] <= line_error;
-        entry_queue[entry] <= line_queue;
-        entry_offset[entry] <= line_offset;
-      end else if (shift[entry]) begin
-        entry_merge[entry] <= entry_merge[(entry+1) % 3];
-        entry_own[entry] <= entry_own[(entry+1) % 3];
-        entry_last[entry] <= entry_last[(entry+1) % 3];
-        entry_keep[entry] <= entry_keep[(entry+1) % 3];
-        entry_error[entry] <= entry_error[(entry+1) % 3];
-        entry_queue[entry] <= entry_queue[(entry+1) % 3];
-        entry_offset[entry] <= entry_offset[(entry+1) % 3];
-      end
-    end
+    assign entry[index] = entry_q;
   end
 
   // FINE ROTATE
@@ -115,7 +100,7 @@ module crb_out_align (
 
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      fine[byte_index*8 +: 8] = entry_data[0][((byte_index + 32'(entry_offset[0][2:0])) % 64)*8 +: 8];
+      fine[byte_index*8 +: 8] = head_data[((byte_index + 32'(head_offset[2:0])) % 64)*8 +: 8];
     end
   end
 
@@ -138,17 +123,17 @@ module crb_out_align (
 
   assign head_valid = count != 2'd0;
   assign out_free = !rel_tvalid || rel_tready;
-  assign merge_now = entry_merge[0] && !second_beat;
-  assign load_out = head_valid && (entry_merge[0] || entry_own[0]) && out_free;
-  assign pop = head_valid && (!(entry_merge[0] || entry_own[0]) || (out_free && !(merge_now && entry_own[0])));
+  assign merge_now = head_merge && !second_beat;
+  assign load_out = head_valid && (head_merge || head_own) && out_free;
+  assign pop = head_valid && (!(head_merge || head_own) || (out_free && !(merge_now && head_own)));
   assign line_taken = pop;
-  assign beat_last = entry_last[0] && (entry_own[0] ? !merge_now : 1'b1);
-  assign beat_error = sticky_error || entry_error[0] || (merge_now && previous_error);
+  assign beat_last = head_last && (head_own ? !merge_now : 1'b1);
+  assign beat_error = sticky_error || head_error || (merge_now && previous_error);
 
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      from_previous[byte_index] = merge_now && 7'(byte_index) + {1'b0, entry_offset[0]} < 7'd64;
-      keep_mask[byte_index] = !beat_last || 6'(byte_index) <= entry_keep[0];
+      from_previous[byte_index] = merge_now && 7'(byte_index) + {1'b0, head_offset} < 7'd64;
+      keep_mask[byte_index] = !beat_last || 6'(byte_index) <= head_keep;
       beat_data[byte_index*8 +: 8] = from_previous[byte_index] ? previous[byte_index*8 +: 8] : fine[byte_index*8 +: 8];
     end
   end
@@ -174,11 +159,11 @@ module crb_out_align (
       previous_error <= 1'b0;
     end else begin
       if (load_out) begin
-        second_beat <= merge_now && entry_own[0];
+        second_beat <= merge_now && head_own;
         sticky_error <= beat_error && !beat_last;
       end
       if (pop) begin
-        previous_error <= entry_error[0];
+        previous_error <= head_error;
       end
     end
   end
@@ -186,18 +171,25 @@ module crb_out_align (
   // OUTPUT REGISTER
   logic clock_out;
 
+  // The beat qualifiers are reset so that none is unknown after reset.
   crb_clock_gate u_gate_out (
     .clk         (clk),
-    .enable      (load_out),
+    .enable      (load_out || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (clock_out)
   );
 
   always_ff @(posedge clock_out) begin
     rel_tdata <= beat_data;
-    rel_tkeep <= keep_mask;
-    rel_tlast <= beat_last;
-    rel_tuser <= {beat_error, entry_queue[0]};
+    if (!rst_n) begin
+      rel_tkeep <= 64'd0;
+      rel_tlast <= 1'b0;
+      rel_tuser <= 5'd0;
+    end else begin
+      rel_tkeep <= keep_mask;
+      rel_tlast <= beat_last;
+      rel_tuser <= {beat_error, head_queue};
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -134,7 +134,16 @@ module crb_release #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clock_context;
+
+  crb_clock_gate u_gate_context (
+    .clk         (clk),
+    .enable      (prefetch_arriving || advance),
+    .test_enable (scan_en),
+    .clk_gated   (clock_context)
+  );
+
+  always_ff @(posedge clock_context) begin
     for (int entry = 0; entry < 4; entry++) begin
       if (prefetch_arriving && context_kept == 3'(entry)) begin
         context_lines[entry] <= part_end[9:6];

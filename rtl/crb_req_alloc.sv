@@ -93,7 +93,6 @@ module crb_req_alloc #(
   logic part_valid;
   logic [63:0] part_addr;
   logic [9:0] part_bytes;
-  logic [3:0] part_lines;                 // lines less one
   logic [7:0] part_dwords;
   logic [3:0] part_first_be;
   logic [3:0] part_last_be;
@@ -106,50 +105,56 @@ module crb_req_alloc #(
   logic load_part;
 
   logic [63:0] head_addr;
-  logic [9:0] request_bytes;
   logic cross_page;
   logic wide;
   logic split;
-  logic [9:0] first_bytes;
 
   assign head_addr = skid_addr;
-  assign request_bytes = {1'b0, skid_len} + 10'd1;
   assign cross_page = {1'b0, head_addr[11:0]} + {4'd0, skid_len} > 13'd4095;
   assign wide = {8'd0, head_addr[1:0]} + {1'b0, skid_len} > 10'd511;
   assign split = cross_page || wide;
 
-  always_comb begin
-    if (cross_page) begin
-      first_bytes = 10'd512 - {1'b0, head_addr[8:0]};
-    end else if (wide) begin
-      first_bytes = 10'd64 - {4'd0, head_addr[5:0]};
-    end else begin
-      first_bytes = request_bytes;
-    end
-  end
-
+  // Each kind of part is sized on its own, and the choice comes last.
+  logic [9:0] whole_dwords;
+  logic [9:0] second_end;
   logic [63:0] next_addr;
   logic [9:0] next_bytes;
-  logic [5:0] next_offset;
+  logic [1:0] next_start_byte;
   logic [3:0] next_lines;
-  logic [9:0] next_dword_end;
+  logic [7:0] next_last_dword;
   logic [1:0] next_last_byte;
   logic next_single;
 
+  assign whole_dwords = {8'd0, head_addr[1:0]} + {1'b0, skid_len};
+  assign second_end = {1'b0, skid_len} - part_bytes;
+
   always_comb begin
+    next_addr = head_addr;
+    next_start_byte = head_addr[1:0];
     if (second_pending) begin
       next_addr = part_addr + {54'd0, part_bytes};
-      next_bytes = request_bytes - part_bytes;
-      next_offset = 6'd0;
+      next_bytes = second_end + 10'd1;
+      next_start_byte = 2'd0;
+      next_lines = second_end[9:6];
+      next_last_dword = second_end[9:2];
+      next_last_byte = second_end[1:0];
+    end else if (cross_page) begin
+      next_bytes = 10'd512 - {1'b0, head_addr[8:0]};
+      next_lines = 4'd7 - {1'b0, head_addr[8:6]};
+      next_last_dword = 8'd127 - {1'b0, head_addr[8:2]};
+      next_last_byte = 2'd3;
+    end else if (wide) begin
+      next_bytes = 10'd64 - {4'd0, head_addr[5:0]};
+      next_lines = 4'd0;
+      next_last_dword = 8'd15 - {4'd0, head_addr[5:2]};
+      next_last_byte = 2'd3;
     end else begin
-      next_addr = head_addr;
-      next_bytes = first_bytes;
-      next_offset = head_addr[5:0];
+      next_bytes = {1'b0, skid_len} + 10'd1;
+      next_lines = 4'(({4'd0, head_addr[5:0]} + {1'b0, skid_len}) >> 6);
+      next_last_dword = whole_dwords[9:2];
+      next_last_byte = whole_dwords[1:0];
     end
-    next_lines = 4'(({4'd0, next_offset} + next_bytes - 10'd1) >> 6);
-    next_dword_end = {8'd0, next_offset[1:0]} + next_bytes - 10'd1;
-    next_last_byte = next_dword_end[1:0];
-    next_single = next_dword_end[9:2] == 8'd0;
+    next_single = next_last_dword == 8'd0;
   end
 
   assign part_free = !part_valid || emit;
@@ -182,9 +187,8 @@ module crb_req_alloc #(
   always_ff @(posedge clock_part) begin
     part_addr <= next_addr;
     part_bytes <= next_bytes;
-    part_lines <= next_lines;
-    part_dwords <= 8'(next_dword_end[9:2] + 8'd1);
-    part_first_be <= (4'hF << next_offset[1:0]) & (next_single ? 4'hF >> (2'd3 - next_last_byte) : 4'hF);
+    part_dwords <= next_last_dword + 8'd1;
+    part_first_be <= (4'hF << next_start_byte) & (next_single ? 4'hF >> (2'd3 - next_last_byte) : 4'hF);
     part_last_be <= next_single ? 4'h0 : 4'hF >> (2'd3 - next_last_byte);
     part_queue <= skid_queue;
     part_continuation <= second_pending;
@@ -194,19 +198,19 @@ module crb_req_alloc #(
   // ALLOCATION
   // A part goes out when a tag and its lines are free, the header output has room and its
   // context write wins its bank. The context then lands at the edge that moves the tail.
+  // The line tail after the waiting part is kept beside it, so no adder follows the grant.
   logic [TAG_BITS:0] tail_pointer;
   logic [10:0] line_tail;
+  logic [10:0] part_line_end;
   logic [TAG_BITS:0] tags_in_use;
-  logic [10:0] lines_in_use;
-  logic [11:0] lines_needed;
+  logic [10:0] lines_with_part;
   logic header_room;
   logic timeout_pending;
   logic can_emit;
 
   assign tags_in_use = tail_pointer - head;
-  assign lines_in_use = line_tail - read_pointer;
-  assign lines_needed = {1'b0, lines_in_use} + {8'd0, part_lines} + 12'd1;
-  assign can_emit = part_valid && !tags_in_use[TAG_BITS] && lines_needed <= 12'd1024 && header_room && !timeout_pending;
+  assign lines_with_part = part_line_end - read_pointer;
+  assign can_emit = part_valid && !tags_in_use[TAG_BITS] && lines_with_part <= 11'd1024 && header_room && !timeout_pending;
   assign emit = can_emit && write_grant;
 
   assign write_valid = can_emit;
@@ -217,9 +221,15 @@ module crb_req_alloc #(
     if (!rst_n) begin
       tail_pointer <= '0;
       line_tail <= 11'd0;
-    end else if (emit) begin
-      tail_pointer <= tail_pointer + 1'b1;
-      line_tail <= line_tail + {7'd0, part_lines} + 11'd1;
+      part_line_end <= 11'd0;
+    end else begin
+      if (emit) begin
+        tail_pointer <= tail_pointer + 1'b1;
+        line_tail <= part_line_end;
+      end
+      if (load_part) begin
+        part_line_end <= (part_valid ? part_line_end : line_tail) + {7'd0, next_lines} + 11'd1;
+      end
     end
   end
 
@@ -350,20 +360,23 @@ module crb_req_alloc #(
   assign idle = quiet;
 
   // READY
-  // Judged on the free space alone, so it can come from a flop.
-  logic [TAG_BITS:0] tail_next;
-  logic [10:0] line_tail_next;
-  logic [TAG_BITS:0] tags_next;
-  logic [10:0] lines_next;
+  // Judged on the free space alone, so it can come from a flop. Both outcomes of this
+  // cycle's grant are sized ahead of it.
+  logic [TAG_BITS:0] tags_now;
+  logic [TAG_BITS:0] tags_after;
+  logic [10:0] lines_now;
+  logic space_now;
+  logic space_after;
   logic settings_pending_next;
   logic timeout_pending_next;
   logic settings_seen_next;
   logic exhausted_next;
 
-  assign tail_next = tail_pointer + {{TAG_BITS{1'b0}}, emit};
-  assign line_tail_next = emit ? line_tail + {7'd0, part_lines} + 11'd1 : line_tail;
-  assign tags_next = tail_next - head;
-  assign lines_next = line_tail_next - read_pointer;
+  assign tags_now = tags_in_use;
+  assign tags_after = tail_pointer + 1'b1 - head;
+  assign lines_now = line_tail - read_pointer;
+  assign space_now = tags_now <= (TAG_BITS+1)'(TAG_WINDOW - 2) && lines_now <= 11'd1015;
+  assign space_after = tags_after <= (TAG_BITS+1)'(TAG_WINDOW - 2) && lines_with_part <= 11'd1015;
   assign settings_pending_next = settings_new || (settings_pending && !settings_apply);
   assign timeout_pending_next = timeout || (timeout_pending && !timeout_move);
   assign settings_seen_next = settings_seen || settings_apply;
@@ -374,7 +387,7 @@ module crb_req_alloc #(
       req_ready <= 1'b0;
     end else begin
       req_ready <= settings_seen_next && !settings_pending_next && !timeout_pending_next && !exhausted_next &&
-                   skid_count_next <= 2'd1 && tags_next <= (TAG_BITS+1)'(TAG_WINDOW - 2) && lines_next <= 11'd1015;
+                   skid_count_next <= 2'd1 && (emit ? space_after : space_now);
     end
   end
 
