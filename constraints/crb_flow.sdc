@@ -1,6 +1,5 @@
-# Both modes at once for placement, clock tree and repair. scan_mode and scan_en stay free so that shift paths
-# get hold repair too.
-
+# scan_mode and scan_en stay free, so that placement, the clock tree and repair see both modes and shift
+# paths get hold repair too.
 set scan_free 1
 source [file join [file dirname [info script]] crb_func.sdc]
 
@@ -8,7 +7,7 @@ set scan_period 5000
 
 # CLOCK clk_scan
 create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
-set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks clk_scan]
+set_clock_uncertainty -setup 150 [get_clocks clk_scan]
 set_clock_uncertainty -hold 10 [get_clocks clk_scan]
 # clk_scan shares the clock muxes with the functional clocks, and only one of each pair passes a mux at a time.
 set_clock_groups -logically_exclusive -group [get_clocks clk_scan] -group [get_clocks {clk_core clk_fab}]

@@ -1,5 +1,3 @@
-# Functional mode of crb. Times in ps, loads in fF.
-
 source /opt/signoff/sdc.tcl
 
 set core_period 941
@@ -14,12 +12,12 @@ if {![info exists scan_free] || !$scan_free} {
 
 # CLOCK clk_core
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -setup 28.3 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 # CLOCK clk_fab
 create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
-set_clock_uncertainty -setup [expr {0.03 * $fab_period}] [get_clocks clk_fab]
+set_clock_uncertainty -setup 75 [get_clocks clk_fab]
 set_clock_uncertainty -hold 10 [get_clocks clk_fab]
 
 # DERATES

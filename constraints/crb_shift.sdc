@@ -1,5 +1,3 @@
-# Scan shift mode of crb. Times in ps, loads in fF.
-
 set scan_period 5000
 
 # MODE
@@ -10,7 +8,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # CLOCK clk_scan
 create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
-set_clock_uncertainty -setup [expr {0.03 * $scan_period}] [get_clocks clk_scan]
+set_clock_uncertainty -setup 150 [get_clocks clk_scan]
 set_clock_uncertainty -hold 10 [get_clocks clk_scan]
 
 # DERATES
