@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_f
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
 PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/write_def.tcl
 
-.PHONY: synth floorplan place early report picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
+.PHONY: synth floorplan place early report congestion picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -68,6 +68,11 @@ FLOW_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap
 report: place
 	@$(FLOW_ENV) STAGE=3_place $(LAYOUT_RUN) flow/report_place.tcl > $(BUILD)/report_place.txt 2>&1
 	@grep '^summary:' $(BUILD)/report_place.txt
+
+congestion: place
+	@$(FLOW_ENV) STAGE=3_place REPORT=$(BUILD)/congestion.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+		MIN_CLK_ROUTING_LAYER=M4 $(LAYOUT_RUN) flow/congestion.tcl > $(BUILD)/congestion.txt 2>&1
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/congestion.txt
 
 # Cells show only in a large rendering, which is then scaled down to keep the committed picture small.
 picture: place

@@ -15,12 +15,50 @@ foreach clock {clk_core clk_fab clk_scan} {
         puts "summary: $::env(STAGE) $clock [expr {$delay eq "max" ? "setup" : "hold"}] worst slack $slack ps"
     }
 }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set taps 0
+set macros 0
+set slvt 0
+set cell_area 0.0
+set everything 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set everything [expr {$everything + $area}]
+    if {[$master isBlock]} {
+        incr macros
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        incr taps
+    } else {
+        incr cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+puts [format "summary: %s %d placed cells, %.0f um2, %.1f%% SLVT, %d taps and end caps, %d macros, utilization %.1f%%" \
+    $::env(STAGE) $cells $cell_area [expr {100.0 * $slvt / $cells}] $taps $macros [expr {100 * $everything / $core_area}]]
 puts [format "summary: %s setup TNS %.1f ps" $::env(STAGE) [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CRITICAL PATHS
+# Start, end and the number of logic cells between, for the ten latest endpoints.
+foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
+    set outputs 0
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} { incr outputs }
+    }
+    puts [format "critical: %6.1f ps  %s -> %s, %d cells" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [expr {$outputs - 1}]]
+}
 
 # PATHS
 foreach clock {clk_core clk_fab clk_scan} {

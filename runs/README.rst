@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its time, at the slow corner with 5% derates.
+Slacks before the clock tree are with ideal clocks.
+Cell area excludes the macros (23,748.5 um2) and the taps.
+Runs that decided something have a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - clk_core WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Grid on a netlist of ports and macros
+     - floorplan
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``grid_bridges.rst``
+   * - TAG_WINDOW 512 to 1024, first complete RTL
+     - synthesis
+     - +4 (estimate, 1024)
+     - 
+     - 
+     - 
+     - 
+     - 9,293 (1024)
+     - ``first_synthesis.rst``
+   * - TAG_WINDOW 1024, first complete RTL
+     - placement
+     - -1.6
+     - -1.6
+     - +20.3
+     - 0.100 (placement)
+     - not run
+     - 11,478
+     - ``first_synthesis.rst``
+   * - TAG_WINDOW 1024, parts sized ahead of the release choice
+     - placement
+     - +0.2
+     - 0
+     - +19.7
+     - 0.099 (placement), 1 edge (trial route)
+     - not run
+     - 11,664
+     - ``first_placement.rst``
