@@ -54,3 +54,12 @@ Runs that decided something have a record beside this table.
      - not run
      - 11,664
      - ``first_placement.rst``
+   * - TAG_WINDOW 1024, scan ports given a delay, RTL edits to the realigner, release and allocator under way
+     - placement
+     - -32.0
+     - -141.7
+     - +20.3
+     - 
+     - not run
+     - 11,712
+     - ``first_placement.rst``

@@ -64,9 +64,23 @@ That input has no register behind it, though the plan gives every port one.
 The trial route, and the picture ``crb_place.png``, show the pin channels empty of cells and of M5 to M7 straps, and no congestion at the channel mouths.
 The CI checks passed: no unconstrained endpoint and no unmatched query in the ``func``, ``shift`` and flow constraints, legal macros, both supplies connected, the floorplan rules and 16 chains, and the placed netlist equal to the RTL by the equivalence check.
 
+Later run
+---------
+
+The same flow on the next working RTL, with edits to the realigner, the release engine and the allocator under way, and with the scan ports given a fifth of their clock's period in the functional mode, placed 77,855 cells (11,712 um2, 5.8% SLVT).
+clk_core missed by 32.0 ps (TNS -141.7 ps), inside the 47 ps allowed at this stage.
+Two groups of paths are late::
+
+    critical:  -32.0 ps  u_dw_align.g_slot[1].index_q[0]$_DFF_P_/QN -> u_data_buf.u_bank1.u_low.u_macro/wd_in[188], 18 cells
+    critical:  -30.8 ps  u_release.error_current$_SDFF_PP0_/QN -> u_release.error_entry_pending[13]$_SDFFE_PP0P_/D, 17 cells
+
+The first runs from a realigner slot's index through the lane mux to the write data of a north-row macro, and pays for the wire to the channel as well as the SRAM's 10% derate.
+The second stays inside the release engine.
+The CI checks and the equivalence check passed again.
+
 Not checked
 -----------
 
-- The early sign-off run passes the lock, taps, exceptions and constraint coverage, but fails its ``sdc`` check on ports that the limits give no budget: the scan ports in ``func``, every functional port in ``shift``, and the drivers of the clocks, resets and scan controls.
-  The sign-off configuration needs ``[[timing.port]]`` entries for them.
+- With the scan ports' delays, the early sign-off run passes lock, taps, exceptions, constraint coverage and ``sdc`` when the sign-off configuration adds ``[[timing.port]]`` entries for the ports that the limits give no budget (tried on a copy of the configuration in the build folder).
+  Without them its ``sdc`` check fails on the scan ports in ``func``, every functional port in ``shift``, and the drivers of the clocks, resets and scan controls.
 - Hold and the port budgets with a real clock tree, the fast corner, routing, DRC and the static drop come with the later stages.
