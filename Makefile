@@ -6,10 +6,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # DESIGN
-# design.json lists the RTL; until it does, a stand-in in the build folder serves the floorplan.
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(RTL_FILES),)
-RTL_FILES := $(wildcard $(BUILD)/standin/*.sv)
+$(error design.json lists no RTL files)
 endif
 # TAG_WINDOW=N overrides the RTL's own value for a trial synthesis.
 TAG_WINDOW ?= rtl
