@@ -15,6 +15,37 @@ sdc = ["constraints/crb_func.sdc"]
 name = "shift"
 sdc = ["constraints/crb_shift.sdc"]
 
+# PORTS WITHOUT A BUDGET IN THE LIMITS
+# The scan ports get a fifth of their clock's period in both modes, and the functional ports a
+# plain 1 ns against clk_scan in the shift mode, where they carry no traffic.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk_*", "rst_*", "scan_en", "scan_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cpl_*", "hdr_*", "ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["req_*", "rel_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"
