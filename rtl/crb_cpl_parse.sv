@@ -413,6 +413,11 @@ module crb_cpl_parse #(
   logic [1:0] length_ok;
   logic [1:0] check_final;
   logic [1:0] keep_lines;
+  logic leading_accept;
+  logic leading_ends;
+  logic trailing_check;
+  logic trailing_accept;
+  logic trailing_ends;
 
   assign b_second = !b_first;
 
@@ -426,16 +431,26 @@ module crb_cpl_parse #(
       is_timeout[lane] = b_status[lane] == 3'b111;
       length_ok[lane] = b_count[lane] != 13'd0 && b_count[lane] <= {3'd0, b_context[lane][25:16]};
     end
+  end
 
-    // Two completions of one tag in one beat go in beat order.
-    check_final[b_first] = b_check[b_first];
-    accept[b_first] = b_new[b_first] && b_check[b_first] && (is_error[b_first] || length_ok[b_first]);
-    b_ends[b_first] = accept[b_first] && (is_error[b_first] || b_carries_last[b_first]);
-    check_final[b_second] = b_check[b_second] && !(b_ends[b_first] && b_tag[b_first] == b_tag[b_second]);
-    accept[b_second] = b_new[b_second] && check_final[b_second] && (is_error[b_second] || length_ok[b_second]);
-    b_ends[b_second] = accept[b_second] && (is_error[b_second] || b_carries_last[b_second]);
+  // Two completions of one tag in one beat go in beat order.
+  assign leading_accept = b_new[b_first] && b_check[b_first] && (is_error[b_first] || length_ok[b_first]);
+  assign leading_ends = leading_accept && (is_error[b_first] || b_carries_last[b_first]);
+  assign trailing_check = b_check[b_second] && !(leading_ends && b_tag[b_first] == b_tag[b_second]);
+  assign trailing_accept = b_new[b_second] && trailing_check && (is_error[b_second] || length_ok[b_second]);
+  assign trailing_ends = trailing_accept && (is_error[b_second] || b_carries_last[b_second]);
 
+  always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
+      if (b_first == 1'(lane)) begin
+        check_final[lane] = b_check[lane];
+        accept[lane] = leading_accept;
+        b_ends[lane] = leading_ends;
+      end else begin
+        check_final[lane] = trailing_check;
+        accept[lane] = trailing_accept;
+        b_ends[lane] = trailing_ends;
+      end
       lane_write[lane] = b_new[lane] ? accept[lane] && !is_error[lane] : keep_lines[lane];
     end
   end

@@ -104,6 +104,7 @@ module crb_dw_align (
   logic [1:0][9:0] next_index;
   logic [1:0][511:0] current_line;
   logic [1:0][511:0] accumulated_next;
+  logic [1:0] open_after;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -115,6 +116,7 @@ module crb_dw_align (
       open_now[lane] = !new_completion[lane] && open_line[lane];
       current_emit[lane] = active[lane] && (has_current[lane] || open_now[lane]) && (mask[lane][15] || ends[lane]);
       next_emit[lane] = active[lane] && ends[lane] && has_next[lane];
+      open_after[lane] = !ends[lane] && (has_next[lane] || ((has_current[lane] || open_now[lane]) && !mask[lane][15]));
       if (new_completion[lane]) begin
         current_index[lane] = lane_first_line[lane];
         next_index[lane] = has_current[lane] ? lane_second_line[lane] : lane_first_line[lane];
@@ -163,7 +165,7 @@ module crb_dw_align (
     end else if (b_finish) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (active[lane]) begin
-          open_line[lane] <= !ends[lane] && (has_next[lane] || ((has_current[lane] || open_now[lane]) && !mask[lane][15]));
+          open_line[lane] <= open_after[lane];
           if (current_emit[lane] || !(has_current[lane] || open_now[lane])) begin
             open_index[lane] <= next_index[lane];
           end else begin
@@ -187,7 +189,6 @@ module crb_dw_align (
   assign second = !first;
   assign candidate = {next_emit[second], current_emit[second], next_emit[first], current_emit[first]};
   assign unsent = candidate & ~sent;
-  assign lines_fit = 3'(unsent[0]) + 3'(unsent[1]) + 3'(unsent[2]) + 3'(unsent[3]) <= 3'd2;
 
   always_comb begin
     pick_valid = 2'd0;
@@ -215,6 +216,39 @@ module crb_dw_align (
       sent <= 4'd0;
     end else if (b_send) begin
       sent <= sent | picked;
+    end
+  end
+
+  // LINE COUNT AHEAD
+  // Whether a beat fits in one cycle is judged while it is still in stage A, against the
+  // lane state it will meet, so the hold of stage B starts from a flop. A beat that does
+  // not fit has at most two lines left after its first cycle.
+  logic [1:0] ahead_open;
+  logic [1:0][15:0] ahead_part;
+  logic [1:0] ahead_current;
+  logic [1:0] ahead_next;
+  logic [2:0] ahead_count;
+
+  always_comb begin
+    ahead_count = 3'd0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int position = 0; position < 16; position++) begin
+        ahead_part[lane][position] = 4'(position) >= lane_shift[lane];
+      end
+      ahead_open[lane] = !lane_new[lane] && (active[lane] ? open_after[lane] : open_line[lane]);
+      ahead_current[lane] = lane_active[lane] && (|(mask_next[lane] & ahead_part[lane]) || ahead_open[lane]) && (mask_next[lane][15] || lane_end[lane]);
+      ahead_next[lane] = lane_active[lane] && lane_end[lane] && |(mask_next[lane] & ~ahead_part[lane]);
+      ahead_count = ahead_count + 3'(ahead_current[lane]) + 3'(ahead_next[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lines_fit <= 1'b1;
+    end else if (a_move) begin
+      lines_fit <= ahead_count <= 3'd2;
+    end else if (b_send) begin
+      lines_fit <= 1'b1;
     end
   end
 
@@ -265,5 +299,13 @@ module crb_dw_align (
   end
 
   assign lines_clear = (!line_valid[0] || line_accept[0]) && (!line_valid[1] || line_accept[1]);
+
+  // CHECKS
+  // A beat finishes with at most two lines in its last cycle.
+  always_ff @(posedge clk) begin
+    if (rst_n && b_finish) begin
+      assert (3'(unsent[0]) + 3'(unsent[1]) + 3'(unsent[2]) + 3'(unsent[3]) <= 3'd2);
+    end
+  end
 
 endmodule

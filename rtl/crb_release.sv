@@ -52,8 +52,8 @@ module crb_release #(
   logic [3:0] line_in_part;
   logic [1:0] credit;
   logic [5:0] packet_offset;
-  logic [3:0] written_seen;
-  logic [3:0] error_seen;
+  logic written_current;                     // the line at the read pointer has landed
+  logic error_current;                       // the head part has ended in error
 
   // CONTEXT QUEUE
   logic [3:0][3:0] context_lines;            // lines less one
@@ -79,7 +79,7 @@ module crb_release #(
   assign line_bank = line_pointer[1:0];
   assign head_bank = head_pointer[1:0];
   assign context_valid = context_count != 3'd0;
-  assign line_ready = written_seen[line_bank] || error_seen[head_bank];
+  assign line_ready = written_current || error_current;
   assign read = context_valid && credit != 2'd0 && line_ready;
   assign last_in_part = line_in_part == context_lines[0];
   assign advance = read && last_in_part;
@@ -164,7 +164,28 @@ module crb_release #(
   end
 
   // WRITTEN BITS
+  // Set from a register a cycle after the bank write, which keeps the bank arbitration off
+  // the clock gate enables of the flag groups. A read of the line comes two cycles later at
+  // the earliest, even for a part that ended in error.
   logic [3:0][255:0] written;
+  logic [3:0] landed;
+  logic [3:0][7:0] landed_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landed <= 4'd0;
+    end else begin
+      landed <= land;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (land[bank]) begin
+        landed_address[bank] <= land_address[bank];
+      end
+    end
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_written
     crb_flag_bank #(
@@ -174,8 +195,8 @@ module crb_release #(
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .set_valid     (land[bank]),
-      .set_address   (land_address[bank]),
+      .set_valid     (landed[bank]),
+      .set_address   (landed_address[bank]),
       .clear_valid   (read && line_bank == 2'(bank)),
       .clear_address (line_pointer[9:2]),
       .flags         (written[bank])
@@ -232,17 +253,30 @@ module crb_release #(
   assign done_lookup[1] = done[done_index[1][1:0]][done_index[1][TAG_BITS-1:2]];
 
   // REGISTERED LOOKUPS
-  // A bank is next needed four lines or four tags later, so a lookup one cycle old is
-  // never stale when it is used.
+  // The bits for the next cycle are looked up for both outcomes of this cycle's decision,
+  // from pointers that are flops, and the decision only picks one. A bank pointer moves
+  // only when its own bank is read, so the neighbour's pointer is already in place.
+  logic [1:0] next_line_bank;
+  logic [1:0] next_head_bank;
+  logic written_here;
+  logic written_after;
+  logic error_here;
+  logic error_after;
+
+  assign next_line_bank = line_bank + 2'd1;
+  assign next_head_bank = head_bank + 2'd1;
+  assign written_here = written[line_bank][bank_pointer[line_bank]];
+  assign written_after = written[next_line_bank][bank_pointer[next_line_bank]];
+  assign error_here = error[head_bank][error_pointer[head_bank]];
+  assign error_after = error[next_head_bank][error_pointer[next_head_bank]];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written_seen <= 4'd0;
-      error_seen <= 4'd0;
+      written_current <= 1'b0;
+      error_current <= 1'b0;
     end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        written_seen[bank] <= written[bank][bank_pointer[bank]];
-        error_seen[bank] <= error[bank][error_pointer[bank]];
-      end
+      written_current <= read ? written_after : written_here;
+      error_current <= advance ? error_after : error_here;
     end
   end
 
@@ -318,7 +352,7 @@ module crb_release #(
       line_own <= offset_of_line == 6'd0 || (last_of_packet && context_end[0] >= offset_of_line);
       line_last <= last_of_packet;
       line_keep <= context_end[0] - offset_of_line;
-      line_error <= error_seen[head_bank];
+      line_error <= error_current;
       line_queue <= context_queue[0];
       line_offset <= offset_of_line;
       packet_offset <= offset_of_line;

@@ -88,8 +88,8 @@ module crb_req_alloc #(
 
   // SPLIT
   // A request that crosses 4 KB is cut there. One that spans more than 128 doublewords is
-  // cut at its first 64-byte boundary. The second part is built from the first one while
-  // the first one is being sent.
+  // cut at its first 64-byte boundary. Both parts are sized from the request itself, the
+  // second one while the first is being sent.
   logic part_valid;
   logic [63:0] part_addr;
   logic [9:0] part_bytes;
@@ -117,6 +117,7 @@ module crb_req_alloc #(
   // Each kind of part is sized on its own, and the choice comes last.
   logic [9:0] whole_dwords;
   logic [9:0] second_end;
+  logic [63:0] second_addr;
   logic [63:0] next_addr;
   logic [9:0] next_bytes;
   logic [1:0] next_start_byte;
@@ -126,13 +127,14 @@ module crb_req_alloc #(
   logic next_single;
 
   assign whole_dwords = {8'd0, head_addr[1:0]} + {1'b0, skid_len};
-  assign second_end = {1'b0, skid_len} - part_bytes;
+  assign second_end = cross_page ? {1'b0, skid_len} - 10'd512 + {1'b0, head_addr[8:0]} : {1'b0, skid_len} - 10'd64 + {4'd0, head_addr[5:0]};
+  assign second_addr = cross_page ? {head_addr[63:12] + 52'd1, 12'd0} : {head_addr[63:6] + 58'd1, 6'd0};
 
   always_comb begin
     next_addr = head_addr;
     next_start_byte = head_addr[1:0];
     if (second_pending) begin
-      next_addr = part_addr + {54'd0, part_bytes};
+      next_addr = second_addr;
       next_bytes = second_end + 10'd1;
       next_start_byte = 2'd0;
       next_lines = second_end[9:6];
@@ -301,7 +303,16 @@ module crb_req_alloc #(
   logic found;
   logic [BASE_BITS-1:0] choice;
 
-  assign drained = tail_pointer == head;
+  // Registered, so the window search starts from flops. It can only be late, never early:
+  // a part sent in the cycle clears it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b1;
+    end else begin
+      drained <= tail_pointer == head && !emit;
+    end
+  end
+
   assign quiet = drained && skid_count == 2'd0 && !part_valid;
   assign timeout_move = timeout_pending && drained;
   assign settings_apply = settings_pending && quiet && !timeout_pending;
@@ -361,7 +372,8 @@ module crb_req_alloc #(
 
   // READY
   // Judged on the free space alone, so it can come from a flop. Both outcomes of this
-  // cycle's grant are sized ahead of it.
+  // cycle's grant are sized ahead of it. It stays low in the cycle a window is chosen, so
+  // the search does not reach it.
   logic [TAG_BITS:0] tags_now;
   logic [TAG_BITS:0] tags_after;
   logic [10:0] lines_now;
@@ -370,7 +382,6 @@ module crb_req_alloc #(
   logic settings_pending_next;
   logic timeout_pending_next;
   logic settings_seen_next;
-  logic exhausted_next;
 
   assign tags_now = tags_in_use;
   assign tags_after = tail_pointer + 1'b1 - head;
@@ -380,14 +391,13 @@ module crb_req_alloc #(
   assign settings_pending_next = settings_new || (settings_pending && !settings_apply);
   assign timeout_pending_next = timeout || (timeout_pending && !timeout_move);
   assign settings_seen_next = settings_seen || settings_apply;
-  assign exhausted_next = (timeout_move || settings_apply) ? !found : exhausted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= settings_seen_next && !settings_pending_next && !timeout_pending_next && !exhausted_next &&
-                   skid_count_next <= 2'd1 && (emit ? space_after : space_now);
+      req_ready <= settings_seen_next && !settings_pending_next && !timeout_pending_next && !exhausted &&
+                   !settings_apply && !timeout_move && skid_count_next <= 2'd1 && (emit ? space_after : space_now);
     end
   end
 

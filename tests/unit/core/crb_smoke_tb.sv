@@ -1,10 +1,11 @@
 // Smoke bench of the core: headers out, completions back out of order, data out in request order.
-module crb_smoke_tb;
+module crb_smoke_tb #(
+  parameter int TAG_WINDOW = 1024
+);
 
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int TAG_WINDOW = 1024;
   localparam int WATCHDOG_CYCLES = 40000;
 
   // CLOCKS AND RESETS
@@ -567,6 +568,8 @@ module crb_smoke_tb;
       wait_packets(packet_target);
     end
     $display("random batches done at cycle %0d", cycle);
+    gaps = 1'b0;
+    stall_output = 1'b0;
 
     // Latency: a request at the head answered by one completion
     first_part = parts.size();
