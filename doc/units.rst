@@ -1,0 +1,316 @@
+Units of the completion reorder buffer
+======================================
+
+The core has three paths.
+The request path (``crb_req_alloc``) turns requests into parts, tags and ring lines, writes each part's context and sends its header.
+The completion path (``crb_cpl_parse``, ``crb_tag_ctx``, ``crb_dw_align``, ``crb_data_buf``) takes completion beats through five stages into the ring.
+The release path (``crb_release``, ``crb_out_align``) reads the ring in order and turns lines into packet beats.
+
+Latency
+-------
+
+A completion's last beat is taken at edge 1, and with its part at the head, no other access to its banks and ``rel_tready`` at 1, the beat that carries its last line leaves at edge 11.
+This is 10 cycles by construction, and the smoke bench measures 10.
+The beat can take one more cycle when the completion's last byte falls in a beat that the next line closes, or in the second beat of a line that closes one beat and opens another, so the bound we reach is 11 against the specified 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Edge
+     - Register
+     - Work in the cycle before it
+   * - 1
+     - input skid
+     - the beat is on the port
+   * - 2
+     - stage A (parser register)
+     - beat split, lane choice, header fields, context lookups issued from the skid head
+   * - 3
+     - stage B (rotated beat, context word, check)
+     - doubleword rotation, done-bit lookup, window and range check
+   * - 4
+     - stage C (line slots)
+     - line assembly, line index from the context, length check
+   * - 5
+     - bank macro write
+     - bank arbitration, queue bypass
+   * - 6
+     - written bit
+     - registered copy of the bank write
+   * - 7
+     - registered lookup of the written bit
+     - lookup for both outcomes of the release decision
+   * - 8
+     - line read at the macro
+     - release decision
+   * - 9
+     - line queue entry
+     - bank read mux, rotation by eight-byte steps
+   * - 10
+     - output register
+     - rotation by bytes, beat merge, ``tkeep``
+   * - 11
+     - transfer on ``rel_``
+     -
+
+Completion parser (crb_cpl_parse)
+---------------------------------
+
+The input skid holds two beats, and ``cpl_tready`` is a flop that is 1 while at most one beat waits.
+The beat that arrives in the cycle it falls therefore always has a place, whatever the stages behind it do.
+
+Each beat holds at most two completions in beat order.
+The first continues the open completion or starts at doubleword 0, the second starts at doubleword 8.
+They go to two lanes that alternate from one completion to the next, so a lane keeps its completion until it ends and the two completions of a beat always sit in different lanes.
+A lane's shift is ``lower address[5:2]`` less the doubleword of its first payload word (4 or 12), modulo 16, and it is kept for the later beats of the completion.
+
+- Stage A holds the beat, each lane's payload mask, shift and header fields, and the lookup state of each lane.
+- Stage B holds each lane's header fields, its context word and its check result.
+- Stage C holds the error events of the beat that left stage B.
+
+The context lookups are issued from the head of the skid in every cycle until the beat moves into stage A, so the context word arrives while the beat sits there.
+Two tags of one beat in one context bank take two cycles, because the second is looked up from stage A while the stage holds.
+A word that arrives while stage A holds is kept in a capture register.
+
+The check runs in stage A and its result goes into stage B.
+A completion passes when its window is the active window, its index lies between the head and the tail, its done bit is clear, and no completion in stage B ends the same part.
+Done bits hold every part ended by a completion that has left stage B, so these four terms cover every older completion.
+
+Stage B decides the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Term
+     - Rule
+   * - line of the first byte
+     - ``(start x 64 + offset + bytes - byte count) >> 6``, and the next line from ``byte count - 64``, both from the stage B registers
+   * - length check
+     - byte count from 1 to the part's bytes
+   * - end of the part
+     - error status, or ``byte count + lower address[1:0] <= 4 x length``
+   * - beat order
+     - the second completion fails its check when the first one ends the same part
+   * - payload written
+     - successful status, check and length check passed; later beats follow the header beat's outcome
+   * - done bit
+     - set at the edge that moves the beat on, for every part that ends
+   * - error event
+     - held in stage C until the lines of its beat are taken by the buffer, then handed to the release engine
+
+A byte count of 0 is dropped as a length error, because its line would fall after the part.
+The drop, error and timeout counts of each cycle go to ``crb_regs`` from flops, and a timeout also stops the allocator.
+
+Every stage holds while the one after it holds, and stage A also holds for a second lookup.
+``cpl_tready`` therefore falls when a bank queue is full, when two lines of a beat meet in one bank, when a beat completes more than two lines, when two lookups meet in one context bank, when a beat carries two error completions, and when two errors already wait.
+
+Tag contexts (crb_tag_ctx)
+--------------------------
+
+Four 256 x 32 macros hold the contexts by tag bits [1:0], at address ``tag[9:2]`` (``tag[8:2]`` at 512 tags).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Use
+   * - [9:0]
+     - start line
+     - ring line of the part's first byte
+   * - [15:10]
+     - offset
+     - address bits [5:0] of the first byte
+   * - [25:16]
+     - bytes
+     - the part's length, 1 to 512
+   * - [29:26]
+     - queue
+     - ``req_queue``
+   * - [30]
+     - continuation
+     - second part of a split request
+   * - [31]
+     - split
+     - first part of a split request, so its last line does not end the packet
+
+Arbitration runs in each cycle in this order:
+
+1. The two lookups. Two of one tag share a read, and the second of two tags in one bank is refused.
+2. The allocator write, into any bank the lookups leave.
+3. The release prefetch, into any bank still free.
+
+The prefetch reads only tags below the allocator's tail, and the tail moves at the edge where the context write lands.
+Read data goes back to each requester by a registered bank select.
+
+Doubleword realigner (crb_dw_align)
+-----------------------------------
+
+Each lane rotates the beat by its shift, so doubleword ``p`` lands at line position ``(p + shift) mod 16``.
+Positions at or above the shift continue the lane's open line, those below it start the next line.
+
+- Stage B holds each lane's rotated beat, its rotated mask, its shift and the lane's end flag.
+- Each lane keeps an accumulated line, the index of its open line and whether that line has data.
+- Stage C holds two line slots with their indexes.
+
+A lane closes its open line when position 15 is filled or its completion ends, and it also closes the next line when the completion ends in it.
+The open line is the accumulated line with this beat's upper positions over it, and the next line is the rotated beat as it stands.
+Line positions that no completion fills are outside the part, so lines are written whole without a mask.
+
+The candidate lines of a beat are taken in beat order (the first lane's open and next line, then the second lane's), two a cycle.
+Whether a beat fits in one cycle is judged while it is still in stage A, against the lane state it will meet, so the stage B hold starts from a flop.
+A beat with more candidates sends two, and the rest, at most two, in the next cycle.
+
+Data buffer (crb_data_buf, crb_data_bank)
+-----------------------------------------
+
+The ring has four banks by line bits [1:0], each of two 256 x 256 macros (bytes 0 to 31 and 32 to 63), at address ``line[9:2]``.
+Each bank has a write queue two lines deep.
+
+- A bank takes one line a cycle while its registered queue count is below two, so two lines of one beat in one bank go in over two cycles.
+- The release read always wins its bank.
+- A new line goes straight to the macro when the queue is empty and the bank is not read, otherwise it waits in the queue.
+- The bank reports each write with its address, and its queue count after the cycle for the error wait.
+
+Read data is muxed by a registered bank select in the cycle after the read.
+
+Release engine (crb_release)
+----------------------------
+
+The allocator gives lines in tag order without gaps, so the engine reads the ring in order with one line pointer and moves the head at each part's last line.
+A line is read when its written bit is set, or when its part has ended in error.
+
+The decision is one cycle, from flops only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Content
+   * - ``written_current``
+     - written bit of the line at the read pointer
+   * - ``error_current``
+     - error bit of the head part
+   * - context queue
+     - four prefetched contexts from the head on (lines less one, offset, end position, queue, continuation, split)
+   * - ``line_in_part``
+     - the line's place in the head part
+   * - ``credit``
+     - free places in the output line queue
+
+The read happens when the context queue is not empty, a credit is left and either bit is set.
+For the next cycle both outcomes are looked up beforehand, the bit for this line and the bit for the next line (or the next tag), from per-bank pointers that are flops.
+A bank pointer moves only when its bank is read, and a bank is needed again four lines or four tags later, so the lookups are never stale.
+
+The flag arrays are kept in banks like the macros, in groups of 32 behind one clock gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Array
+     - Size
+     - Set and clear
+   * - written
+     - 1,024
+     - set a cycle after the bank write, cleared by the read
+   * - done
+     - ``TAG_WINDOW``
+     - set when a completion that ends its part leaves stage B, cleared when the head passes the part
+   * - error
+     - ``TAG_WINDOW``
+     - set by the error wait, cleared when the head passes the part
+
+Lines of a successful part are read by their written bits only, so its done bit serves the completion check alone and takes effect at once.
+An error lets the rest of its part go without written bits, so it must wait for every write of the part accepted before it.
+Each waiting error (two at most) holds, per bank, the queue count taken when it arrived, and counts it down with each bank write.
+Queues are in order, so the writes ahead of it are exactly those counted, and the error bit is set when all four counts are zero.
+The first read it allows comes three cycles after the last of those writes, after their written bits are set.
+
+Each read carries a line description to the output realigner: the packet offset, whether the line closes the previous beat (``merge``) or opens one of its own (``own``), whether it is the packet's last line, the last valid byte of the last beat, the queue and the error bit.
+
+Output realigner (crb_out_align)
+--------------------------------
+
+The line queue holds three lines, because a place given at the decision comes back three cycles later, when the line leaves the queue.
+Read data is rotated by eight-byte steps on the way in and by bytes at the head.
+
+Beat ``k`` of a packet with offset ``o`` takes bytes 0 to ``63 - o`` from line ``k`` and the rest from line ``k + 1``.
+
+- A line with ``merge`` closes the beat begun by the previous line, kept rotated in the previous-line register.
+- A line with ``own`` opens a beat from its own bytes, when the offset is 0 or when it is the last line and holds the packet's last bytes alone.
+- A line with both stays at the head a second cycle, and a first line with an offset gives no beat.
+
+The error flag of a beat is the head line's, the previous line's for a merged beat, and a sticky flag that holds from the first beat with an error through ``tlast``, across the second part of a split request.
+The output register is the port, and its load waits for ``rel_tready`` when a beat is in it.
+
+Request allocator (crb_req_alloc)
+---------------------------------
+
+- A request skid of two entries behind the registered ``req_ready``.
+- A part register with the next part fully sized: address, bytes, doublewords, byte enables, continuation, split and the line tail after it.
+- Tag and line tails, and a header output of two entries behind ``hdr_valid``.
+
+A request that crosses 4 KB is cut there, and one that spans more than 128 doublewords is cut at its first 64-byte boundary.
+Each kind of part is sized from the request alone and the choice comes last, so the second part needs nothing from the first.
+A part goes out when a tag is free, its lines fit, the header output has room and its context write wins its bank.
+The tail and the context move at that edge, so the prefetch never reads a context before it lands.
+
+``req_ready`` is judged on free space alone (two tags and nine lines), a free skid entry and the settings and window state.
+Both outcomes of the cycle's context grant are sized ahead of it.
+
+- A new ``settings_base`` is held and applied when no request is held or outstanding, and ``req_ready`` is 0 from its arrival until then and from a core reset until the first one.
+- A completion timeout stops the allocator, parts included, until the head meets the tail.
+  The window is then retired, and the next window upward that is not retired becomes active.
+- A base that names a retired window moves to the next free one above it, and with none left the allocator stops until a core reset.
+
+Clock gates and resets
+----------------------
+
+A ``crb_clock_gate`` (test enable on ``scan_en``) sits on each wide group, with the group's load as its enable, so the gated flops need no hold mux.
+
+- Input skid entries, stage A beat and fields, stage B fields.
+- Rotated beats and accumulated lines of both lanes, the two line slots.
+- Each bank queue entry.
+- Each group of 32 flag bits, whose enable also holds reset.
+- Line queue entries, the previous-line register and the output register.
+- Request skid entries, the part register and header entries.
+
+Control flops have a synchronous reset from the synchronized core reset.
+Registers that hold only data qualified by a valid flag (beats, lines, header fields, context words, queue entries) have no reset.
+The ``rel_`` qualifiers (``tkeep``, ``tlast``, ``tuser``) are reset, so no control output is unknown after reset.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Flops
+     - Largest groups
+   * - ``crb_data_buf``
+     - 4,170
+     - eight queue entries of 520 bits
+   * - ``crb_release``
+     - 3,370
+     - done, error and written bits
+   * - ``crb_dw_align``
+     - 3,168
+     - rotated beats, accumulated lines, line slots
+   * - ``crb_out_align``
+     - 2,696
+     - line queue, previous line, output register
+   * - ``crb_cpl_parse``
+     - 1,952
+     - input skid, stage A beat
+   * - ``crb_req_alloc``
+     - 576
+     - header entries, request skid, part register
+
+Synthesis of the whole block at 1,024 tags gives about 68,700 cells, of which 16,200 are flops, and about 63,600 at 512 tags.
