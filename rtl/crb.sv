@@ -85,7 +85,6 @@ module crb #(
   );
 
   // SCAN
-  // The chains are stitched after placement.
   assign scan_out = 16'd0;
 
   // CONNECTIONS

@@ -1,4 +1,4 @@
-// Completion parser: input skid, split of each beat into completions, header decode, tag check and context lookup.
+// Completion parser that splits beats into completions, checks their tags and looks up their contexts.
 module crb_cpl_parse #(
   parameter int TAG_WINDOW = 1024
 ) (

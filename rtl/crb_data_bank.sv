@@ -1,4 +1,4 @@
-// One ring bank: two half-line macros behind a write queue two lines deep.
+// One ring bank of two half-line macros behind a write queue two lines deep.
 module crb_data_bank (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,4 +1,4 @@
-// Doubleword realigner: two lanes rotate payload to its line position and assemble whole lines.
+// Doubleword realigner that rotates completion payload into whole ring lines in two lanes.
 module crb_dw_align (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,4 +1,4 @@
-// Output realigner: turns ring lines into packet beats that start at byte 0.
+// Output realigner that turns ring lines into packet beats starting at byte 0.
 module crb_out_align (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,4 +1,4 @@
-// Release engine: releases the head part line by line in ring order as its lines land.
+// Release engine that reads the ring in request order, line by line as the lines land.
 module crb_release #(
   parameter int TAG_WINDOW = 1024
 ) (

@@ -1,4 +1,4 @@
-// Request allocator: request skid, split into parts, tag and line allocation, context write and header build.
+// Request allocator that splits requests into parts and gives each a tag, ring lines, a context and a header.
 module crb_req_alloc #(
   parameter int TAG_WINDOW = 1024
 ) (
@@ -208,11 +208,12 @@ module crb_req_alloc #(
   logic [10:0] lines_with_part;
   logic header_room;
   logic timeout_pending;
+  logic exhausted;
   logic can_emit;
 
   assign tags_in_use = tail_pointer - head;
   assign lines_with_part = part_line_end - read_pointer;
-  assign can_emit = part_valid && !tags_in_use[TAG_BITS] && lines_with_part <= 11'd1024 && header_room && !timeout_pending;
+  assign can_emit = part_valid && !tags_in_use[TAG_BITS] && lines_with_part <= 11'd1024 && header_room && !timeout_pending && !exhausted;
   assign emit = can_emit && write_grant;
 
   assign write_valid = can_emit;
@@ -292,7 +293,6 @@ module crb_req_alloc #(
   logic settings_seen;
   logic settings_pending;
   logic [BASE_BITS-1:0] held_base;
-  logic exhausted;
   logic [WINDOWS-1:0] retired;
   logic drained;
   logic quiet;
@@ -303,8 +303,8 @@ module crb_req_alloc #(
   logic found;
   logic [BASE_BITS-1:0] choice;
 
-  // Registered, so the window search starts from flops. It can only be late, never early:
-  // a part sent in the cycle clears it.
+  // Registered, so the window search starts from flops. It can be a cycle late but never
+  // early, because a part sent in the cycle clears it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drained <= 1'b1;
