@@ -313,4 +313,4 @@ Size
      - 576
      - header entries, request skid, part register
 
-Synthesis of the whole block at 1,024 tags gives about 68,700 cells, of which 16,200 are flops, and about 63,600 at 512 tags.
+Synthesis of the whole block at 1,024 tags gives about 68,600 cells, of which 16,200 are flops, and about 64,000 at 512 tags (15,100 flops).

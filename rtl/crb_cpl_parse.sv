@@ -107,9 +107,10 @@ module crb_cpl_parse #(
       .clk_gated   (clock_entry)
     );
 
-    // Entry 0 is the head. It takes entry 1 when the skid moves up, else the port.
+    // Entry 0 is the head. It takes entry 1 when the skid moves up, else the port. A full
+    // skid takes no beat, so its count alone picks the source.
     always_ff @(posedge clock_entry) begin
-      if (entry == 0 && pop && skid_count == 2'd2) begin
+      if (entry == 0 && skid_count == 2'd2) begin
         word_q <= skid_word[1];
       end else begin
         word_q <= port_word;
@@ -534,6 +535,13 @@ module crb_cpl_parse #(
       count_error <= 2'(error_seen[0]) + 2'(error_seen[1]);
       count_timeout <= 2'(timeout_seen[0]) + 2'(timeout_seen[1]);
       timeout <= timeout_seen != 2'd0;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && skid_count == 2'd2));
     end
   end
 

@@ -59,9 +59,10 @@ module crb_data_bank (
       .clk_gated   (clock_entry)
     );
 
-    // Entry 0 takes entry 1 when the queue moves up, else the new line.
+    // Entry 0 takes entry 1 when the queue moves up, else the new line. A full queue takes
+    // no line, so its count alone picks the source.
     always_ff @(posedge clock_entry) begin
-      if (entry == 0 && dequeue && queue_count == 2'd2) begin
+      if (entry == 0 && queue_count == 2'd2) begin
         address_q <= entry_address[1];
         data_q <= entry_data[1];
       end else begin

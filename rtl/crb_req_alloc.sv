@@ -33,6 +33,8 @@ module crb_req_alloc #(
   localparam int WINDOWS = 1 << BASE_BITS;
 
   // REQUEST SKID
+  // A full skid takes no request, and a full header output takes no part, so their counts
+  // alone pick the source of their first entries.
   logic [1:0] skid_count;
   logic [1:0] skid_kept;
   logic [1:0] skid_count_next;
@@ -66,7 +68,7 @@ module crb_req_alloc #(
     );
 
     always_ff @(posedge clock_entry) begin
-      if (entry == 0 && request_pop && skid_count == 2'd2) begin
+      if (entry == 0 && skid_count == 2'd2) begin
         word_q <= skid_word[1];
       end else begin
         word_q <= port_word;
@@ -275,7 +277,7 @@ module crb_req_alloc #(
     );
 
     always_ff @(posedge clock_entry) begin
-      if (entry == 0 && header_pop && header_count == 2'd2) begin
+      if (entry == 0 && header_count == 2'd2) begin
         header_q <= header_entry[1];
       end else begin
         header_q <= header_new;
@@ -398,6 +400,14 @@ module crb_req_alloc #(
     end else begin
       req_ready <= settings_seen_next && !settings_pending_next && !timeout_pending_next && !exhausted &&
                    !settings_apply && !timeout_move && skid_count_next <= 2'd1 && (emit ? space_after : space_now);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(request_push && skid_count == 2'd2));
+      assert (!(emit && header_count == 2'd2));
     end
   end
 
