@@ -18,7 +18,10 @@ module crb_cpl_parse #(
   output logic [1:0]                            lookup_valid,
   output logic [1:0][$clog2(TAG_WINDOW)-1:0]    lookup_index,
   input  logic [1:0]                            lookup_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Queue, continuation and split serve the release engine only.
   input  logic [1:0][31:0]                      lookup_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0][$clog2(TAG_WINDOW)-1:0]    done_index,
   input  logic [1:0]                            done_lookup,
   output logic [511:0]                          beat_data,
@@ -242,7 +245,7 @@ module crb_cpl_parse #(
   logic [1:0] a_held;
   logic [1:0] a_port;
   logic [1:0][13:0] a_tag;
-  logic [1:0][31:0] a_context;
+  logic [1:0][25:0] a_context;
   logic head_lookup;
 
   assign head_lookup = skid_valid && a_pending == 2'd0;
@@ -263,7 +266,7 @@ module crb_cpl_parse #(
   // STAGE A
   logic [1:0][2:0] a_status;
   logic [1:0][12:0] a_count;
-  logic [1:0][6:0] a_lower;
+  logic [1:0][1:0] a_lower;
   logic [1:0][9:0] a_length;
   logic clock_a;
 
@@ -281,7 +284,9 @@ module crb_cpl_parse #(
     a_tag <= lane_tag_next;
     a_status <= lane_status_next;
     a_count <= lane_count_next;
-    a_lower <= lane_lower_next;
+    for (int lane = 0; lane < 2; lane++) begin
+      a_lower[lane] <= lane_lower_next[lane][1:0];
+    end
     a_length <= lane_length_next;
   end
 
@@ -327,7 +332,7 @@ module crb_cpl_parse #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (a_arriving[lane] && !a_move) begin
-        a_context[lane] <= lookup_data[a_port[lane]];
+        a_context[lane] <= lookup_data[a_port[lane]][25:0];
       end
     end
   end
@@ -360,7 +365,7 @@ module crb_cpl_parse #(
       range_ok = {1'b0, distance} < in_use;
       ended_ahead = (b_ends[0] && b_tag[0] == a_tag[lane]) || (b_ends[1] && b_tag[1] == a_tag[lane]);
       check_next[lane] = window_ok && range_ok && !done_lookup[lane] && !ended_ahead;
-      carries_last_next[lane] = {1'b0, a_count[lane]} + {12'd0, a_lower[lane][1:0]} <= {2'b0, a_length[lane], 2'b0};
+      carries_last_next[lane] = {1'b0, a_count[lane]} + {12'd0, a_lower[lane]} <= {2'b0, a_length[lane], 2'b0};
     end
   end
 
@@ -369,7 +374,7 @@ module crb_cpl_parse #(
   logic [1:0] b_carries_last;
   logic [1:0][2:0] b_status;
   logic [1:0][12:0] b_count;
-  logic [1:0][31:0] b_context;
+  logic [1:0][25:0] b_context;
   logic b_first;
   logic clock_b;
 
@@ -387,7 +392,7 @@ module crb_cpl_parse #(
     b_status <= a_status;
     b_count <= a_count;
     for (int lane = 0; lane < 2; lane++) begin
-      b_context[lane] <= a_held[lane] ? a_context[lane] : lookup_data[a_port[lane]];
+      b_context[lane] <= a_held[lane] ? a_context[lane] : lookup_data[a_port[lane]][25:0];
     end
   end
 
