@@ -1,6 +1,6 @@
 // Completion reorder buffer between the PCIe controller (west) and the DMA engines (east).
 module crb #(
-  parameter int TAG_WINDOW = 1024
+  parameter int TAG_WINDOW = 512
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
