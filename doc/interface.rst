@@ -264,7 +264,7 @@ A part ends with the completion that carries its last byte (byte count equal to 
      - Outcome
    * - successful, tag outstanding, byte count at most the part's remaining length
      - its lines are written, and it ends the part when its byte count equals its payload's bytes
-   * - successful, byte count over the part's length in bytes
+   * - successful, byte count 0 or over the part's length in bytes
      - dropped, counted in ``DROP_LENGTH_COUNT``
    * - tag not outstanding (other window, not sent, released, or ended)
      - dropped, counted in ``DROP_TAG_COUNT``
@@ -280,6 +280,7 @@ Two completions of one tag in one beat are handled in beat order, so one that fo
 A completion timeout means that the host may still answer later, while the controller already treats the tag as free.
 After one, ``req_ready`` stays 0 until nothing is outstanding.
 The core then leaves the window and takes the next one upward (modulo the number of windows) that it has not left since its reset, and drops every completion of an old window from then on.
+Parts that were accepted but not yet sent when the timeout was reported are sent with tags of the new window.
 A window is used again only after a core reset.
 When none is left, ``STATUS.WINDOWS_EXHAUSTED`` is 1 and ``req_ready`` stays 0 until a core reset.
 At 1,024 tags there are 16 windows, at 512 there are 32.
@@ -306,7 +307,9 @@ Throughput and latency
 ----------------------
 
 The ring takes two line writes and one line read a cycle.
-Under a stream of completions offered every cycle, ``cpl_tready`` falls only when a bank's write queue is full, when two completions of one beat hit one bank, when a beat completes more than two lines, or when two context lookups in one beat need one context bank.
+Under a stream of completions offered every cycle, ``cpl_tready`` falls mainly when a bank's write queue is full, when two completions of one beat hit one bank, when a beat completes more than two lines, or when two context lookups in one beat need one context bank.
+It also falls for a cycle on a beat with two error completions and while two errors wait for earlier writes to land.
+The bench judges throughput, not each cycle of ``cpl_tready``.
 On the sustained workload (512-byte reads at 64-byte alignment, completions split at random 64 or 128-byte boundaries, random order across tags, 0.5 µs round trip, ``rel_tready`` at 1) the block accepts at least 64,000 MB/s, counted as accepted beats times 64 bytes over the window.
 
 When a request is at the head, its other lines are in their banks or not owed, no other line write or read competes for a bank and ``rel_tready`` is 1, the beat that carries a completion's last byte transfers on ``rel_`` at most 15 cycles after the edge that accepted that completion's last beat.
@@ -433,12 +436,14 @@ The core's handshake outputs fall as the reset asserts, not at the next edge.
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
      - Returns ``WINDOW_BASE`` to 0 and the status copies to 0, and abandons a settings transfer.
        The core keeps the settings it has until software writes ``WINDOW_BASE`` again, and traffic goes on.
-       The first AHB transfer after release is taken normally.
+       AHB transfers are served from the third ``clk_fab`` edge after release.
    * - both
      - both lengths
      - As power-on: the core takes window 0 once both are released.
 
-An access in the first cycle after a reset ends waits for its ready: a request is taken once ``req_ready`` rises, and an AHB transfer in the first ``clk_fab`` cycle after release is served.
+An access in the first cycle after a reset ends waits for its ready on the core's ports: a request is taken once ``req_ready`` rises, and a completion once ``cpl_tready`` rises.
+The AHB port has no wait state to offer during reset, so a transfer whose address phase ends at one of the first two ``clk_fab`` edges after ``rst_fab_n`` rises is still seen by logic in reset: it completes with OKAY, a write has no effect and a read returns 0.
+The first transfer that is served has its address phase at the third edge.
 
 Test mode
 ---------

@@ -36,7 +36,7 @@ A request takes one to nine lines, and the allocator waits for nine free lines a
    * - tag context
      - ``fakeram7_256x32``
      - 4
-     - four banks (tag bits [1:0]): start line 10, offset 6, length 10, queue 4, continuation 1
+     - four banks (tag bits [1:0]): start line 10, offset 6, length 10, queue 4, continuation 1, first part of a split 1
    * - done and error bits
      - flip-flops
      - 2 x ``TAG_WINDOW``
@@ -178,7 +178,8 @@ Setup uncertainty is 3% of each period (28.3 ps, 75 ps and 150 ps) and hold unce
      - ``clk_scan`` through both muxes
 
 Each reset is asserted asynchronously and released through ``crb_reset_sync`` in its own domain.
-Every other flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Every control flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Data registers that are read only under a valid flag of their own have no reset, which saves an AND gate on each of some 9,000 datapath bits, and the four-state reset run checks that no control output is unknown after reset.
 The handshake outputs are gated after their flops by the synchronized reset, so they fall when the reset asserts.
 The reset lengths and what each reset does alone are given in the interface note.
 
