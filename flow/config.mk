@@ -36,3 +36,17 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# CORNERS
+# Repairs see the slow corner for setup and the fast one for hold. The SRAMs have one view, which both take.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/crb_flow.sdc
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 8
