@@ -1,0 +1,86 @@
+# PROJECT CHECKS
+# Targets that sign-off does not measure, each run by a script of its own on one stage of the flow.
+# CHECK_STAGE picks the stage: 6_final by default, 3_place before routing (power then rests on estimated
+# parasitics). The clock check reads the clock tree's database up to routing, then the routed one.
+include tools/poppy.mk
+
+CHECK_BUILD := build/checks
+CHECK_STAGE ?= 6_final
+CHECK_NETLIST = $(RESULTS)/$(CHECK_STAGE).v
+CHECK_DATABASE = $(RESULTS)/$(CHECK_STAGE).odb
+CHECK_SPEF = $(if $(filter 6_final,$(CHECK_STAGE)),--spef $(RESULTS)/6_final.spef)
+CLOCK_STAGE = $(if $(filter 6_final,$(CHECK_STAGE)),6_final,4_cts)
+CHECK_ENV = SIMULATE="$(SIMULATE_RUN)" SIM_THREADS=$(THREADS) LAYOUT="$(LAYOUT_RUN)"
+
+.PHONY: checks checks-cases check-scan check-reset check-clock check-cells check-power
+.NOTPARALLEL: checks checks-cases
+
+# Four threads at most for every check.
+checks checks-cases check-scan check-reset check-clock check-cells check-power: THREADS = 4
+
+checks: check-scan check-reset check-clock check-cells check-power
+
+# A check passes only on exit 0 and its own pass line. Its whole output stays in build/checks/NAME.txt.
+define run_check
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_ENV) $(2) > $(CHECK_BUILD)/$(1).txt 2>&1; status=$$?; \
+		grep '$(3)' $(CHECK_BUILD)/$(1).txt; [ $$status -eq 0 ] && grep -q '^check $(1): pass' $(CHECK_BUILD)/$(1).txt
+endef
+
+check-scan:
+	$(call run_check,scan,scripts/check_scan $(CHECK_NETLIST) $(CHECK_BUILD)/scan,^check\|^figure)
+
+check-reset:
+	$(call run_check,reset,scripts/check_reset $(CHECK_BUILD)/reset --netlist $(SYNTH_DIR)/crb.v,^check\|^figure)
+
+check-clock:
+	$(call run_check,clock,scripts/check_clock $(RESULTS)/$(CLOCK_STAGE).odb $(CHECK_BUILD)/clock \
+		$(if $(filter 6_final,$(CLOCK_STAGE)),--spef $(RESULTS)/6_final.spef),.)
+
+check-cells:
+	$(call run_check,cells,scripts/check_cells $(CHECK_DATABASE) $(CHECK_BUILD)/cells,^check\|^figure)
+
+check-power:
+	$(call run_check,power,scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CHECK_BUILD)/power $(CHECK_SPEF),^check\|^figure\|parasitics)
+
+# BAD INPUTS
+# Each case in tests/cases/scripts must make its check fail: netlist edits (.sed) for the scan check,
+# RTL patches for the reset check, and database edits (.tcl) for the others.
+CASE_BUILD := $(CHECK_BUILD)/cases
+
+define expect_failure
+	if grep -q '^check $(2): FAIL' $(3); then echo "$(1): fails as it should ($$(grep '^check $(2): FAIL' $(3) | cut -c1-150))"; \
+	else echo "$(1): passed, but should fail"; exit 1; fi
+endef
+
+# A case on a missing input would fail for the wrong reason, so the inputs must be there first.
+need = @for file in $(1); do [ -f $$file ] || { echo "checks-cases: no $$file"; exit 1; }; done
+
+checks-cases:
+	@mkdir -p $(CASE_BUILD)
+	$(call need,$(CHECK_NETLIST) $(CHECK_DATABASE) $(RESULTS)/$(CLOCK_STAGE).odb $(filter-out --spef,$(CHECK_SPEF)))
+	@for case in tests/cases/scripts/scan_*.sed; do \
+		name=$$(basename $$case .sed); \
+		sed -f $$case $(CHECK_NETLIST) > $(CASE_BUILD)/$$name.v; \
+		$(CHECK_ENV) scripts/check_scan $(CASE_BUILD)/$$name.v $(CASE_BUILD)/$$name > $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(call expect_failure,$$case,scan,$(CASE_BUILD)/$$name.txt); done
+	@for case in tests/cases/scripts/reset_*.patch; do \
+		name=$$(basename $$case .patch); \
+		rm -rf $(CASE_BUILD)/$$name && mkdir -p $(CASE_BUILD)/$$name && cp -r rtl design.json $(CASE_BUILD)/$$name/ && \
+		patch -s -p1 -d $(CASE_BUILD)/$$name < $$case || { echo "$$case: does not apply"; exit 1; }; \
+		$(CHECK_ENV) scripts/check_reset $(CASE_BUILD)/$$name/run --root $(CASE_BUILD)/$$name > $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(call expect_failure,$$case,reset,$(CASE_BUILD)/$$name.txt); done
+	@for case in tests/cases/scripts/clock_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		$(CHECK_ENV) scripts/check_clock $(RESULTS)/$(CLOCK_STAGE).odb $(CASE_BUILD)/$$name --damage $$case \
+			$(if $(filter 6_final,$(CLOCK_STAGE)),--spef $(RESULTS)/6_final.spef) > $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(call expect_failure,$$case,clock,$(CASE_BUILD)/$$name.txt); done
+	@for case in tests/cases/scripts/cells_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		$(CHECK_ENV) scripts/check_cells $(CHECK_DATABASE) $(CASE_BUILD)/$$name $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(call expect_failure,$$case,cells,$(CASE_BUILD)/$$name.txt); done
+	@for case in tests/cases/scripts/power_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/$$name $(CHECK_SPEF) \
+			--damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(call expect_failure,$$case,power,$(CASE_BUILD)/$$name.txt); done
