@@ -10,6 +10,7 @@ The whole output of each check stays in ``build/checks/NAME.txt``.
 The checks read one stage of the flow, chosen by ``CHECK_STAGE``: ``6_final`` by default, or ``3_place`` before the block is routed.
 The clock check reads the clock tree's database until the block is routed.
 ``make checks-cases`` runs every bad input in ``tests/cases/scripts``, each of which must make its check fail.
+Each check first runs on the clean input, and a case whose verdict is the same as the clean one's counts as unseen, so a check that already fails still has to see the damage.
 
 .. list-table::
    :header-rows: 1

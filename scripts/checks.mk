@@ -10,6 +10,7 @@ CHECK_NETLIST = $(RESULTS)/$(CHECK_STAGE).v
 CHECK_DATABASE = $(RESULTS)/$(CHECK_STAGE).odb
 CHECK_SPEF = $(if $(filter 6_final,$(CHECK_STAGE)),--spef $(RESULTS)/6_final.spef)
 CLOCK_STAGE = $(if $(filter 6_final,$(CHECK_STAGE)),6_final,4_cts)
+CLOCK_ARGS = $(RESULTS)/$(CLOCK_STAGE).odb $(if $(filter 6_final,$(CLOCK_STAGE)),--spef $(RESULTS)/6_final.spef)
 CHECK_ENV = SIMULATE="$(SIMULATE_RUN)" SIM_THREADS=$(THREADS) LAYOUT="$(LAYOUT_RUN)"
 
 .PHONY: checks checks-cases check-scan check-reset check-clock check-cells check-power
@@ -34,8 +35,7 @@ check-reset:
 	$(call run_check,reset,scripts/check_reset $(CHECK_BUILD)/reset --netlist $(SYNTH_DIR)/crb.v,^check\|^figure)
 
 check-clock:
-	$(call run_check,clock,scripts/check_clock $(RESULTS)/$(CLOCK_STAGE).odb $(CHECK_BUILD)/clock \
-		$(if $(filter 6_final,$(CLOCK_STAGE)),--spef $(RESULTS)/6_final.spef),.)
+	$(call run_check,clock,scripts/check_clock $(CLOCK_ARGS) $(CHECK_BUILD)/clock,.)
 
 check-cells:
 	$(call run_check,cells,scripts/check_cells $(CHECK_DATABASE) $(CHECK_BUILD)/cells,^check\|^figure)
@@ -45,12 +45,15 @@ check-power:
 
 # BAD INPUTS
 # Each case in tests/cases/scripts must make its check fail: netlist edits (.sed) for the scan check,
-# RTL patches for the reset check, and database edits (.tcl) for the others.
+# RTL patches for the reset check, and database edits (.tcl) for the others. The check first runs on the
+# clean input, and a case whose verdict is the same as that one's fails too, since its damage went unseen.
 CASE_BUILD := $(CHECK_BUILD)/cases
 
 define expect_failure
-	if grep -q '^check $(2): FAIL' $(3); then echo "$(1): fails as it should ($$(grep '^check $(2): FAIL' $(3) | cut -c1-150))"; \
-	else echo "$(1): passed, but should fail"; exit 1; fi
+	verdict=$$(grep '^check $(2): ' $(3)); clean=$$(grep '^check $(2): ' $(CASE_BUILD)/clean_$(2).txt); \
+	if [ "$${verdict#check $(2): FAIL}" = "$$verdict" ]; then echo "$(1): passed, but should fail"; exit 1; \
+	elif [ "$$verdict" = "$$clean" ]; then echo "$(1): fails only as the clean input does"; exit 1; \
+	else echo "$(1): fails as it should ($$(echo "$$verdict" | cut -c1-150))"; fi
 endef
 
 # A case on a missing input would fail for the wrong reason, so the inputs must be there first.
@@ -59,27 +62,32 @@ need = @for file in $(1); do [ -f $$file ] || { echo "checks-cases: no $$file"; 
 checks-cases:
 	@mkdir -p $(CASE_BUILD)
 	$(call need,$(CHECK_NETLIST) $(CHECK_DATABASE) $(RESULTS)/$(CLOCK_STAGE).odb $(filter-out --spef,$(CHECK_SPEF)))
-	@for case in tests/cases/scripts/scan_*.sed; do \
+	@$(CHECK_ENV) scripts/check_scan $(CHECK_NETLIST) $(CASE_BUILD)/clean_scan > $(CASE_BUILD)/clean_scan.txt 2>&1; \
+	for case in tests/cases/scripts/scan_*.sed; do \
 		name=$$(basename $$case .sed); \
 		sed -f $$case $(CHECK_NETLIST) > $(CASE_BUILD)/$$name.v; \
 		$(CHECK_ENV) scripts/check_scan $(CASE_BUILD)/$$name.v $(CASE_BUILD)/$$name > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,scan,$(CASE_BUILD)/$$name.txt); done
-	@for case in tests/cases/scripts/reset_*.patch; do \
+	@$(CHECK_ENV) scripts/check_reset $(CASE_BUILD)/clean_reset > $(CASE_BUILD)/clean_reset.txt 2>&1; \
+	for case in tests/cases/scripts/reset_*.patch; do \
 		name=$$(basename $$case .patch); \
 		rm -rf $(CASE_BUILD)/$$name && mkdir -p $(CASE_BUILD)/$$name && cp -r rtl design.json $(CASE_BUILD)/$$name/ && \
 		patch -s -p1 -d $(CASE_BUILD)/$$name < $$case || { echo "$$case: does not apply"; exit 1; }; \
 		$(CHECK_ENV) scripts/check_reset $(CASE_BUILD)/$$name/run --root $(CASE_BUILD)/$$name > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,reset,$(CASE_BUILD)/$$name.txt); done
-	@for case in tests/cases/scripts/clock_*.tcl; do \
+	@$(CHECK_ENV) scripts/check_clock $(CLOCK_ARGS) $(CASE_BUILD)/clean_clock > $(CASE_BUILD)/clean_clock.txt 2>&1; \
+	for case in tests/cases/scripts/clock_*.tcl; do \
 		name=$$(basename $$case .tcl); \
-		$(CHECK_ENV) scripts/check_clock $(RESULTS)/$(CLOCK_STAGE).odb $(CASE_BUILD)/$$name --damage $$case \
-			$(if $(filter 6_final,$(CLOCK_STAGE)),--spef $(RESULTS)/6_final.spef) > $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(CHECK_ENV) scripts/check_clock $(CLOCK_ARGS) $(CASE_BUILD)/$$name --damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,clock,$(CASE_BUILD)/$$name.txt); done
-	@for case in tests/cases/scripts/cells_*.tcl; do \
+	@$(CHECK_ENV) scripts/check_cells $(CHECK_DATABASE) $(CASE_BUILD)/clean_cells > $(CASE_BUILD)/clean_cells.txt 2>&1; \
+	for case in tests/cases/scripts/cells_*.tcl; do \
 		name=$$(basename $$case .tcl); \
 		$(CHECK_ENV) scripts/check_cells $(CHECK_DATABASE) $(CASE_BUILD)/$$name $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,cells,$(CASE_BUILD)/$$name.txt); done
-	@for case in tests/cases/scripts/power_*.tcl; do \
+	@$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/clean_power $(CHECK_SPEF) \
+		> $(CASE_BUILD)/clean_power.txt 2>&1; \
+	for case in tests/cases/scripts/power_*.tcl; do \
 		name=$$(basename $$case .tcl); \
 		$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/$$name $(CHECK_SPEF) \
 			--damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
