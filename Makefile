@@ -37,8 +37,13 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_f
 	flow/setrc.tcl flow/plan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
 PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/write_def.tcl
+CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/clock_util.tcl flow/post_cts.tcl \
+	flow/clock_report.tcl
+ROUTE_INPUTS = $(ORFS_HOME)/cts.stamp
+ECO_INPUTS = $(ORFS_HOME)/route.stamp flow/eco.tcl
+FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.tcl flow/clock_util.tcl
 
-.PHONY: synth floorplan place early report congestion picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
+.PHONY: synth floorplan place cts route eco finish early report congestion picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -54,6 +59,24 @@ place: floorplan
 	$(call stage,$(PLACE_INPUTS),$(ORFS_HOME)/place.stamp,place,\
 		$(ORFS) do-place && \
 		RESULTS_DIR=$(RESULTS) STAGE=3_place $(LAYOUT_RUN) flow/write_def.tcl > $(ORFS_HOME)/write_def.log 2>&1)
+
+cts: place
+	$(call stage,$(CTS_INPUTS),$(ORFS_HOME)/cts.stamp,cts,\
+		$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 && grep '^clock:\|^sram_clock:' $(BUILD)/cts.log)
+
+route: cts
+	$(call stage,$(ROUTE_INPUTS),$(ORFS_HOME)/route.stamp,route,\
+		$(ORFS) do-route > $(BUILD)/route.log 2>&1 && cp $(RESULTS)/5_route.odb $(RESULTS)/5_routed.odb)
+
+# The ECO repairs what routing left, on the routed database, and hands 5_route.odb to the finish.
+eco: route
+	$(call stage,$(ECO_INPUTS),$(ORFS_HOME)/eco.stamp,eco,\
+		$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl > $(BUILD)/eco.log 2>&1 && grep '^eco:' $(BUILD)/eco.log)
+
+finish: eco
+	$(call stage,$(FINISH_INPUTS),$(ORFS_HOME)/finish.stamp,finish,\
+		rm -f $(RESULTS)/6_* && $(ORFS) do-finish do-gds > $(BUILD)/finish.log 2>&1 && \
+		grep '^final:\|^clock:' $(BUILD)/finish.log)
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, in every mode.

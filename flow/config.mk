@@ -50,3 +50,6 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 8
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_report.tcl
