@@ -430,7 +430,8 @@ The core's handshake outputs fall as the reset asserts, not at the next edge.
    * - ``rst_core_n`` alone
      - 8 ``clk_core`` cycles, with ``clk_core`` running
      - Drops every outstanding request, empties the ring, clears the counters and the record of windows left, and abandons a header or packet in progress (``rel_tvalid`` falls without ``rel_tlast``, so the DMA engines are reset with it, and the controller's user reset comes with it, so no completion from before it returns).
-       After release the core asks for the settings; ``req_ready`` rises once they have arrived, within 40 ``clk_fab`` cycles with the fabric out of reset.
+       The core asks for the settings from the moment its reset asserts and takes the first value that the fabric sends after release; ``req_ready`` rises once it has arrived, within 40 ``clk_fab`` cycles with the fabric out of reset.
+       A ``WINDOW_BASE`` write during the core's reset follows as an ordinary write, so requests accepted before ``SETTINGS_BUSY`` falls may still use the earlier value.
        ``cpl_tready`` is 1 from the third edge after release, and a completion taken then is checked and dropped.
    * - ``rst_fab_n`` alone
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
