@@ -1,6 +1,7 @@
 PROJECT_ROOT := $(CURDIR)
 BUILD := build/flow
 THREADS := 8
+PYTHON_EXE ?= python3
 SHELL := /bin/bash
 
 include tools/tools.mk
@@ -41,9 +42,11 @@ CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/cloc
 	flow/clock_report.tcl
 ROUTE_INPUTS = $(ORFS_HOME)/cts.stamp
 ECO_INPUTS = $(ORFS_HOME)/route.stamp flow/eco.tcl
-FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.tcl flow/clock_util.tcl
+FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.tcl flow/clock_util.tcl flow/gds_pins.py
+VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
+VIEWS := $(BUILD)/views
 
-.PHONY: synth floorplan place cts route eco finish early report congestion picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
+.PHONY: synth floorplan place cts route eco finish views signoff early report congestion picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -76,7 +79,27 @@ eco: route
 finish: eco
 	$(call stage,$(FINISH_INPUTS),$(ORFS_HOME)/finish.stamp,finish,\
 		rm -f $(RESULTS)/6_* && $(ORFS) do-finish do-gds > $(BUILD)/finish.log 2>&1 && \
-		grep '^final:\|^clock:' $(BUILD)/finish.log)
+		$(PYTHON_EXE) flow/gds_pins.py $(RESULTS)/6_final.gds >> $(BUILD)/finish.log 2>&1 && \
+		grep '^final:\|^clock:\|^gds_pins:' $(BUILD)/finish.log)
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, a Liberty model and a SPEF file for each corner, and the constraints by mode.
+views: finish
+	$(call stage,$(VIEWS_INPUTS),$(VIEWS)/stamp,views,\
+		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(VIEWS)/crb_model.sdc && \
+		for view in slow fast func shift; do \
+			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(VIEWS) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
+				> $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; done && \
+		cp $(RESULTS)/6_final.gds $(VIEWS)/crb.gds)
+
+# SIGN-OFF
+# Everything again from a clean build, the sign-off command in both modes with every check, then the project's
+# own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff:
+	$(MAKE) clean
+	$(MAKE) views
+	status=0; signoff run signoff/crb.toml $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) checks || status=1; exit $$status
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, in every mode.
@@ -143,4 +166,4 @@ eqcheck: place
 	@tail -1 $(BUILD)/eqcheck/run.log
 
 clean:
-	rm -rf $(BUILD)/synth $(ORFS_HOME)
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS)
