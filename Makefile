@@ -167,3 +167,17 @@ eqcheck: place
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS)
+
+# TEST
+# What CI runs on every landing: the sign-off's checks of the sources and the bench, with mutants, then the
+# flow through placement with its own checks and the equivalence proof, then the early sign-off on the
+# placed layout.
+.PHONY: test test-bench
+
+test: test-bench ci early
+
+test-bench:
+	signoff run signoff/crb.toml --only lock,design,bench,mutants --out build/signoff/ci
+
+# PROJECT CHECKS
+include scripts/checks.mk
