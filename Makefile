@@ -46,7 +46,7 @@ FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.t
 VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: synth floorplan place cts route eco finish views signoff early report congestion picture check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
+.PHONY: synth floorplan place cts route eco finish views signoff early report congestion picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -124,6 +124,11 @@ picture: place
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$(BUILD)/place_large.png WIDTH=1600 \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/place_large.png -resize 500x -colors 64 runs/crb_place.png
+
+picture-route: finish
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/route_large.png WIDTH=1600 \
+		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_route.log 2>&1
+	convert $(BUILD)/route_large.png -resize 500x -colors 64 runs/crb_route.png
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: place

@@ -75,6 +75,8 @@ foreach name $macros {
     set mouth [clock_driver $pin]
     set head [clock_driver [get_pins $mouth/A]]
     unset_dont_touch [get_cells [list $head $mouth]]
+    set before [format "slow %+.1f ps, fast %+.1f ps" [expr {[clock_arrival $pin slow] - $register_mean(slow)}] \
+        [expr {[clock_arrival $pin fast] - $register_mean(fast)}]]
     set error [schedule_error $pin]
     set made {}
     while {[llength $made] < 6} {
@@ -99,7 +101,8 @@ foreach name $macros {
     }
     set_dont_touch [get_cells $branch]
     incr changed [llength $made]
-    puts [format "eco: %s %s, slow %+.1f ps, fast %+.1f ps" $name [expr {[llength $made] ? [join $made ", "] : "unchanged"}] \
+    puts [format "eco: %s from %s by %s to slow %+.1f ps, fast %+.1f ps" $name $before \
+        [expr {[llength $made] ? [join $made ", "] : "no change"}] \
         [expr {[clock_arrival $pin slow] - $register_mean(slow)}] [expr {[clock_arrival $pin fast] - $register_mean(fast)}]]
 }
 
