@@ -63,3 +63,30 @@ Runs that decided something have a record beside this table.
      - not run
      - 11,712
      - ``first_placement.rst``
+   * - TAG_WINDOW 512, first clock tree and route, sign-off of every check
+     - GDS
+     - -9.8 (sign-off, scan_in[4])
+     - -15.3
+     - -398 (shift, SS); +8.1 (func, FF)
+     - none
+     - 0 (router), deck passes
+     - 11,930
+     - ``first_route.rst``, ``signoff_first.rst``
+   * - SRAM branches sized again on extracted wires by the ECO
+     - GDS
+     - +3.8 (flow, SS)
+     - 0
+     - -22.0 (flow, FF, scan_in[15])
+     - none
+     - 0 (router)
+     - 11,928
+     - ``first_route.rst``
+   * - Scan and shift port delays from the mean clock arrival, on copies of the constraints
+     - GDS, sign-off of slack, sdc, electrical and clocks
+     - +58.6 (sign-off)
+     - 0
+     - -15.5 (shift, FF, 10 endpoints); func met
+     - none
+     - 0 (router)
+     - 11,869
+     - ``signoff_first.rst``

@@ -1,0 +1,69 @@
+First whole sign-off
+====================
+
+The first routed layout at ``TAG_WINDOW`` = 512 (before the ECO sized the SRAM branches) went through ``signoff run signoff/crb.toml``, every check in both modes.
+It took 25 minutes on the shared machine.
+Placement, macros, grid, routing, IR drop (2.68% at 3%), power (125.7 mW, 93.5 mW of it in the macros), DRC, LVS, equivalence, crossings, clocks, electrical, parasitics, corners, constrained and exceptions passed.
+These failed::
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 10 constant outputs not listed under [[allow]] what = "constant_output": ahb_hrdata[19], ...
+            fail unread_input: 30 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[0], ...
+    FAIL  slack        38 of 42 items passed
+            fail setup/func/SS: -0.009782 ns (at least 0), scan_in[4] to u_data_buf.u_bank2.g_entry[0].data_q[206]$_DFF_P_/SI; 2 of 32647 endpoints miss
+            fail hold/shift/SS: -0.39814 ns (at least 0), ahb_hwdata[4] to u_regs.window_base_q[4]$_DFFE_PP_/D; 2836 of 32646 endpoints miss
+            fail hold/shift/TT: -0.30817 ns ...; 2837 of 32646 endpoints miss
+            fail hold/shift/FF: -0.25548 ns ...; 2837 of 32646 endpoints miss
+    FAIL  sdc          18 of 22 items passed
+            fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 12 more: [-0.279, -0.09104] ns against the mean clock arrival at SS
+            fail output_delay/func: scan_out[0], ... [0.279, 0.467] ns against the mean clock arrival at SS
+            fail input_delay/shift: ahb_haddr[10], ahb_haddr[11], ahb_haddr[2] and 624 more: [-0.4448, 0.5552] ns against the mean clock arrival at SS
+            fail output_delay/shift: ahb_hrdata[0], ... and 735 more: [0.4448, 1.445] ns against the mean clock arrival at SS
+    ERROR record       runs/signoff.csv has no row for crb
+
+The bench's resets run failed too, and with it coverage, mutants and the gate-level runs; the bench was mended later the same day.
+
+Diagnosis
+---------
+
+The slack and ``sdc`` failures have one cause.
+The functional constraints give the scan ports, and the shift constraints every port, a delay from the ideal clock edge (``-clock clk_scan``), while the other ports count from the registers' mean arrival (``at_mean_arrival``).
+With the tree in place the registers see ``clk_scan`` 445 ps after its edge at SS, so a port input with a minimum delay of 0 misses hold by that much less its own path.
+In the flow the same ideal edge made hold repair put up to 16 buffers on a ``scan_in`` port, which then cost the functional mode its setup on that port.
+
+A trial on copies of the three constraint files, with every scan and shift port delay counted from ``at_mean_arrival``, went through the whole flow and a sign-off of ``slack``, ``sdc``, ``electrical`` and ``clocks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Constraints as committed
+     - Trial
+   * - setup, func, SS
+     - -9.8 ps (2 endpoints)
+     - +58.6 ps
+   * - hold, shift, SS / FF
+     - -398 / -255 ps (2,837 endpoints)
+     - met / -15.5 ps (10 endpoints)
+   * - hold, func, FF
+     - +8.1 ps
+     - met
+   * - sdc
+     - 4 items fail
+     - pass
+   * - hold buffers
+     - 7.2% of cell area
+     - 6.8%
+
+The ten endpoints left in the trial are AHB inputs into ``u_regs.window_base_q``, which only the shift constraints time from the ports, so no repair in the flow sees them.
+Giving the flow's SDC the shift mode's port delays as well (``-add_delay``, from the mean arrival of ``clk_scan``) would let repair mend them.
+The constraint files are not changed by this run.
+
+The structure failures are ports: ten read-data bits that the registers never drive and thirty address, transfer and write-data bits that nothing reads.
+They need either RTL that uses them or ``[[allow]]`` entries with reasons in the sign-off configuration.
+
+Not checked
+-----------
+
+- The record check needs a run with ``--record``, which comes with the next whole run.
+- The fault list is empty, so the faults check did not run.
