@@ -58,7 +58,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 5,
     "plusargs": [
       "+test=smoke",
       "+test=random",

@@ -80,3 +80,5 @@ reason = "held words of the settings transfer and the status snapshot, stable fr
 # POWER
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
