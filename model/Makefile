@@ -1,5 +1,6 @@
 BUILD := ../build/model
-RUN := BUILD=$(BUILD) TIMEOUT=300 sh run.sh
+RUMUR := rumur
+RUN := BUILD=$(BUILD) RUMUR=$(RUMUR) TIMEOUT=300 sh run.sh
 
 # Counterexamples are searched on one thread for shortest, repeatable traces,
 # with the block's own indexes and the checks at the ports only.
@@ -8,11 +9,11 @@ TRACE := INTERNAL_CHECKS=false CANONICAL=false
 PROOFS := messages pipeline pipeline_landed_only pipeline_rank_only
 COUNTEREXAMPLES := messages_error_wait messages_sticky_error \
   messages_timeout_move messages_ended_drop messages_settings_idle \
-  pipeline_stale_prefetch pipeline_done_early pipeline_early_header \
-  pipeline_early_tlast
+  pipeline_stale_prefetch pipeline_early_error pipeline_early_header \
+  pipeline_next_context_tlast
 
 .NOTPARALLEL:
-.PHONY: all tools proofs counterexamples clean $(PROOFS) $(COUNTEREXAMPLES)
+.PHONY: all tools proofs counterexamples wide clean $(PROOFS) $(COUNTEREXAMPLES)
 
 all: proofs counterexamples
 
@@ -21,7 +22,7 @@ proofs: $(PROOFS)
 counterexamples: $(COUNTEREXAMPLES)
 
 tools:
-	@command -v rumur > /dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) is not installed (Debian package rumur)"; exit 1; }
 	@command -v cc > /dev/null || { echo "model: no C compiler"; exit 1; }
 	@command -v timeout > /dev/null || { echo "model: no timeout command"; exit 1; }
 
@@ -34,10 +35,14 @@ pipeline: tools
 
 # Either half of the fix for the stale prefetch is enough on its own.
 pipeline_landed_only: tools
-	@$(RUN) $@ crb_pipeline.m 4 pass LINES=4 RULE_WRITE_OVER_PREFETCH=false
+	@$(RUN) $@ crb_pipeline.m 4 pass RULE_WRITE_OVER_PREFETCH=false
 
 pipeline_rank_only: tools
-	@$(RUN) $@ crb_pipeline.m 4 pass LINES=4 RULE_PREFETCH_LANDED=false
+	@$(RUN) $@ crb_pipeline.m 4 pass RULE_PREFETCH_LANDED=false
+
+# Six ring lines run close to the time limit, so they stay out of all.
+wide: tools
+	@$(RUN) pipeline_wide crb_pipeline.m 4 pass LINES=6
 
 # COUNTEREXAMPLES
 messages_error_wait: tools
@@ -62,19 +67,19 @@ messages_settings_idle: tools
 
 pipeline_stale_prefetch: tools
 	@$(RUN) $@ crb_pipeline.m 1 "prefetch read a stale context" \
-	  CANONICAL=false LINES=4 RULE_PREFETCH_LANDED=false RULE_WRITE_OVER_PREFETCH=false
+	  CANONICAL=false RULE_PREFETCH_LANDED=false RULE_WRITE_OVER_PREFETCH=false
 
-pipeline_done_early: tools
+pipeline_early_error: tools
 	@$(RUN) $@ crb_pipeline.m 1 "released data is not the request's" \
-	  $(TRACE) LINES=4 RULE_DONE_AFTER_LANDING=false
+	  $(TRACE) RULE_ERROR_WAIT=false
 
 pipeline_early_header: tools
 	@$(RUN) $@ crb_pipeline.m 1 "released data is not the request's" \
-	  $(TRACE) LINES=4 RULE_HEADER_AFTER_CONTEXT=false
+	  $(TRACE) RULE_HEADER_AFTER_CONTEXT=false
 
-pipeline_early_tlast: tools
+pipeline_next_context_tlast: tools
 	@$(RUN) $@ crb_pipeline.m 1 "tlast on the wrong beat" \
-	  $(TRACE) LINES=4 RULE_TLAST_WAITS=false
+	  $(TRACE) RULE_SPLIT_BIT=false
 
 clean:
 	rm -rf $(BUILD)

@@ -1,26 +1,28 @@
 -- SIZES
 -- Two data banks and two context banks are the fewest at which both kinds of
--- bank conflict occur. Four tags and six lines hold three parts of two lines,
--- and let the ring and the tag window wrap while the previous occupant of an
--- index or a line is still being released.
+-- bank conflict occur. Four tags and four lines let the ring and the tag
+-- window wrap while the previous occupant of an index or a line is still
+-- being released. Six lines, which hold three parts of two lines, take about
+-- ten times as long and are run on their own.
 const
   TAGS: 4;                    -- tag window
   CBANKS: 2;                  -- tag-context banks, tag bit 0
-  LINES: 6;                   -- ring lines
+  LINES: 4;                   -- ring lines
   BANKS: 2;                   -- data banks, line bit 0
   MAXLEN: 2;                  -- longest part in lines
   QDEPTH: 2;                  -- write queue of a data bank
-  INPUT: 3;                   -- input register and two-beat skid
-  PREFETCH: 2;                -- context prefetch queue
-  LOOKAHEAD: 3;               -- done bits looked up: head and the next two
+  SKID: 2;                    -- input skid in beats
+  PREFETCH: 2;                -- context queue of the release engine
+  WAITS: 2;                   -- errors waiting for earlier writes
 
 -- RULES UNDER TEST
+-- Each can be turned off to reproduce the counterexample that it closes.
 const
-  RULE_PREFETCH_LANDED: true;     -- prefetch reads only contexts whose write landed
+  RULE_PREFETCH_LANDED: true;     -- the prefetch reads only contexts that have landed
   RULE_WRITE_OVER_PREFETCH: true; -- the allocator write ranks above the prefetch
-  RULE_DONE_AFTER_LANDING: true;  -- done needs every write of the tag landed
+  RULE_ERROR_WAIT: true;          -- an error waits for the earlier writes of its part
   RULE_HEADER_AFTER_CONTEXT: true; -- a header leaves once its context has landed
-  RULE_TLAST_WAITS: true;         -- a part's last line waits for the next context
+  RULE_SPLIT_BIT: true;           -- tlast comes from the head's own split bit
 
 -- CHECKING
 const
@@ -28,11 +30,12 @@ const
   CANONICAL: true;            -- rotate tags and lines so that the head is at 0
 
 -- LEFT OUT
--- The controller here sends only completions that pass the tag check, and
--- rel_tready stays 1, so the read data, output realigner and output registers
--- are a fixed delay and are not modelled. A completion is taken in the beat
--- that finishes its lines. A written bit is seen one edge earlier than in the
--- pipeline budget. The message model covers drops, windows and the error flag.
+-- The controller here sends only completions that pass the tag check, so the
+-- done bit, which serves that check alone, is not modelled; the message model
+-- covers drops, windows and the error flag. rel_tready stays 1, so the read
+-- mux, line queue and output register are a fixed delay and are left out. A
+-- completion is taken in the beat that finishes its lines, and its lookup is
+-- issued as it leaves stage A rather than from the skid head.
 
 type
   Tag: 0..TAGS-1;
@@ -43,17 +46,17 @@ type
   Count: 0..MAXLEN;
   Offset: 0..MAXLEN-1;
   SlotIndex: 0..1;
+  WaitIndex: 0..WAITS-1;
   Seq: 0..TAGS-1;
   Kind: 0..2;                 -- completion of one line, of two, or error status
 
-  -- A completion as it leaves the parser: its tag and the lines it finishes.
+  -- A completion after the parser: its tag and the lines it finishes.
   Completion: record
     valid: boolean;
     tag: Tag;
     first: Offset;            -- first line within its part
-    count: Length;            -- lines it finishes
+    count: Length;
     err: boolean;
-    ends: boolean;            -- carries the last byte or an error status
   end;
 
   Beat: array [SlotIndex] of Completion;
@@ -76,7 +79,8 @@ type
   Context: record
     start: Line;
     lines: Length;
-    cont: boolean;
+    cont: boolean;            -- second part of a split request
+    split: boolean;           -- first part of a split request
     fresh: boolean;           -- ghost, written for the part that holds the index now
   end;
 
@@ -85,35 +89,40 @@ type
     start: Line;
     lines: Length;
     cont: boolean;
+    split: boolean;
     seq: Seq;                 -- ghost, request number after the head's
-    ended: boolean;           -- done bit: the ending completion has been parsed
     err: boolean;             -- error bit
     owed: boolean;            -- the header has left and data is owed
     sent: Count;
   end;
 
-  LineState: record
-    written: boolean;
-    data: TagOrNone;          -- ghost, the part that wrote it
-    owner: TagOrNone;         -- ghost, the part that holds it
+  -- An error holds, per bank, the writes queued ahead of it.
+  Wait: record
+    valid: boolean;
+    tag: Tag;
+    ahead: array [Bank] of 0..QDEPTH;
   end;
 
-  Flag: record
-    done: boolean;
-    err: boolean;
+  LineState: record
+    written: boolean;
+    data: TagOrNone;          -- ghost, the part whose data is in the macro
+    owner: TagOrNone;         -- ghost, the part that holds the line
   end;
 
 var
   -- completion path
-  input: array [0..INPUT-1] of Beat;
-  inputCount: 0..INPUT;
+  skid: array [0..SKID-1] of Beat;
+  skidCount: 0..SKID;
   ready: boolean;             -- cpl_tready flop
-  parsed: Beat;               -- edge 2
-  located: array [SlotIndex] of Located;   -- edge 3
-  lineWrites: array [0..3] of Write;       -- edge 4, in beat order
+  stageA: Beat;
+  stageB: array [SlotIndex] of Located;
+  lineWrites: array [0..3] of Write;   -- stage C, in beat order
   lineCount: 0..4;
+  errors: array [SlotIndex] of TagOrNone;   -- stage C error events
   queue: array [Bank] of array [0..QDEPTH-1] of Write;
   queueCount: array [Bank] of 0..QDEPTH;
+  landed: array [Bank] of Write;       -- bank write whose written bit is set next
+  waiting: array [WaitIndex] of Wait;
 
   -- tables
   context: array [Tag] of Context;
@@ -133,8 +142,8 @@ var
   prefetchCount: 0..PREFETCH;
   writtenBase: Line;          -- registered index of the written-bit lookup
   writtenView: array [0..1] of boolean;
-  doneBase: Tag;              -- registered index of the done-bit lookup
-  doneView: array [0..LOOKAHEAD-1] of Flag;
+  errorBase: Tag;             -- registered index of the error-bit lookup
+  errorView: array [0..1] of boolean;
 
   nextSeq: Seq;               -- ghost
   expectSeq: Seq;             -- ghost
@@ -162,11 +171,11 @@ begin
 end;
 
 -- LOOKUPS
--- True while a line write of the tag is between the parser and its bank.
+-- True while a line write of the tag is between the parser and its written bit.
 function inFlight(t: Tag): boolean;
 begin
   for s: SlotIndex do
-    if located[s].valid & located[s].tag = t & !located[s].err then
+    if stageB[s].valid & stageB[s].tag = t & !stageB[s].err then
       return true;
     end;
   end;
@@ -181,16 +190,11 @@ begin
         return true;
       end;
     end;
+    if landed[b].valid & landed[b].tag = t then
+      return true;
+    end;
   end;
   return false;
-end;
-
-function doneNow(t: Tag): boolean;
-begin
-  if !part[t].used | !part[t].ended then
-    return false;
-  end;
-  return !RULE_DONE_AFTER_LANDING | !inFlight(t);
 end;
 
 function freeLines(): 0..LINES;
@@ -211,8 +215,8 @@ begin
 end;
 
 -- CONTROLLER
--- kind is 0 for a completion finishing one line, 1 for two, 2 for an error
--- status; the second slot may follow the first for the same tag.
+-- A slot of the second kind finishes two lines, one of the third kind is an
+-- error status. The second slot may follow the first for the same tag.
 function slotLegal(t: TagOrNone; kind: Kind; before: Count; beforeEnds: boolean): boolean;
 begin
   if t = TAGS then
@@ -236,7 +240,6 @@ begin
     undefine c.first;
     undefine c.count;
     undefine c.err;
-    undefine c.ends;
     return c;
   end;
   c.valid := true;
@@ -245,25 +248,20 @@ begin
     undefine c.first;
     undefine c.count;
     c.err := true;
-    c.ends := true;
   else
     c.first := part[t].sent + before;
     c.count := kind + 1;
     c.err := false;
-    c.ends := part[t].sent + before + kind + 1 = part[t].lines;
   end;
   return c;
 end;
 
 procedure owe(t: Tag; kind: Kind);
 begin
-  if kind = 2 then
-    part[t].owed := false;
-    undefine part[t].sent;
-    return;
+  if kind != 2 then
+    part[t].sent := part[t].sent + kind + 1;
   end;
-  part[t].sent := part[t].sent + kind + 1;
-  if part[t].sent = part[t].lines then
+  if kind = 2 | part[t].sent = part[t].lines then
     part[t].owed := false;
     undefine part[t].sent;
   end;
@@ -277,7 +275,6 @@ begin
   undefine c.first;
   undefine c.count;
   undefine c.err;
-  undefine c.ends;
 end;
 
 procedure clearLocated(var c: Located);
@@ -296,11 +293,19 @@ begin
   undefine w.tag;
 end;
 
+procedure clearWait(var w: Wait);
+begin
+  w.valid := false;
+  undefine w.tag;
+  undefine w.ahead;
+end;
+
 procedure clearContext(var c: Context);
 begin
   undefine c.start;
   undefine c.lines;
   undefine c.cont;
+  undefine c.split;
   c.fresh := false;
 end;
 
@@ -310,8 +315,8 @@ begin
   undefine part[t].start;
   undefine part[t].lines;
   undefine part[t].cont;
+  undefine part[t].split;
   undefine part[t].seq;
-  part[t].ended := false;
   part[t].err := false;
   part[t].owed := false;
   undefine part[t].sent;
@@ -331,6 +336,14 @@ begin
   return (l + LINES - shift) % LINES;
 end;
 
+procedure rotWrite(var w: Write; byTag: Tag; byLine: Line);
+begin
+  if w.valid then
+    w.tag := rotTag(w.tag, byTag);
+    w.line := rotLine(w.line, byLine);
+  end;
+end;
+
 procedure canon();
 var byTag: Tag;
 var byLine: Line;
@@ -339,6 +352,8 @@ var contexts: array [Tag] of Context;
 var lines: array [Line] of LineState;
 var queues: array [Bank] of array [0..QDEPTH-1] of Write;
 var counts: array [Bank] of 0..QDEPTH;
+var landings: array [Bank] of Write;
+var ahead: array [Bank] of 0..QDEPTH;
 begin
   if !CANONICAL then
     return;
@@ -347,6 +362,7 @@ begin
   byTag := head;
   byLine := readLine;
 
+  -- tags
   for t: Tag do
     parts[t] := part[(t + byTag) % TAGS];
     contexts[t] := context[(t + byTag) % TAGS];
@@ -362,7 +378,33 @@ begin
       context[t].start := rotLine(context[t].start, byLine);
     end;
   end;
+  for i: 0..SKID-1 do
+    for s: SlotIndex do
+      if i < skidCount & skid[i][s].valid then
+        skid[i][s].tag := rotTag(skid[i][s].tag, byTag);
+      end;
+    end;
+  end;
+  for s: SlotIndex do
+    if stageA[s].valid then
+      stageA[s].tag := rotTag(stageA[s].tag, byTag);
+    end;
+    if stageB[s].valid then
+      stageB[s].tag := rotTag(stageB[s].tag, byTag);
+      if !stageB[s].err then
+        stageB[s].line := rotLine(stageB[s].line, byLine);
+      end;
+    end;
+    if errors[s] != TAGS then
+      errors[s] := rotTag(errors[s], byTag);
+    end;
+  end;
+  errorBase := rotTag(errorBase, byTag);
+  nextSeq := (nextSeq + TAGS - expectSeq) % TAGS;
+  expectSeq := 0;
+  head := 0;
 
+  -- lines, and the banks with them
   for l: Line do
     lines[l] := ring[(l + byLine) % LINES];
   end;
@@ -371,85 +413,70 @@ begin
     if ring[l].owner != TAGS then
       ring[l].owner := rotTag(ring[l].owner, byTag);
     end;
-    if ring[l].written then
+    if !isundefined(ring[l].data) then
       ring[l].data := rotTag(ring[l].data, byTag);
-    end;
-  end;
-
-  for i: 0..INPUT-1 do
-    for s: SlotIndex do
-      if i < inputCount & input[i][s].valid then
-        input[i][s].tag := rotTag(input[i][s].tag, byTag);
-      end;
-    end;
-  end;
-  for s: SlotIndex do
-    if parsed[s].valid then
-      parsed[s].tag := rotTag(parsed[s].tag, byTag);
-    end;
-    if located[s].valid then
-      located[s].tag := rotTag(located[s].tag, byTag);
-      if !located[s].err then
-        located[s].line := rotLine(located[s].line, byLine);
-      end;
     end;
   end;
   for i: 0..3 do
     if i < lineCount then
-      lineWrites[i].tag := rotTag(lineWrites[i].tag, byTag);
-      lineWrites[i].line := rotLine(lineWrites[i].line, byLine);
+      rotWrite(lineWrites[i], byTag, byLine);
     end;
   end;
   for b: Bank do
     queues[b] := queue[(b + byLine) % BANKS];
     counts[b] := queueCount[(b + byLine) % BANKS];
+    landings[b] := landed[(b + byLine) % BANKS];
   end;
   queue := queues;
   queueCount := counts;
+  landed := landings;
   for b: Bank do
     for i: 0..QDEPTH-1 do
       if i < queueCount[b] then
-        queue[b][i].tag := rotTag(queue[b][i].tag, byTag);
-        queue[b][i].line := rotLine(queue[b][i].line, byLine);
+        rotWrite(queue[b][i], byTag, byLine);
       end;
     end;
+    rotWrite(landed[b], byTag, byLine);
   end;
-
+  for k: WaitIndex do
+    if waiting[k].valid then
+      waiting[k].tag := rotTag(waiting[k].tag, byTag);
+      for b: Bank do
+        ahead[b] := waiting[k].ahead[(b + byLine) % BANKS];
+      end;
+      waiting[k].ahead := ahead;
+    end;
+  end;
   for i: 0..PREFETCH-1 do
     if i < prefetchCount then
       prefetched[i].start := rotLine(prefetched[i].start, byLine);
     end;
   end;
   writtenBase := rotLine(writtenBase, byLine);
-  doneBase := rotTag(doneBase, byTag);
   tailLine := rotLine(tailLine, byLine);
   readLine := 0;
-  head := 0;
-  nextSeq := (nextSeq + TAGS - expectSeq) % TAGS;
-  expectSeq := 0;
 end;
 
 -- ONE CYCLE
 -- Every decision below reads the registers as they stand at the start of the
 -- cycle, as the hardware does, and the new values are written at the end.
 procedure cycle(request: 0..3; beat: Beat);
-var nextDone: array [0..LOOKAHEAD-1] of Flag;
 var nextWritten: array [0..1] of boolean;
-var headDone: Flag;
-var headLines: Length;
+var nextError: array [0..1] of boolean;
+var headError: boolean;
 var readNow: boolean;
 var readBank: Bank;
+var readAt: Line;
 var retire: boolean;
-var lastKnown: boolean;
 var tlast: boolean;
-var packetEnds: boolean;
 var incoming: array [Bank] of Write;
+var wrote: array [Bank] of boolean;
+var landing: array [Bank] of Write;
 var dispatched: 0..4;
 var stop: boolean;
 var w: Write;
-var lineStageFree: boolean;
-var locatedFree: boolean;
-var parsedMoves: boolean;
+var stageBFree: boolean;
+var stageAMoves: boolean;
 var holdSecond: boolean;
 var bankBusy: array [0..CBANKS-1] of boolean;
 var writeTag: Tag;
@@ -458,70 +485,60 @@ var prefetchTag: Tag;
 var prefetchWants: boolean;
 var prefetchWins: boolean;
 var fetched: Context;
+var arrived: boolean;
 var n: 0..4;
 var t: Tag;
-var l: Line;
 var first: Tag;
 begin
-  -- REGISTERED LOOKUPS, taken from the current state
-  for k: 0..LOOKAHEAD-1 do
-    nextDone[k].done := doneNow(tagAt(k));
-    nextDone[k].err := part[tagAt(k)].used & part[tagAt(k)].err;
-  end;
+  -- REGISTERED LOOKUPS, for both outcomes of this cycle's decision
   for k: 0..1 do
     nextWritten[k] := ring[(readLine + k) % LINES].written;
+    nextError[k] := part[tagAt(k)].used & part[tagAt(k)].err;
   end;
 
-  -- RELEASE ENGINE
+  -- RELEASE DECISION
   readNow := false;
   retire := false;
-  headDone.done := false;
-  headDone.err := false;
+  headError := false;
   if outstanding > 0 & prefetchCount > 0 then
-    if (head + TAGS - doneBase) % TAGS < LOOKAHEAD then
-      headDone := doneView[(head + TAGS - doneBase) % TAGS];
+    if (head + TAGS - errorBase) % TAGS < 2 then
+      headError := errorView[(head + TAGS - errorBase) % TAGS];
     end;
-    headLines := prefetched[0].lines;
-
-    -- tlast needs to know whether the next tag continues this packet
-    lastKnown := !RULE_TLAST_WAITS
-               | readDone + 1 < headLines | outstanding = 1 | prefetchCount >= 2;
-
-    if readDone < headLines & lastKnown then
-      if (headDone.done & headDone.err)
-         | ((readLine + LINES - writtenBase) % LINES < 2
-            & writtenView[(readLine + LINES - writtenBase) % LINES]) then
-        readNow := true;
-      end;
-    end;
-
-    if readNow then
-      l := readLine;
-      readBank := bankOf(l);
-      if INTERNAL_CHECKS then
-        assert ring[l].owner = head "release reads a line its head part does not hold";
-        assert ring[l].written | (part[head].err & doneNow(head)) "line read before it was written";
-      end;
-      if !(headDone.done & headDone.err) then
-        assert ring[l].written & ring[l].data = head "released data is not the request's";
-      end;
-      if readDone + 1 = headLines then
-        tlast := !(prefetchCount >= 2 & prefetched[1].cont);
-        assert tlast = !(outstanding >= 2 & part[tagAt(1)].cont) "tlast on the wrong beat";
-      end;
-      ring[l].written := false;
-      undefine ring[l].data;
-      ring[l].owner := TAGS;
-      readLine := (readLine + 1) % LINES;
-      readDone := readDone + 1;
-    end;
-
-    if readDone = headLines & headDone.done then
-      retire := true;
+    if headError
+       | ((readLine + LINES - writtenBase) % LINES < 2
+          & writtenView[(readLine + LINES - writtenBase) % LINES]) then
+      readNow := true;
     end;
   end;
 
-  -- LINE STAGE, at most two writes a cycle, one a bank, in beat order
+  if readNow then
+    readAt := readLine;
+    readBank := bankOf(readAt);
+    if INTERNAL_CHECKS then
+      assert ring[readAt].owner = head "release reads a line its head part does not hold";
+      assert ring[readAt].written | (part[head].err & !inFlight(head)) "line read before it was written";
+    end;
+    if !headError then
+      assert ring[readAt].written & ring[readAt].data = head "released data is not the request's";
+    end;
+
+    if readDone + 1 = prefetched[0].lines then
+      if RULE_SPLIT_BIT then
+        tlast := !prefetched[0].split;
+      else
+        tlast := !(prefetchCount >= 2 & prefetched[1].cont);
+      end;
+      assert tlast = !part[head].split "tlast on the wrong beat";
+      retire := true;
+    end;
+
+    ring[readAt].written := false;
+    ring[readAt].owner := TAGS;
+    readLine := (readLine + 1) % LINES;
+    readDone := readDone + 1;
+  end;
+
+  -- STAGE C, at most two lines a cycle and one a bank, in beat order
   for b: Bank do
     clearWrite(incoming[b]);
   end;
@@ -539,11 +556,13 @@ begin
     end;
   end;
 
-  -- BANKS, the release read wins its bank, an empty queue is bypassed
+  -- BANKS, the release read wins its bank and an empty queue is bypassed
   for b: Bank do
+    wrote[b] := false;
+    clearWrite(landing[b]);
     if !(readNow & readBank = b) then
       if queueCount[b] > 0 then
-        w := queue[b][0];
+        landing[b] := queue[b][0];
         for i: 0..QDEPTH-1 do
           if i + 1 < QDEPTH then
             queue[b][i] := queue[b][i + 1];
@@ -551,23 +570,34 @@ begin
         end;
         clearWrite(queue[b][QDEPTH-1]);
         queueCount[b] := queueCount[b] - 1;
+        wrote[b] := true;
       else
-        w := incoming[b];
+        landing[b] := incoming[b];
         clearWrite(incoming[b]);
       end;
-      if w.valid then
+      if landing[b].valid then
         if INTERNAL_CHECKS then
-          assert ring[w.line].owner = w.tag "write landed in a line its part does not hold";
-          assert !ring[w.line].written "line written twice";
+          assert ring[landing[b].line].owner = landing[b].tag "write landed in a line its part does not hold";
+          assert !ring[landing[b].line].written "line written twice";
         end;
-        ring[w.line].written := true;
-        ring[w.line].data := w.tag;
+        ring[landing[b].line].data := landing[b].tag;
       end;
     end;
     if incoming[b].valid then
       assert queueCount[b] < QDEPTH "write queue overflow";
       queue[b][queueCount[b]] := incoming[b];
       queueCount[b] := queueCount[b] + 1;
+    end;
+  end;
+
+  -- writes queued ahead of a waiting error
+  for k: WaitIndex do
+    if waiting[k].valid then
+      for b: Bank do
+        if wrote[b] then
+          waiting[k].ahead[b] := waiting[k].ahead[b] - 1;
+        end;
+      end;
     end;
   end;
 
@@ -584,66 +614,97 @@ begin
     end;
   end;
   lineCount := n;
-  lineStageFree := lineCount = 0;
 
-  -- CONTEXT STAGE, line indexes into the line stage
-  locatedFree := !located[0].valid & !located[1].valid;
-  if !locatedFree & lineStageFree then
+  -- once the lines of its beat are taken, one error a cycle starts to wait
+  if lineCount = 0 & errors[0] != TAGS & exists k: WaitIndex do !waiting[k].valid endexists then
+    arrived := false;
+    for k: WaitIndex do
+      if !arrived & !waiting[k].valid then
+        waiting[k].valid := true;
+        waiting[k].tag := errors[0];
+        for b: Bank do
+          waiting[k].ahead[b] := queueCount[b];
+        end;
+        arrived := true;
+      end;
+    end;
+    errors[0] := errors[1];
+    errors[1] := TAGS;
+  end;
+
+  for k: WaitIndex do
+    if waiting[k].valid & forall b: Bank do waiting[k].ahead[b] = 0 endforall then
+      part[waiting[k].tag].err := true;
+      clearWait(waiting[k]);
+    end;
+  end;
+
+  -- STAGE B into stage C
+  stageBFree := !stageB[0].valid & !stageB[1].valid;
+  if !stageBFree & lineCount = 0 & errors[0] = TAGS then
     n := 0;
     for s: SlotIndex do
-      if located[s].valid & !located[s].err then
-        for i: 0..MAXLEN-1 do
-          if i < located[s].count then
-            lineWrites[n].valid := true;
-            lineWrites[n].line := (located[s].line + i) % LINES;
-            lineWrites[n].tag := located[s].tag;
-            n := n + 1;
+      if stageB[s].valid then
+        if stageB[s].err then
+          if RULE_ERROR_WAIT then
+            if errors[0] = TAGS then
+              errors[0] := stageB[s].tag;
+            else
+              errors[1] := stageB[s].tag;
+            end;
+          else
+            part[stageB[s].tag].err := true;
+          end;
+        else
+          for i: 0..MAXLEN-1 do
+            if i < stageB[s].count then
+              lineWrites[n].valid := true;
+              lineWrites[n].line := (stageB[s].line + i) % LINES;
+              lineWrites[n].tag := stageB[s].tag;
+              n := n + 1;
+            end;
           end;
         end;
       end;
     end;
     lineCount := n;
-    clearLocated(located[0]);
-    clearLocated(located[1]);
-    locatedFree := true;
+    clearLocated(stageB[0]);
+    clearLocated(stageB[1]);
+    stageBFree := true;
   end;
 
   -- CONTEXT BANKS: lookups, then the allocator write, then the prefetch
   for c: 0..CBANKS-1 do
     bankBusy[c] := false;
   end;
-  parsedMoves := (parsed[0].valid | parsed[1].valid) & locatedFree;
+  stageAMoves := (stageA[0].valid | stageA[1].valid) & stageBFree;
   holdSecond := false;
-  if parsedMoves then
-    if parsed[0].valid & parsed[1].valid & parsed[0].tag != parsed[1].tag
-       & contextBank(parsed[0].tag) = contextBank(parsed[1].tag) then
+  if stageAMoves then
+    if stageA[0].valid & stageA[1].valid & stageA[0].tag != stageA[1].tag
+       & contextBank(stageA[0].tag) = contextBank(stageA[1].tag) then
       holdSecond := true;
     end;
     for s: SlotIndex do
-      if parsed[s].valid & !(s = 1 & holdSecond) then
-        t := parsed[s].tag;
+      if stageA[s].valid & !(s = 1 & holdSecond) then
+        t := stageA[s].tag;
         bankBusy[contextBank(t)] := true;
         if INTERNAL_CHECKS then
           assert context[t].fresh "lookup read a stale context";
         end;
-        if parsed[s].ends then
-          part[t].ended := true;
-          part[t].err := parsed[s].err;
+        stageB[s].valid := true;
+        stageB[s].tag := t;
+        stageB[s].err := stageA[s].err;
+        if !stageA[s].err then
+          stageB[s].line := (context[t].start + stageA[s].first) % LINES;
+          stageB[s].count := stageA[s].count;
         end;
-        located[s].valid := true;
-        located[s].tag := t;
-        located[s].err := parsed[s].err;
-        if !parsed[s].err then
-          located[s].line := (context[t].start + parsed[s].first) % LINES;
-          located[s].count := parsed[s].count;
-        end;
-        clearCompletion(parsed[s]);
+        clearCompletion(stageA[s]);
       end;
     end;
-    -- the held slot goes first next cycle, behind the one that went now
+    -- the held slot is looked up next cycle, behind the one that went now
     if holdSecond then
-      parsed[0] := parsed[1];
-      clearCompletion(parsed[1]);
+      stageA[0] := stageA[1];
+      clearCompletion(stageA[1]);
     end;
   end;
 
@@ -678,7 +739,6 @@ begin
     end;
   end;
 
-  -- a read and a write of one address in one cycle return the old entry
   if prefetchWins then
     fetched := context[prefetchTag];
     if INTERNAL_CHECKS then
@@ -689,6 +749,7 @@ begin
     context[writeTag].start := part[writeTag].start;
     context[writeTag].lines := part[writeTag].lines;
     context[writeTag].cont := part[writeTag].cont;
+    context[writeTag].split := part[writeTag].split;
     context[writeTag].fresh := true;
     if RULE_HEADER_AFTER_CONTEXT then
       part[writeTag].owed := true;
@@ -697,34 +758,37 @@ begin
     contextWaiting := contextWaiting - 1;
   end;
 
-  -- PARSER AND INPUT
-  if !parsed[0].valid & !parsed[1].valid & inputCount > 0 then
-    parsed := input[0];
-    for i: 0..INPUT-2 do
-      input[i] := input[i + 1];
+  -- SKID INTO STAGE A
+  if !stageA[0].valid & !stageA[1].valid & skidCount > 0 then
+    stageA := skid[0];
+    for i: 0..SKID-1 do
+      if i + 1 < SKID then
+        skid[i] := skid[i + 1];
+      end;
     end;
     for s: SlotIndex do
-      clearCompletion(input[INPUT-1][s]);
+      clearCompletion(skid[SKID-1][s]);
     end;
-    inputCount := inputCount - 1;
+    skidCount := skidCount - 1;
   end;
   if beat[0].valid | beat[1].valid then
     assert ready "beat sent while cpl_tready was low";
-    assert inputCount < INPUT "input skid overflow";
-    input[inputCount] := beat;
-    inputCount := inputCount + 1;
+    assert skidCount < SKID "input skid overflow";
+    skid[skidCount] := beat;
+    skidCount := skidCount + 1;
   end;
 
-  -- RETIRE THE HEAD
+  -- HEAD MOVES at the last line of its part
   if retire then
     t := head;
-    packetEnds := !(prefetchCount >= 2 & prefetched[1].cont);
-    if packetEnds then
+    if !part[t].split then
       assert part[t].seq = expectSeq "packet out of request order";
       expectSeq := (expectSeq + 1) % TAGS;
     end;
     if INTERNAL_CHECKS then
       assert !inFlight(t) "part released with a line write in flight";
+      assert !exists k: WaitIndex do waiting[k].valid & waiting[k].tag = t endexists
+        "part released with its error still waiting";
     end;
     clearPart(t);
     if INTERNAL_CHECKS then
@@ -732,8 +796,10 @@ begin
     else
       context[t].fresh := false;
     end;
-    for i: 0..PREFETCH-2 do
-      prefetched[i] := prefetched[i + 1];
+    for i: 0..PREFETCH-1 do
+      if i + 1 < PREFETCH then
+        prefetched[i] := prefetched[i + 1];
+      end;
     end;
     clearContext(prefetched[PREFETCH-1]);
     prefetchCount := prefetchCount - 1;
@@ -752,53 +818,50 @@ begin
   -- ALLOCATOR, requests of one line, two lines, or one line split in two
   if request > 0 then
     first := tail();
-    if request < 3 then
-      part[first].used := true;
-      part[first].start := tailLine;
-      part[first].lines := request;
-      part[first].cont := false;
-      part[first].seq := nextSeq;
-      if !RULE_HEADER_AFTER_CONTEXT then
-        part[first].owed := true;
-        part[first].sent := 0;
-      end;
-      for i: 0..MAXLEN-1 do
-        if i < request then
-          assert ring[(tailLine + i) % LINES].owner = TAGS "ring line owned by two parts";
-          ring[(tailLine + i) % LINES].owner := first;
-        end;
-      end;
-      outstanding := outstanding + 1;
-      contextWaiting := 1;
-      tailLine := (tailLine + request) % LINES;
-    else
-      for k: 0..1 do
+    for k: 0..1 do
+      if k = 0 | request = 3 then
         t := (first + k) % TAGS;
         part[t].used := true;
         part[t].start := (tailLine + k) % LINES;
-        part[t].lines := 1;
-        part[t].cont := k = 1;
+        part[t].lines := (request = 2) ? 2 : 1;
+        part[t].cont := request = 3 & k = 1;
+        part[t].split := request = 3 & k = 0;
         part[t].seq := nextSeq;
         if !RULE_HEADER_AFTER_CONTEXT then
           part[t].owed := true;
           part[t].sent := 0;
         end;
-        assert ring[(tailLine + k) % LINES].owner = TAGS "ring line owned by two parts";
-        ring[(tailLine + k) % LINES].owner := t;
+        outstanding := outstanding + 1;
+        contextWaiting := contextWaiting + 1;
       end;
-      outstanding := outstanding + 2;
-      contextWaiting := 2;
-      tailLine := (tailLine + 2) % LINES;
     end;
+    for i: 0..MAXLEN-1 do
+      if i < ((request = 1) ? 1 : 2) then
+        assert ring[(tailLine + i) % LINES].owner = TAGS "ring line owned by two parts";
+        ring[(tailLine + i) % LINES].owner := (request = 3) ? (first + i) % TAGS : first;
+      end;
+    end;
+    tailLine := (tailLine + ((request = 1) ? 1 : 2)) % LINES;
     nextSeq := (nextSeq + 1) % TAGS;
   end;
 
   -- REGISTERS
-  doneBase := (head + TAGS - (retire ? 1 : 0)) % TAGS;
-  doneView := nextDone;
+  -- The written bit follows the bank write by one edge. Where it meets the
+  -- read of its own line, the set is kept, which is the worse of the two.
+  for b: Bank do
+    if landed[b].valid then
+      ring[landed[b].line].written := true;
+    end;
+  end;
+  if readNow & !ring[readAt].written then
+    undefine ring[readAt].data;
+  end;
+  landed := landing;
+  errorBase := (head + TAGS - (retire ? 1 : 0)) % TAGS;
+  errorView := nextError;
   writtenBase := (readLine + LINES - (readNow ? 1 : 0)) % LINES;
   writtenView := nextWritten;
-  ready := inputCount <= 1;
+  ready := skidCount <= 1;
 
   canon();
 end;
@@ -806,16 +869,17 @@ end;
 -- RESET
 procedure clearAll();
 begin
-  for i: 0..INPUT-1 do
+  for i: 0..SKID-1 do
     for s: SlotIndex do
-      clearCompletion(input[i][s]);
+      clearCompletion(skid[i][s]);
     end;
   end;
-  inputCount := 0;
+  skidCount := 0;
   ready := true;
   for s: SlotIndex do
-    clearCompletion(parsed[s]);
-    clearLocated(located[s]);
+    clearCompletion(stageA[s]);
+    clearLocated(stageB[s]);
+    errors[s] := TAGS;
   end;
   for i: 0..3 do
     clearWrite(lineWrites[i]);
@@ -826,7 +890,12 @@ begin
       clearWrite(queue[b][i]);
     end;
     queueCount[b] := 0;
+    clearWrite(landed[b]);
   end;
+  for k: WaitIndex do
+    clearWait(waiting[k]);
+  end;
+
   -- A trace that runs on to the ports needs some content in every entry.
   for t: Tag do
     clearContext(context[t]);
@@ -834,6 +903,7 @@ begin
       context[t].start := 0;
       context[t].lines := MAXLEN;
       context[t].cont := false;
+      context[t].split := false;
     end;
     clearPart(t);
   end;
@@ -842,6 +912,7 @@ begin
     undefine ring[l].data;
     ring[l].owner := TAGS;
   end;
+
   tailLine := 0;
   contextWaiting := 0;
   head := 0;
@@ -853,13 +924,10 @@ begin
   end;
   prefetchCount := 0;
   writtenBase := 0;
+  errorBase := 0;
   for k: 0..1 do
     writtenView[k] := false;
-  end;
-  doneBase := 0;
-  for k: 0..LOOKAHEAD-1 do
-    doneView[k].done := false;
-    doneView[k].err := false;
+    errorView[k] := false;
   end;
   nextSeq := 0;
   expectSeq := 0;
@@ -918,4 +986,9 @@ invariant "written bit left on a free line"
 invariant "ring line held by a released part"
   forall l: Line do
     ring[l].owner != TAGS -> part[ring[l].owner].used
+  endforall;
+
+invariant "error waits on more writes than are queued"
+  forall k: WaitIndex do
+    waiting[k].valid -> forall b: Bank do waiting[k].ahead[b] <= queueCount[b] endforall
   endforall;

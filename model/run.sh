@@ -26,7 +26,7 @@ for setting in "$@"; do
 done
 
 # VERIFIER
-rumur --quiet --threads "$threads" --deadlock-detection stuttering \
+"${RUMUR:-rumur}" --quiet --threads "$threads" --deadlock-detection stuttering \
   --pack-state off --output "$build/$name.c" "$source"
 cc -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread
 
@@ -56,8 +56,12 @@ if [ "$expect" = pass ]; then
 fi
 
 # A counterexample run must stop with its own message and nothing else.
-if [ "$status" -eq 0 ] || ! grep -A2 'error trace for the error' "$log" | grep -qF "$expect"; then
-  echo "$name: FAIL, expected \"$expect\":"
+if [ "$status" -eq 0 ]; then
+  echo "$name: FAIL, expected \"$expect\" but found no error"
+  exit 1
+fi
+if ! grep -A2 'error trace for the error' "$log" | grep -qF "$expect"; then
+  echo "$name: FAIL, expected \"$expect\" but stopped with:"
   grep -A2 'error trace for the error' "$log" | tail -1
   exit 1
 fi
