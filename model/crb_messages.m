@@ -28,7 +28,8 @@ const
 
 -- LEFT OUT
 -- Beats, banks and cycles are left to the pipeline model: accepted line writes
--- land in any order. The split point of a request is any line boundary, which
+-- land in any order, and a part takes its tag, lines and header in one step,
+-- so no part waits unsent across a timeout. The split point of a request is any line boundary, which
 -- covers both the 4 KB and the 128-doubleword split. A late answer after a
 -- timeout is one completion of one line, one at a time. The settings crossing
 -- is reduced to the rule that applies the held base, and a core reset is taken
