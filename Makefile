@@ -186,3 +186,10 @@ test-bench:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+
+# PROTOCOL MODELS
+# Outside CI: they need the Debian package rumur and take about six minutes.
+.PHONY: model
+
+model:
+	$(MAKE) -C model

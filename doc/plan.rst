@@ -62,9 +62,12 @@ The parser splits each beat into its completions, decodes the headers and checks
 Each completion's line follows from its byte count (``line = start + ((offset + bytes - byte count) >> 6)``) and its doubleword shift from its lower address, so the realigner lanes rotate the payload while the context read is in flight.
 The controller splits completions at 64 or 128-byte boundaries, so each ring line belongs to exactly one completion and is written once, whole, without a mask.
 
-Each line sets its written bit when it is in its bank.
-The release engine releases the head request line by line as its written bits come up, so the last completion of a long request does not wait for the lines before it.
-A part's done bit is set only when every one of its line writes has landed (write-before-done), and an error completion sets done and error under the same rule, so no late write can leave a written bit behind a released line.
+Each line sets its written bit one edge after it is in its bank.
+The release engine releases the head request line by line as its written bits come up, so the last completion of a long request does not wait for the lines before it, and the head moves at a part's last line.
+A successful part's done bit is set when its last completion is taken and serves only the tag check, which drops any later completion for the part.
+An error completion sets its part's error bit only when every line write queued ahead of it has landed, and the release reads the rest of an errored part only from the edge after those writes' written bits are set, so no late write can leave a written bit behind a released line.
+A ring line is free for allocation from the edge at which it is read for release.
+The first part of a split request carries a split bit, and the release ends a packet at a part's last line unless that bit is set.
 The release engine reads done bits for the head and the next two tags from registered indexes, so one-line requests release back to back.
 It reads one line a cycle in ring order, which visits the four banks in turn.
 
@@ -118,6 +121,39 @@ A release read wins its bank, and a write that loses waits in its bank's queue (
 Every stage of the completion path has a hold, and ``cpl_tready`` comes from a flop with a two-beat skid behind it, so beats in flight when a queue fills are kept.
 Two completions in one beat that hit one bank take two cycles, and so does a beat that completes more than two lines.
 Tag-context arbitration gives lookups the first slots (two lookups of one tag share a read, and two in one bank hold the second a cycle), then the allocator write, then the release prefetch, which reads only tags whose context write has landed.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/`` check the reorder protocol (``make model``, outside CI, with the Debian package ``rumur``).
+The message model has requests, split parts, completions in any order across tags, error and timeout statuses, late answers after a timeout, tag windows and the window base.
+The pipeline model runs the completion path and the release engine cycle by cycle, with the input skid, both kinds of bank, the write queues, the error wait, the context prefetch and the registered lookups of the release decision.
+Both check that a ring line has one owner, that a beat released without the error flag carries its own request's bytes, that packets leave in request order, and that nothing hangs, counting the DMA side as free to stop sending at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - messages
+     - 4 tags, 4 lines, parts of 1 to 3 lines, 2 windows, 3 writes in flight
+     - 2,381,662
+     - 58 s
+   * - pipeline
+     - 4 tags in 2 context banks, 4 lines in 2 data banks, queues of 2, skid of 2
+     - 486,227
+     - 27 s
+
+The models found the cases that the rules above close: an error that ends its part before an earlier write lands, an error flag that drops inside a split packet, a late answer after a timeout taken as a later request's data (also during the drain), a window base applied with requests outstanding, a prefetch of a stale context (either half of the DR-2 fix prevents it alone at this size, and we keep both), an error bit set while its part's write is still in the pipeline, a completion looked up before its context is written, and ``tlast`` decided from the next part's context.
+Each rule is a constant in its model, and ``make model`` also runs each model with one rule off and requires the counterexample.
+A header leaves at the edge where its part's context write lands, never before.
+
+The models leave out the output path (``rel_tready`` stays 1), latency, the fabric reset and the settings crossing.
+At their size a bank's write queue never holds more than one line and two errors never wait at once, so the queue-full hold, the overflow check and the stall for a third error are covered only by the bench (``test=conflicts``).
+In the message model a part's tag, lines and header are one step, so a part accepted but not sent when a timeout arrives is left to the bench (``test=errors``).
 
 Errors, timeouts and settings
 -----------------------------
