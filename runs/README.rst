@@ -90,3 +90,12 @@ Runs that decided something have a record beside this table.
      - 0 (router)
      - 11,869
      - ``signoff_first.rst``
+   * - Clean rebuild and sign-off of every check, recorded in ``signoff.csv``
+     - GDS, views, sign-off
+     - +4.3 (sign-off)
+     - 0
+     - -398 (shift, SS, pending); +7.6 (func, FF)
+     - none
+     - 0 (router), deck passes
+     - 11,928
+     - ``signoff_first.rst``

@@ -62,8 +62,24 @@ The constraint files are not changed by this run.
 The structure failures are ports: ten read-data bits that the registers never drive and thirty address, transfer and write-data bits that nothing reads.
 They need either RTL that uses them or ``[[allow]]`` entries with reasons in the sign-off configuration.
 
+Recorded run
+------------
+
+``make signoff SIGNOFF_ARGS=--record`` then rebuilt the design from a clean build folder, with the ECO sizing the SRAM branches, and ran every check again in 29 minutes.
+The bench had been mended and the sign-off configuration had taken the unused AHB bits, so bench, coverage, mutants, gate-level simulation and structure passed.
+The functional setup path from ``scan_in[4]`` now met by 4.3 ps, after the ECO's hold repair resized 608 cells and rerouted them.
+It still carries the hold buffers that the ideal clk_scan edge asks for, so its margin stays thin until the constraints change.
+What is left is the constraints' reference point::
+
+    FAIL  slack        39 of 43 items passed
+            fail hold/shift/SS: -0.39771 ns (at least 0), ahb_hwdata[3] to u_regs.window_base_q[3]$_DFFE_PP_/D; 2836 of 32646 endpoints miss
+    OPEN  sdc          18 of 22 items passed
+    figures: ... setup_slack_ns=0.004316 hold_slack_ns=-0.39771 ...
+
+Sign-off's figures of that run: setup +4.3 ps (func, SS), hold +7.6 ps (func, FF), static drop 2.69% (limit 3%), power 131.0 mW, clock skew 33 ps, port skew 19 ps, no router or deck markers.
+The project checks passed: insertion 315.5 ps and skew 32.2 ps at SS, the SRAM pins at -44.1 ps (SS) and -21.1 ps (FF) on average, hold buffers 7.21% of the cell area, SLVT 1.43% of the cells, idle power 6.5% of the workload's.
+
 Not checked
 -----------
 
-- The record check needs a run with ``--record``, which comes with the next whole run.
 - The fault list is empty, so the faults check did not run.
