@@ -174,7 +174,7 @@ clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS)
 
 # TEST
-# What CI runs on every landing: the sign-off's checks of the sources and the bench, with mutants, then the
+# What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the
 # flow through placement with its own checks and the equivalence proof, then the early sign-off on the
 # placed layout.
 .PHONY: test test-bench
@@ -182,7 +182,7 @@ clean:
 test: test-bench ci early
 
 test-bench:
-	signoff run signoff/crb.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/crb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # PROJECT CHECKS
 include scripts/checks.mk

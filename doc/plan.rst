@@ -300,6 +300,13 @@ Static drop stays within 3% on each rail at the workload's power, with 6 mW per 
 Cells are RVT and LVT, with SLVT only on paths that need it (at most 32% of cells).
 Idle standard-cell power, with ``clk_core`` running and nothing outstanding, must stay within 15% of the sustained workload's.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``ad69942``, which set ``TAG_WINDOW`` to 512.
+At that commit the bench covers 99.8% of the RTL's lines and 99.4% of its branches, and CI checks coverage from then on.
+A later change to the RTL needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
 Hierarchy
 ---------
 
