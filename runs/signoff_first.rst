@@ -79,7 +79,11 @@ What is left is the constraints' reference point::
 Sign-off's figures of that run: setup +4.3 ps (func, SS), hold +7.6 ps (func, FF), static drop 2.69% (limit 3%), power 131.0 mW, clock skew 33 ps, port skew 19 ps, no router or deck markers.
 The project checks passed: insertion 315.5 ps and skew 32.2 ps at SS, the SRAM pins at -44.1 ps (SS) and -21.1 ps (FF) on average, hold buffers 7.21% of the cell area, SLVT 1.43% of the cells, idle power 6.5% of the workload's.
 
+The DRC deck samples 141 of the die's 704 windows.
+Two more draws (``--only drc --seed 2`` and ``--seed 3``) passed as well, with 87,247 and 90,270 markers in the rules that stock blocks break.
+
 Not checked
 -----------
 
+- About 40% of the DRC windows were in none of the three draws.
 - The fault list is empty, so the faults check did not run.
