@@ -85,5 +85,5 @@ Two more draws (``--only drc --seed 2`` and ``--seed 3``) passed as well, with 8
 Not checked
 -----------
 
-- About 40% of the DRC windows were in none of the three draws.
+- DRC windows outside the three draws, about half of the die if the draws are independent, were not checked.
 - The fault list is empty, so the faults check did not run.
