@@ -90,6 +90,15 @@ Runs that decided something have a record beside this table.
      - 0 (router)
      - 11,869
      - ``signoff_first.rst``
+   * - Shift port delays also in the flow's constraints, on copies of the constraints
+     - GDS, sign-off of slack
+     - +36.4 (sign-off)
+     - 0
+     - +7.8 (all modes and corners)
+     - none
+     - 0 (router)
+     - 11,873
+     - ``signoff_first.rst``
    * - Clean rebuild and sign-off of every check, recorded in ``signoff.csv``
      - GDS, views, sign-off
      - +4.3 (sign-off)

@@ -31,33 +31,41 @@ The functional constraints give the scan ports, and the shift constraints every 
 With the tree in place the registers see ``clk_scan`` 445 ps after its edge at SS, so a port input with a minimum delay of 0 misses hold by that much less its own path.
 In the flow the same ideal edge made hold repair put up to 16 buffers on a ``scan_in`` port, which then cost the functional mode its setup on that port.
 
-A trial on copies of the three constraint files, with every scan and shift port delay counted from ``at_mean_arrival``, went through the whole flow and a sign-off of ``slack``, ``sdc``, ``electrical`` and ``clocks``:
+Two trials on copies of the three constraint files went through the whole flow.
+In the first, every scan and shift port delay counted from ``at_mean_arrival``, and sign-off ran ``slack``, ``sdc``, ``electrical`` and ``clocks``.
+The second also gave the flow's SDC the shift mode's functional port delays (``-add_delay``, from the mean arrival of ``clk_scan``), and sign-off ran ``slack``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Constraints as committed
-     - Trial
+     - Trial 1
+     - Trial 2
    * - setup, func, SS
      - -9.8 ps (2 endpoints)
      - +58.6 ps
+     - +36.4 ps
    * - hold, shift, SS / FF
      - -398 / -255 ps (2,837 endpoints)
      - met / -15.5 ps (10 endpoints)
-   * - hold, func, FF
-     - +8.1 ps
-     - met
-   * - sdc
-     - 4 items fail
+     - met / met
+   * - hold, worst of all modes and corners
+     - -398 ps
+     - -15.5 ps
+     - +7.8 ps
+   * - sdc, clocks
+     - 4 items of sdc fail
      - pass
+     - not run
    * - hold buffers
      - 7.2% of cell area
      - 6.8%
+     - 7.3%
 
-The ten endpoints left in the trial are AHB inputs into ``u_regs.window_base_q``, which only the shift constraints time from the ports, so no repair in the flow sees them.
-Giving the flow's SDC the shift mode's port delays as well (``-add_delay``, from the mean arrival of ``clk_scan``) would let repair mend them.
-The constraint files are not changed by this run.
+In the second trial the ECO brought the SRAM clock pins to -49 to -39 ps at SS and -25 to -13 ps at FF, still within 25 ps of -35.
+The ten endpoints left in the first trial are AHB inputs into ``u_regs.window_base_q``, which only the shift constraints time from the ports, so no repair in the flow saw them before the second trial.
+The constraint files are not changed by these runs.
 
 The structure failures are ports: ten read-data bits that the registers never drive and thirty address, transfer and write-data bits that nothing reads.
 They need either RTL that uses them or ``[[allow]]`` entries with reasons in the sign-off configuration.
