@@ -10,7 +10,7 @@ Clock tree
 
 ``clk_core`` has 15,046 registers, most of them behind 93 clock gates.
 The tree builder balances the gated branches against the registers on the ungated part of the tree.
-Our first try built the tree from RVT buffers, with the platform's clock wire estimate, and missed the insertion target:
+Our first try built the tree from RVT buffers and missed the insertion target:
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ Our first try built the tree from RVT buffers, with the platform's clock wire es
      - 380 to 406 ps
      - 26 ps
    * - 2
-     - LVT BUFx4, x8, x12f; clock mux moved beside the west-edge port; wires on M5
+     - LVT BUFx4, x8, x12f; clock mux moved beside the west-edge port
      - 281 to 306 ps
      - 25 ps
 
@@ -108,7 +108,7 @@ Ordering each chain by clock branch would save most of them.
 Routing
 -------
 
-Global routing ended without overflow: 13 to 23 gcell edges used part of the 25% of tracks that the adjustment keeps back, all with free tracks.
+Global routing ended without overflow: 13 to 23 gcell edges went over the capacity that the layer adjustment leaves, all with free tracks.
 Detailed routing converged to no markers in six iterations, and the ECO's incremental route again in five.
 The routed layout is ``crb_route.png``.
 
