@@ -95,6 +95,8 @@ Routing showed that the estimate was far off for the north row, whose clock pins
 The ECO now sizes every branch again on the extracted wires, one change at a time: a delay buffer ahead of the head buffer, one taken out, or an RVT head or channel buffer.
 A branch whose channel wire does not scale with the corner arrives relatively later at FF, and an RVT buffer, which slows down more from FF to SS than an LVT one, evens that out.
 With a delay buffer alone the best that ``u_data_buf.u_bank1.u_high`` could reach was 25.1 ps from the target at SS.
+A try with a double-width rule on the twelve channel wires (on the second constraints trial of ``signoff_first.rst``) left ``u_data_buf.u_bank0.u_low`` at -42 ps at SS and -12 ps at FF, the same 30 ps apart as without it.
+The wire's resistance is not what makes the north row's branches scale less than the registers' tree, so the rule was not kept.
 After the ECO all twelve pins lie between -52 and -34 ps at SS and between -26 and -17 ps at FF, at most 18 ps from the target at either corner, as the clock check reads them.
 
 Hold buffers
