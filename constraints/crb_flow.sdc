@@ -14,7 +14,20 @@ set_clock_groups -logically_exclusive -group [get_clocks clk_scan] -group [get_c
 
 # SCAN PORTS, clk_scan
 # scan_en is a slow static enable from the tester, ahead of the first shift edge by a fifth of the period.
-set_input_delay -clock clk_scan -max 1000 -add_delay [get_ports {scan_in[*] scan_en}]
-set_input_delay -clock clk_scan -min 0 -add_delay [get_ports {scan_in[*] scan_en}]
-set_output_delay -clock clk_scan -max 1000 -add_delay [get_ports {scan_out[*]}]
-set_output_delay -clock clk_scan -min 0 -add_delay [get_ports {scan_out[*]}]
+set outside [at_mean_arrival clk_scan]
+set_input_delay {*}$outside -max 1000 -add_delay [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}$outside -max 1000 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 -add_delay [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS, clk_scan
+# The shift mode times every functional port against clk_scan, so repair sees those paths too.
+set functional_in [get_ports {cpl_tdata[*] cpl_sop[*] cpl_eop[*] cpl_eop_dw0[*] cpl_eop_dw1[*] cpl_tvalid hdr_ready
+    req_addr[*] req_len[*] req_queue[*] req_valid rel_tready
+    ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set functional_out [get_ports {cpl_tready hdr_data[*] hdr_valid req_ready rel_tdata[*] rel_tkeep[*] rel_tlast
+    rel_tuser[*] rel_tvalid ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay {*}$outside -max 1000 -add_delay $functional_in
+set_input_delay {*}$outside -min 0 -add_delay $functional_in
+set_output_delay {*}$outside -max 1000 -add_delay $functional_out
+set_output_delay {*}$outside -min 0 -add_delay $functional_out

@@ -70,12 +70,14 @@ set_output_delay {*}$outside -min 0 $north_out
 # fifth of their clock's period, as in shift. Chains 0 to 14 hold clk_core flops and chain 15 clk_fab flops.
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock clk_core -max [expr {$core_period / 5}] [get_ports {scan_in[*]}]
-set_input_delay -clock clk_core -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_core -max [expr {$core_period / 5}] $core_scan_out
-set_output_delay -clock clk_core -min 0 $core_scan_out
-set_output_delay -clock clk_fab -max [expr {$fab_period / 5}] [get_ports {scan_out[15]}]
-set_output_delay -clock clk_fab -min 0 [get_ports {scan_out[15]}]
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max [expr {$core_period / 5}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {$core_period / 5}] $core_scan_out
+set_output_delay {*}$outside -min 0 $core_scan_out
+set outside [at_mean_arrival clk_fab]
+set_output_delay {*}$outside -max [expr {$fab_period / 5}] [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
 # Both resets assert asynchronously and are released through crb_reset_sync in their own domain. The bound keeps

@@ -1,3 +1,5 @@
+source /opt/signoff/sdc.tcl
+
 set scan_period 5000
 
 # MODE
@@ -23,12 +25,14 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports {scan_out[*] cpl_tready hdr_data[*] hdr_valid ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_load 10 [get_ports {req_ready rel_tdata[*] rel_tkeep[*] rel_tlast rel_tuser[*] rel_tvalid}]
 
+set outside [at_mean_arrival clk_scan]
+
 # SCAN PORTS, clk_scan
 # The tester drives scan_in and strobes scan_out a fifth of the period from its edge.
-set_input_delay -clock clk_scan -max 1000 [get_ports {scan_in[*]}]
-set_input_delay -clock clk_scan -min 0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_scan -max 1000 [get_ports {scan_out[*]}]
-set_output_delay -clock clk_scan -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 1000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 1000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # FUNCTIONAL PORTS, clk_scan
 # The tester holds the functional inputs and ignores the functional outputs while the chains shift. They are
@@ -38,10 +42,10 @@ set functional_in [get_ports {cpl_tdata[*] cpl_sop[*] cpl_eop[*] cpl_eop_dw0[*] 
     ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set functional_out [get_ports {cpl_tready hdr_data[*] hdr_valid req_ready rel_tdata[*] rel_tkeep[*] rel_tlast
     rel_tuser[*] rel_tvalid ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-set_input_delay -clock clk_scan -max 1000 $functional_in
-set_input_delay -clock clk_scan -min 0 $functional_in
-set_output_delay -clock clk_scan -max 1000 $functional_out
-set_output_delay -clock clk_scan -min 0 $functional_out
+set_input_delay {*}$outside -max 1000 $functional_in
+set_input_delay {*}$outside -min 0 $functional_in
+set_output_delay {*}$outside -max 1000 $functional_out
+set_output_delay {*}$outside -min 0 $functional_out
 
 # RESETS
 # The reset synchronizers still take the resets asynchronously in this mode, clocked by clk_scan. The bound
