@@ -149,6 +149,8 @@ No request is refused, and the release sends both parts as one packet.
 - a completion timeout has been reported and requests are still outstanding, or no tag window is left;
 - fewer than two tags or fewer than nine lines are free, or the header output is full.
 
+While accepted requests wait for their tags, ``req_ready`` may also be 0.
+
 The free-space test does not look at the waiting request, so ``req_ready`` can be registered.
 
 Tags and the request header
@@ -280,7 +282,9 @@ Two completions of one tag in one beat are handled in beat order, so one that fo
 A completion timeout means that the host may still answer later, while the controller already treats the tag as free.
 After one, ``req_ready`` stays 0 until nothing is outstanding.
 The core then leaves the window and takes the next one upward (modulo the number of windows) that it has not left since its reset, and drops every completion of an old window from then on.
-Parts that were accepted but not yet sent when the timeout was reported are sent with tags of the new window.
+Parts that had not yet been given a tag when the timeout was reported are sent with tags of the new window.
+Up to two headers that were already tagged may still leave with the old window's tags, and their parts finish in the old window before the move.
+A request accepted after the report and before ``req_ready`` falls may go to either window.
 A window is used again only after a core reset.
 When none is left, ``STATUS.WINDOWS_EXHAUSTED`` is 1 and ``req_ready`` stays 0 until a core reset.
 At 1,024 tags there are 16 windows, at 512 there are 32.
@@ -450,6 +454,7 @@ Test mode
 ---------
 
 ``scan_mode`` = 1 selects ``clk_scan`` for both domains and holds both synchronized resets inactive.
+With ``scan_en`` at 0 the block then works as in functional operation, with both domains on ``clk_scan``.
 ``scan_en`` = 1 shifts the sixteen chains: fifteen of ``clk_core`` flops and one of ``clk_fab`` flops.
 The chains are stitched after placement; in the RTL ``scan_out`` is tied to 0.
 In functional operation both inputs are 0.
