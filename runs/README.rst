@@ -108,3 +108,12 @@ Runs that decided something have a record beside this table.
      - 0 (router), deck passes
      - 11,928
      - ``signoff_first.rst``
+   * - Scan and shift port delays from the mean clock arrival in the committed constraints; clean rebuild by ``make signoff``, recorded in ``signoff.csv``
+     - GDS, views, sign-off: PASS
+     - +36.4 (sign-off)
+     - 0
+     - +7.8 (func and shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 11,873
+     - ``signoff_pass.rst``
