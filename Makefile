@@ -46,7 +46,7 @@ FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.t
 VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: synth floorplan place cts route eco finish views signoff early report congestion picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases eqcheck clean
+.PHONY: synth floorplan place cts route eco finish views signoff early report congestion picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases equivalence clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -147,7 +147,7 @@ check-floorplan-cases: place
 # CI
 # The flow through placement, held to its constraints, macros and supplies, then the equivalence check of
 # its netlist against the RTL.
-ci: ci-checks ci-checks-cases check-floorplan check-floorplan-cases eqcheck
+ci: ci-checks ci-checks-cases check-floorplan check-floorplan-cases equivalence
 
 ci-checks: place
 	@for sdc in constraints/crb_func.sdc constraints/crb_shift.sdc constraints/crb_flow.sdc; do \
@@ -164,11 +164,11 @@ ci-checks-cases: place
 		grep -q '^ci: FAIL' $(BUILD)/case.txt || { echo "$$case: no verdict"; exit 1; }; \
 		echo "$$case: fails as it should ($$(grep -c '^ci: FAIL' $(BUILD)/case.txt) failures)"; done
 
-eqcheck: place
-	@$(FLOW_ENV) STAGE=3_place NETLIST=$(BUILD)/eqcheck_net.v $(LAYOUT_RUN) flow/eq_netlist.tcl > $(BUILD)/eq_netlist.log 2>&1
-	@$(call equivalence_run,$(BUILD)/eqcheck,$(BUILD)/eqcheck_net.v,$(SYNTH_DIR)/stages,$(TAG_WINDOW),$(RTL_FILES)) || \
-		{ tail -5 $(BUILD)/eqcheck/run.log; exit 1; }
-	@tail -1 $(BUILD)/eqcheck/run.log
+equivalence: place
+	@$(FLOW_ENV) STAGE=3_place NETLIST=$(BUILD)/equivalence_net.v $(LAYOUT_RUN) flow/eq_netlist.tcl > $(BUILD)/eq_netlist.log 2>&1
+	@$(call equivalence_run,$(BUILD)/equivalence,$(BUILD)/equivalence_net.v,$(SYNTH_DIR)/stages,$(TAG_WINDOW),$(RTL_FILES)) || \
+		{ tail -5 $(BUILD)/equivalence/run.log; exit 1; }
+	@tail -1 $(BUILD)/equivalence/run.log
 
 clean:
 	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS)

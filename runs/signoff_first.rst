@@ -2,7 +2,7 @@ First whole sign-off
 ====================
 
 The first routed layout at ``TAG_WINDOW`` = 512 (before the ECO sized the SRAM branches) went through ``signoff run signoff/crb.toml``, every check in both modes.
-It took 25 minutes on the shared machine.
+It took 25 minutes on the build machine.
 Placement, macros, grid, routing, IR drop (2.68% at 3%), power (125.7 mW, 93.5 mW of it in the macros), DRC, LVS, equivalence, crossings, clocks, electrical, parasitics, corners, constrained and exceptions passed.
 These failed::
 

@@ -3,7 +3,7 @@ Sign-off pass
 
 The constraints of the second trial in ``signoff_first.rst`` were committed (``8ec554f``): the scan ports in the functional mode and every port in the shift mode now count from the registers' mean clock arrival, and the flow's constraints carry the shift mode's port delays too, so hold repair sees those paths.
 The pending list was emptied (``785f82b``), and ``make signoff SIGNOFF_ARGS=--record`` rebuilt the block from a clean build folder and ran every check in both modes, then the project's checks.
-It took 30 minutes on the shared machine::
+It took 30 minutes on the build machine::
 
     PASS  slack        42 of 42 items passed
     PASS  clocks       13 of 13 items passed

@@ -2,7 +2,7 @@
 # Targets that sign-off does not measure, each run by a script of its own on one stage of the flow.
 # CHECK_STAGE picks the stage: 6_final by default, 3_place before routing (power then rests on estimated
 # parasitics). The clock check reads the clock tree's database up to routing, then the routed one.
-include tools/poppy.mk
+include tools/simulation.mk
 
 CHECK_BUILD := build/checks
 CHECK_STAGE ?= 6_final
