@@ -2,10 +2,13 @@ source $::env(PROJECT_ROOT)/flow/plan.tcl
 
 # DATA BUFFER
 # Half 0 is mirrored so that its pins, on the macro's left edge, face the channel; half 1 stands as drawn.
+# The north row is also flipped upside down, so that the clock, enable and address pins at the top of the pin
+# edge sit at the channel's mouth, as they do in the south row. Their clock wire then stays short, because a
+# long one does not speed up at the fast corner as the tree's cells do.
 foreach inst $data_macros {
     lassign [bank_and_half $inst] bank half
     set x [expr {[bank_x $bank] + $half * ($data_width + $bank_channel)}]
-    set orientation [expr {$half == 0 ? "MY" : "R0"}]
+    set orientation [data_orientation $bank $half]
     place_macro -macro_name [$inst getName] -location [list $x [bank_y $bank]] -orientation $orientation
     $inst setPlacementStatus FIRM
 }

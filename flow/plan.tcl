@@ -72,6 +72,14 @@ set tag_block_width [expr {2 * $tag_pair_width + 2 * $halo}]
 set tag_left [expr {($core_left + $core_right - $tag_block_width) / 2}]
 set tag_bottom [expr {round(($band_middle - $tag_height / 2 - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 
+# DATA BUFFER ORIENTATION
+proc data_orientation {bank half} {
+    if {$bank < 2} {
+        return [expr {$half == 0 ? "R180" : "MX"}]
+    }
+    expr {$half == 0 ? "MY" : "R0"}
+}
+
 # DATA BUFFER BANK AND HALF
 # The instance path holds the bank index, then the half as an index or as low and high, as in
 # u_data_buf.u_bank2.u_high.u_macro. Half 0 (low) holds data bits 255 to 0.

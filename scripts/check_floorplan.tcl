@@ -66,8 +66,8 @@ if {abs($height / $width - 1.5) > 0.01} {
 }
 
 # MACROS
-# Banks 0 and 1 in the north row, 2 and 3 in the south; in each bank half 0 is MY on the west and half 1
-# is R0 on the east, so that their pin edges face each other across the channel.
+# Banks 0 and 1 in the north row, 2 and 3 in the south; in each bank half 0 is on the west and half 1 on
+# the east, with their pin edges facing each other across the channel and the clock pins at the band.
 set data_macros {}
 set tag_macros {}
 foreach inst [$block getInsts] {
@@ -90,7 +90,7 @@ foreach inst $data_macros {
         set half [expr {[regexp -nocase {high} $rest] ? 1 : 0}]
     }
     set macro($bank,$half) $inst
-    set want [expr {$half == 0 ? "MY" : "R0"}]
+    set want [expr {$bank < 2 ? ($half == 0 ? "R180" : "MX") : ($half == 0 ? "MY" : "R0")}]
     if {[$inst getOrient] ne $want} { fail "[$inst getName] is [$inst getOrient], not $want" }
     set north [expr {[[$inst getBBox] yMin] > $core_middle}]
     if {$north != ($bank < 2)} { fail "[$inst getName] of bank $bank is in the wrong row" }
