@@ -37,8 +37,8 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/crb_func.sdc $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_func.sdc flow/config.mk \
 	flow/setrc.tcl flow/plan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
-PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/write_def.tcl
-CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/clock_util.tcl flow/post_cts.tcl \
+PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/scan_util.tcl flow/write_def.tcl
+CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/scan_order.tcl flow/scan_util.tcl flow/clock_util.tcl flow/post_cts.tcl \
 	flow/clock_report.tcl
 ROUTE_INPUTS = $(ORFS_HOME)/cts.stamp
 ECO_INPUTS = $(ORFS_HOME)/route.stamp flow/eco.tcl
@@ -65,7 +65,7 @@ place: floorplan
 
 cts: place
 	$(call stage,$(CTS_INPUTS),$(ORFS_HOME)/cts.stamp,cts,\
-		$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 && grep '^clock:\|^sram_clock:' $(BUILD)/cts.log)
+		$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 && grep '^clock:\|^sram_clock:\|^scan_order:' $(BUILD)/cts.log)
 
 route: cts
 	$(call stage,$(ROUTE_INPUTS),$(ORFS_HOME)/route.stamp,route,\

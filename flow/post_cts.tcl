@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/sram_clock.tcl
+source $::env(PROJECT_ROOT)/flow/scan_order.tcl
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the registers' mean clock arrival, which the SDC finds once the tree stands.
