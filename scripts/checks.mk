@@ -92,3 +92,48 @@ checks-cases:
 		$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/$$name $(CHECK_SPEF) \
 			--damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,power,$(CASE_BUILD)/$$name.txt); done
+
+# HOLD BUFFERS BY CLASS
+# A report, not a check: the path each hold buffer serves and the scan links' clock skew at FF, on the routed
+# database or, with HOLD_STAGE=5_1_grt, on the global route's estimate. HOLD_SIGNOFF names a sign-off output
+# folder and HOLD_COMPARE the endpoint table of an earlier stage, to compare hold slack endpoint by endpoint.
+# It fails when it cannot read its inputs or when its classes do not add up to the hold<N> instances.
+HOLD_STAGE ?= 6_final
+HOLD_SIGNOFF ?=
+HOLD_COMPARE ?=
+HOLD_BUILD = $(CHECK_BUILD)/hold/$(HOLD_STAGE)
+HOLD_ARGS = $(RESULTS)/$(HOLD_STAGE).odb $(HOLD_BUILD) $(if $(filter 6_final,$(HOLD_STAGE)),,--spef global-route) \
+	$(if $(HOLD_SIGNOFF),--signoff $(HOLD_SIGNOFF)) $(if $(HOLD_COMPARE),--compare $(HOLD_COMPARE))
+
+.PHONY: hold-classes hold-classes-cases worst-paths
+hold-classes hold-classes-cases worst-paths: THREADS = 4
+
+hold-classes:
+	@mkdir -p $(HOLD_BUILD)
+	@$(CHECK_ENV) scripts/hold_classes $(HOLD_ARGS) > $(HOLD_BUILD)/hold_classes.txt 2>&1; status=$$?; \
+		cat $(HOLD_BUILD)/hold_classes.txt; exit $$status
+
+# Each database edit in tests/cases/scripts/hold_*.tcl must make the report fail where the clean input passes.
+hold-classes-cases:
+	@mkdir -p $(CHECK_BUILD)/hold/cases
+	@$(CHECK_ENV) scripts/hold_classes $(RESULTS)/6_final.odb $(CHECK_BUILD)/hold/cases/clean \
+		> $(CHECK_BUILD)/hold/cases/clean.txt 2>&1 || \
+		{ echo "hold-classes-cases: the clean input fails: $$(tail -1 $(CHECK_BUILD)/hold/cases/clean.txt)"; exit 1; }
+	@for case in tests/cases/scripts/hold_*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		if $(CHECK_ENV) scripts/hold_classes $(RESULTS)/6_final.odb $(CHECK_BUILD)/hold/cases/$$name --damage $$case \
+			> $(CHECK_BUILD)/hold/cases/$$name.txt 2>&1; then echo "$$case: passed, but should fail"; exit 1; fi; \
+		grep -q '^hold classes: FAIL' $(CHECK_BUILD)/hold/cases/$$name.txt || { echo "$$case: no verdict"; exit 1; }; \
+		echo "$$case: fails as it should ($$(grep '^hold classes: FAIL' $(CHECK_BUILD)/hold/cases/$$name.txt | cut -c1-150))"; \
+	done
+
+# WORST PATHS
+# Writes the record of the worst paths from a sign-off output folder, with the breakdown of the paths that
+# sign-off does not print in full timed on the flow's database of the same build. WORST_RUN names that build.
+WORST_SIGNOFF ?= build/signoff/crb
+WORST_RUN ?= the build in $(RESULTS)
+
+worst-paths:
+	@$(CHECK_ENV) scripts/worst_paths $(WORST_SIGNOFF) --run "$(WORST_RUN)" --database $(RESULTS)/6_final.odb \
+		--build $(CHECK_BUILD)/worst_paths --output runs/worst_paths.rst
+	@echo "worst paths: runs/worst_paths.rst from $(WORST_SIGNOFF)"
