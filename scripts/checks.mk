@@ -34,8 +34,13 @@ check-scan:
 check-reset:
 	$(call run_check,reset,scripts/check_reset $(CHECK_BUILD)/reset --netlist $(SYNTH_DIR)/crb.v,^check\|^figure)
 
+# SCHEDULE_RUN names the run in the schedule table, which goes to doc/schedule_table.rst with
+# SCHEDULE_TABLE=doc/schedule_table.rst.
+SCHEDULE_TABLE ?= $(CHECK_BUILD)/clock/schedule_table.rst
+SCHEDULE_RUN ?= the build in build/flow
+
 check-clock:
-	$(call run_check,clock,scripts/check_clock $(CLOCK_ARGS) $(CHECK_BUILD)/clock,.)
+	$(call run_check,clock,scripts/check_clock $(CLOCK_ARGS) $(CHECK_BUILD)/clock --table $(SCHEDULE_TABLE) --run "$(SCHEDULE_RUN)",.)
 
 check-cells:
 	$(call run_check,cells,scripts/check_cells $(CHECK_DATABASE) $(CHECK_BUILD)/cells,^check\|^figure)
