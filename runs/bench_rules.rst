@@ -33,7 +33,7 @@ Each check seen to fail
 -----------------------
 
 Each new check was run once against a break in a scratch copy of the RTL or the bench, with the break switched on by a plusarg, and failed as listed.
-The copy was not committed.
+The breaks are kept as ``tests/cases/bench/rtl_breaks.patch``: applied with ``patch -p0`` in a copy of the repository, each is switched on by its plusarg beside the run's own (``tb/run test=registers +break_wrap``).
 
 .. list-table::
    :header-rows: 1
