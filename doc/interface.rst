@@ -313,7 +313,9 @@ Throughput and latency
 The ring takes two line writes and one line read a cycle.
 Under a stream of completions offered every cycle, ``cpl_tready`` falls mainly when a bank's write queue is full, when two completions of one beat hit one bank, when a beat completes more than two lines, or when two context lookups in one beat need one context bank.
 It also falls for a cycle on a beat with two error completions and while two errors wait for earlier writes to land.
-The bench judges throughput, not each cycle of ``cpl_tready``.
+These are all the causes, and each of those that "may fall for a cycle" holds ``cpl_tready`` at 0 for at most one edge a beat.
+With none of them, ``cpl_tready`` stays 1, and after it falls it is 1 again within 15 edges of the last beat taken.
+A beat offered while ``cpl_tready`` is 0 is not taken.
 On the sustained workload (512-byte reads at 64-byte alignment, completions split at random 64 or 128-byte boundaries, random order across tags, 0.5 µs round trip, ``rel_tready`` at 1) the block accepts at least 64,000 MB/s, counted as accepted beats times 64 bytes over the window.
 
 When a request is at the head, its other lines are in their banks or not owed, no other line write or read competes for a bank and ``rel_tready`` is 1, the beat that carries a completion's last byte transfers on ``rel_`` at most 15 cycles after the edge that accepted that completion's last beat.
@@ -325,6 +327,7 @@ The AHB-Lite slave is on ``clk_fab`` with zero wait states (``ahb_hreadyout`` = 
 An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1.
 Registers are 32 bits wide at word addresses.
 A write with ``ahb_hsize`` other than 2 is ignored, a read of any size returns the whole word, and unmapped addresses read 0 and ignore writes.
+Bits of a mapped register outside its fields are reserved: they read 0, and writes to them are ignored, as are writes to a read-only register.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +439,7 @@ The core's handshake outputs fall as the reset asserts, not at the next edge.
      - Drops every outstanding request, empties the ring, clears the counters and the record of windows left, and abandons a header or packet in progress (``rel_tvalid`` falls without ``rel_tlast``, so the DMA engines are reset with it, and the controller's user reset comes with it, so no completion from before it returns).
        The core asks for the settings from the moment its reset asserts and takes the first value that the fabric sends after release; ``req_ready`` rises once it has arrived, within 40 ``clk_fab`` cycles with the fabric out of reset.
        A ``WINDOW_BASE`` write during the core's reset follows as an ordinary write, so requests accepted before ``SETTINGS_BUSY`` falls may still use the earlier value.
-       ``cpl_tready`` is 1 from the third edge after release, and a completion taken then is checked and dropped.
+       ``cpl_tready`` rises at the third edge after release, so the first beat can be taken at the fourth, and a completion taken then is checked and dropped.
    * - ``rst_fab_n`` alone
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
      - Returns ``WINDOW_BASE`` to 0 and the status copies to 0, and abandons a settings transfer.
