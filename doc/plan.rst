@@ -16,6 +16,50 @@ Two line writes a cycle (136 GB/s) absorb a beat that finishes two lines, and le
 The tag window bounds the requests in flight.
 By Little's law, 64-byte reads at 64 GB/s need 10^9 requests a second, so a 1 µs round trip needs 1,000 tags for full rate and 512 tags give half rate.
 We plan 1,024 tags (``TAG_WINDOW``) and accept 512 to 1,024 after the first synthesis, whichever lands nearest 50,000 placed cells.
+The first synthesis gave 66,229 cells at 1,024 and 62,362 at 512, so ``TAG_WINDOW`` is 512.
+
+The planned size of about 50,000 placed cells did not hold, and the plan takes the size that the build measures.
+The routed block has 76,516 standard cells (11,370 um2) besides its macros, taps and fill, made up as follows (``scripts/flop_inverters.py placed`` on the final build, *Inverters behind the QN-only flops*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Cells
+     - Count
+     - Area (um2)
+     - Share of area
+   * - registers (scan flops)
+     - 15,146
+     - 5,522.5
+     - 48.6%
+   * - inverters behind the QN-only flops
+     - 14,535
+     - 643.5
+     - 5.7%
+   * - hold buffers
+     - 3,658
+     - 308.7
+     - 2.7%
+   * - port buffers
+     - 1,393
+     - 103.5
+     - 0.9%
+   * - repair buffers, inverters and resized gates
+     - 7,045
+     - 585.0
+     - 5.1%
+   * - clock tree buffers and clock gates
+     - 1,147
+     - 245.8
+     - 2.2%
+   * - other logic
+     - 33,592
+     - 3,960.9
+     - 34.8%
+
+Every ASAP7 scan flop has only an inverted output, and synthesis keeps each register's true value so that the equivalence check and sign-off pair registers by name, so each flop read through its true value drives an inverter.
+Most of these inverters feed AO32 cells used as two-input multiplexers, and no cell of the allowed set takes one inverted input, so synthesis cannot absorb them; a trial of a register policy that may store complements took off 48 of them and gave a larger routed block.
 
 The ring is 64 KB (1,024 lines) at any ``TAG_WINDOW``.
 At the sustained workload (512-byte reads, 0.5 µs round trip) about 32 KB are in flight, half the ring.
@@ -225,7 +269,7 @@ Scan
 ~~~~
 
 Sixteen chains: fifteen on ``clk_core`` flops and one on ``clk_fab`` flops, so no chain changes domain.
-Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement.
+Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement, and the chains are ordered again along the clock tree once it stands (see *Hold repair*).
 The scan ports stand in the RTL with their outputs tied, and sign-off lists them as inserted.
 
 Port budgets
@@ -255,10 +299,15 @@ Floorplan
 ---------
 
 The outline is 1.5 times taller than wide at 52% utilization with macros, so the wide buses get the long west and east edges and data runs west to east across the middle.
-The floorplan script derives every size below from the synthesized area.
+Utilization here means the floorplan's: the synthesized netlist's cells, each flop counted at the size of the scan flop that replaces it, plus the macros, over the core, before the clock tree and hold repair add their cells.
+``flow/outline.tcl`` divides that area by 0.52, takes a core 1.5 times taller than wide snapped to whole sites and rows, and adds four rows on every side for the supply mesh and the pins.
+For the frozen netlist this gives 10,201 um2 of cells and 23,749 um2 of macros, a core of 208.6 x 312.9 um at 52.0%, and a die of 210.8 x 315.1 um (66,410 um2), inside the limits' goal of 64,500 to 68,400 um2, which is 50.5% to 53.5% with the same margin.
+At the end the clock tree, hold and repair buffers raise the core's utilization to about 54% (``check cells``).
+The floorplan script derives every size below from the outline.
 
 - Two macro rows: banks 0 and 1 along the north edge, banks 2 and 3 along the south edge.
-  In a bank the two 256x256 macros face each other (``MY`` and ``R0``) across a channel of about 24 um, so their pin edges share it and it opens onto the logic band.
+  In a bank the two 256x256 macros face each other across a channel of about 24 um, so their pin edges share it and it opens onto the logic band.
+  The south row stands as ``MY`` (west half) and ``R0`` (east half), and the north row is turned upside down (``R180`` and ``MX``), so that in both rows the clock, enable and address pins, at one end of the pin edge, sit at the channel's mouth and the read data at its far end.
   A bank has 1,046 signal pins on M4 and the macros block M1 to M4, so the channel is kept for routing, with no cells and no straps.
 - The logic band in the middle: parser and realigner lanes in the west third, bank queues and the read mux under the channel mouths, tag-context macros, done bits and release engine in the centre, output realigner, request input and allocator in the east third.
   The header register sits at the west edge.
@@ -288,8 +337,26 @@ Its insertion delay must stay within 350 ps at SS, to balance with the controlle
      - the loop is one cycle by architecture
 
 The SRAMs take their clock from a tree level above the clock gates, which gives the early arrival.
-A structural offset scales with the corner (cells run about twice as fast at FF), so each target sits between what SS and FF give, and the SRAM branch uses the same cell types as the flop branch.
-Every offset stays within 100 ps of nominal and is reached within 25 ps of its one target at SS and at FF.
+Their clock pins leave the net while the tree is built, and each then gets a branch of its own from the nearest tap that arrives early enough: a strong buffer beside the tap, delay buffers behind it, and a channel buffer at the mouth of the macro's pin channel.
+A structural offset scales with the corner (cells run about twice as fast at FF, a wire not at all), so the one target sits between what SS and FF give.
+After routing, the ECO sets each branch on extracted wires to the delay buffers and the sizes and thresholds (LVT or RVT) of its head and channel buffers that bring the pin nearest the target at the worse corner, because RVT cells slow down more than LVT ones from FF to SS and so set the ratio between the corners.
+Every offset stays within 100 ps of nominal and is reached within 25 ps of its target at SS and at FF, and we aim at 15 ps.
+
+The schedule table gives every scheduled clock pin and the groups held at nominal, with the achieved arrival relative to the mean arrival at the registers without an offset, at SS and FF on the routed database's extracted parasitics, each corner in a session of its own.
+Its rows are written by ``scripts/check_clock`` (``make check-clock SCHEDULE_TABLE=doc/schedule_table.rst SCHEDULE_RUN=...``), and its first line names the run.
+
+.. include:: schedule_table.rst
+
+Hold repair
+~~~~~~~~~~~
+
+The flow repairs hold at FF with a margin of 8 ps after the tree and after global routing, and with none in the ECO on extracted wires.
+The margin covers the difference between the flow's extraction and sign-off's (2.4 ps at worst on endpoints near the margin) and the move from the global route's estimate to the extraction (1.9 ps), and leaves about 4 ps for timing the block flat inside the top level, where hold has been seen 4 to 6 ps worse than for the block alone.
+The derates and the 10 ps hold uncertainty are in the flow's constraints already.
+``runs/hold_buffers.rst`` gives the figures.
+
+After the tree is built, the scan chains are made again from whole leaves of the tree (``flow/scan_order.tcl``), before hold repair.
+Each chain visits its leaves from the latest-clocked to the earliest at FF, so a link inside a leaf shares its clock path up to the leaf buffer and a link between leaves launches no earlier than it captures.
 
 Power
 -----

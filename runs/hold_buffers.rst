@@ -260,8 +260,9 @@ It need not cover the derates.
 The flow's constraints carry the same 5% early and late derates on cells and wires as sign-off's, 10% on the macros, and the 10 ps hold uncertainty that the limits ask for, so these are in both slacks already.
 Nor is a margin for all endpoints the right place for the SRAM's typical-only view: its 50 ps input hold is checked at every corner from that view, and the macro inputs keep 18.5 ps or more at sign-off, mostly from the -35 ps clock schedule.
 
-We recommend 5 ps for ``HOLD_SLACK_MARGIN``, which covers the sum of the two, 4.3 ps, and a hold margin of 3 ps instead of 0 in the ECO's repair on the extracted wires, which keeps sign-off at +0.6 ps or more where the flow's extraction is at its most optimistic.
-The script's estimate for the scan links, from each link's slack without its buffers and its delay per buffer, gives these counts on the final build:
+A lower margin would cut some of the buffers that remain, but it would also spend the margin that timing the block flat inside the top level needs, where hold has been seen 4 to 6 ps worse than for the block alone.
+The margin therefore stays at 8 ps, which covers the two differences above (4.3 ps together) and most of that, and the ECO keeps repairing to 0 ps on the extracted wires.
+The script's estimate for the scan links, from each link's slack without its buffers and its delay per buffer, gave these counts on this build:
 
 .. list-table::
    :header-rows: 1
@@ -281,44 +282,96 @@ The script's estimate for the scan links, from each link's slack without its buf
      - 5,813
      - 6,439
 
-The estimate gives 5,813 at 8 ps where the build has 7,567, because the earlier repairs worked on their own estimates and whole buffers, so only its ratios count: about 30% fewer scan-link buffers at 5 ps, some 2,300 buffers and 190 um2.
-With the chains reordered most of these links need no buffer at any margin.
+The estimate gives 5,813 at 8 ps where the build has 7,567, because the earlier repairs worked on their own estimates and whole buffers, so only its ratios count.
+The margin is not the cause: with the chains ordered along the tree, most links need no buffer at any margin.
+
+Chains along the tree
+---------------------
+
+``flow/scan_order.tcl`` now makes the chains again once the tree stands, before the repair after the tree.
+The leaves of each domain are dealt to the chains from west to east, each chain visits its leaves from the latest-clocked to the earliest at FF, and the flops of one leaf follow each other nearest first.
+A first attempt kept each chain's flops and visited them in 4 ps bins of arrival, up and down the stripe in each bin.
+It raised the endpoints with hold violations after the tree from 10,637 to 13,648, because consecutive flops of one bin mostly hang on different leaves and lose the reconvergence credit, so it was dropped.
+The order by whole leaves took the buffers that the repair after the tree inserts from 7,558 to 2,290.
+
+We also tried bounding the tree's skew (``clock_tree_synthesis -max_skew 15``).
+It saved about 580 hold buffers but raised the insertion delay at SS from 323.5 to 361.3 ps on the flow's estimate, over the 350 ps limit, while the skew among the registers at SS stayed at 30 ps, so it was dropped.
 
 Before and after
 ----------------
 
-The after column is to be filled from the build that takes the reordered chains and the new margin.
+After is the build of commit ``dc725e6`` (north row flipped, chains ordered along the tree, the ECO's full search of the SRAM branches), with sign-off run on its database, and the same figures from the clean rebuild are in *Closure by class*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Count before
+     - Count after
+     - Area after (um2)
+   * - scan link, clk_core chains
+     - 7,562
+     - 181
+     - 14.08
+   * - input port, west, east, north (shift)
+     - 2,087, 360, 17
+     - 1,983, 410, 10
+     - 168.18, 36.54, 0.99
+   * - SRAM input, ``wd_in``, ``addr_in``, ``we_in``, ``ce_in``
+     - 359, 0, 0, 0
+     - 145, 1, 1, 1
+     - 10.89, 0.07, 0.07, 0.07
+   * - scan port ``scan_in``, ``scan_en``
+     - 49, 16
+     - 22, 16
+     - 1.90, 1.60
+   * - flop to flop, clk_core
+     - 38
+     - 888
+     - 74.33
+   * - total
+     - 10,488
+     - 3,658
+     - 308.73
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Before (``785f82b``)
-     - After (pending)
+     - After (``dc725e6``)
    * - hold buffers
      - 10,488
-     - 
+     - 3,658
    * - hold-buffer area, share of standard cells
      - 871.4 um2, 7.34%
-     - 
+     - 308.7 um2, 2.72%
    * - scan-link hold buffers (links buffered of 15,126)
      - 7,567 (6,258)
-     - 
-   * - input-port hold buffers, west, east, north
-     - 2,087, 360, 17
-     - 
+     - 181 (160)
    * - flow's final hold slack at FF
      - +7.6 ps
-     - 
+     - +9.3 ps
    * - sign-off hold slack at FF, func and shift
      - +7.8 ps, +7.8 ps
-     - 
+     - +11.9 ps, +5.8 ps
    * - sign-off less flow, least on endpoints below 16 ps
      - -2.36 ps
-     - 
+     - -7.08 ps
    * - sign-off setup slack at SS
      - +36.4 ps
-     - 
+     - +39.5 ps
+
+The scan-link class fell by 97.6%, and all hold buffers by 65%.
+The remaining scan-link buffers sit on the 816 links that join two leaves, where the later leaf's clock still comes 10 to 25 ps after the earlier one's once the reconvergence credit is gone.
+
+The functional class rose from 38 to 888, on two groups: the depth-two write queue of data bank 3 (496, ``g_entry[1]`` into ``g_entry[0]``) and the completion parser's skid into ``beat_data`` (355).
+In this build the gate of bank 3's ``g_entry[0]`` hangs one tree level lower than that of ``g_entry[1]``, so the queue's shift path captures 32 ps after it launches at FF, against a data path of two cells.
+The global route's estimate put that skew at 40 ps, and after its setup repair had resized 7,099 cells the hold repair at that stage added up to two buffers on each bit; on the extracted wires these paths keep +44 ps of hold slack, so most of the 888 come from the estimate rather than from sign-off.
+The tree's balance between gated branches varies from build to build, which is why the signed-off build of ``785f82b`` had none there.
+
+The worst hold endpoint at sign-off is now a shift-mode port path (``ahb_hwdata[1]`` into ``u_regs.window_base_q[1]``, +5.8 ps), on which the flow's timer gave +12.0 ps.
+Sign-off less flow on endpoints below 16 ps reached -7.1 ps on this build, more than the -2.4 ps of the earlier one, so a smaller margin than 8 ps would have left these near zero; this confirms that the margin stays.
 
 Runs and what was not checked
 -----------------------------
@@ -329,7 +382,7 @@ The runs, on the saved build of ``785f82b``, at four threads:
 - ``make hold-classes RESULTS=/var/cache/crb-build/ref785/results HOLD_SIGNOFF=/var/cache/crb-build/ref785/signoff HOLD_COMPARE=build/checks/hold/5_1_grt/endpoints.tsv``: the tables above, in ``build/checks/hold/6_final/``;
 - ``make hold-classes-cases RESULTS=/var/cache/crb-build/ref785/results``: the added buffer with nothing on its output (``tests/cases/scripts/hold_loose_buffer.tcl``) fails as it should, ``classes add up to 10488 buffers and 871.39 um2, but the database has 10489 hold buffers``;
 - ``make worst-paths RESULTS=/var/cache/crb-build/ref785/results WORST_SIGNOFF=/var/cache/crb-build/ref785/signoff``: the record *Worst paths of the signed-off build*, and with a folder that holds no sign-off output it fails with ``no .../report.json``;
-- ``make hold-classes`` on this worktree's empty build fails with ``no file build/flow/orfs/results/asap7/crb/base/6_final.odb``, and a cut SPEF file fails the session's parasitics read.
+- ``make hold-classes`` on an empty build folder fails with ``no file build/flow/orfs/results/asap7/crb/base/6_final.odb``, and a cut SPEF file fails the session's parasitics read.
 
 Not checked:
 
