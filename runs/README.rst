@@ -117,3 +117,48 @@ Runs that decided something have a record beside this table.
      - 0 (router), deck passes
      - 11,873
      - ``signoff_pass.rst``
+   * - North macro row flipped; chains ordered in 4 ps bins of clock arrival after the tree; single-step ECO of the SRAM branches
+     - GDS
+     - +35.0 (flow)
+     - 0
+     - +9.3 (flow, FF); 13,648 endpoints to repair after the tree
+     - none
+     - 0 (router)
+     - 
+     - ``hold_buffers.rst``, ``sram_schedule.rst``
+   * - Chains made of whole leaves, from the latest-clocked to the earliest
+     - GDS
+     - +38.3 (flow)
+     - 0
+     - +9.5 (flow, FF); 3,660 hold buffers
+     - none
+     - 0 (router)
+     - 
+     - ``hold_buffers.rst``
+   * - ECO sets each SRAM branch by a full search; sign-off of every check on this database
+     - GDS, views, sign-off: all checks pass but ``record``, which compares with the earlier build
+     - +39.5 (sign-off)
+     - 0
+     - +11.9 (func, FF), +5.8 (shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 11,370
+     - ``sram_schedule.rst``, ``hold_buffers.rst``
+   * - Tree built with a skew bound of 15 ps (dropped)
+     - GDS
+     - +49.6 (flow)
+     - 0
+     - +11.3 (flow, FF); about 3,080 hold buffers
+     - none
+     - 0 (router)
+     - 11,406
+     - ``hold_buffers.rst``
+   * - Synthesis with a register policy that may store complements (dropped)
+     - GDS, sign-off of design, rtl and equiv
+     - -51.7 (placement)
+     - -148.8 (placement)
+     - +1.9 (flow, FF)
+     - none
+     - 
+     - 11,955
+     - ``flop_inverters.rst``
