@@ -1,5 +1,49 @@
 # Hand-off views of the finished block. Each corner's timing and each mode's constraints come from a session of
 # their own, since a session with two corners loaded gives the fast model the slow clock-to-output.
+
+# Taps, fill and decap have no Liberty view, and write_verilog finds the cells to leave out only by their
+# Liberty cell, so they are named by master.
+proc physical_only_masters {} {
+    set masters {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[get_lib_cells -quiet */[$master getName]] eq ""} { lappend masters [$master getName] }
+        }
+    }
+    return $masters
+}
+
+# The abstract blocks every occupied layer over the whole die, M8 and M9 among them. The top level routes
+# over the block on M8 and M9 between the supply straps, so M8 is blocked by its straps alone and M9 only
+# by the supply pins, which are the M9 straps.
+proc open_supply_layers {bloated abstract} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set straps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+                lappend straps [format "     RECT  %s %s %s %s ;" {*}[lmap edge [list [$box xMin] [$box yMin] \
+                    [$box xMax] [$box yMax]] { expr {double($edge) / $dbu} }]]
+            }
+        }
+    }
+    if {![llength $straps]} { error "no M8 supply strap found" }
+
+    set input [open $bloated]
+    set text [read $input]
+    close $input
+    set full {\n    LAYER (M8|M9) ;\n     RECT  [^\n]* ;}
+    if {[regsub -all $full $text "" text] != 2} { error "$bloated does not block M8 and M9 over the die" }
+    set end [string last "\n  END\nEND crb" $text]
+    if {$end < 0} { error "$bloated has no OBS at the end of the macro" }
+    set text [string replace $text $end $end "\n    LAYER M8 ;\n[join $straps \n]\n"]
+    set output [open $abstract w]
+    puts -nonewline $output $text
+    close $output
+}
+
 set view $::env(VIEW)
 set views $::env(VIEWS_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -29,8 +73,10 @@ switch $view {
         write_timing_model -library_name crb_$view $views/crb_$view.lib
 
         if {$view eq "slow"} {
-            write_abstract_lef -bloat_occupied_layers $views/crb.lef
-            write_verilog -remove_cells [get_lib_cells {*/TAPCELL* */FILLER* */DECAP*}] $views/crb.v
+            write_abstract_lef -bloat_occupied_layers $views/crb_bloated.lef
+            write_verilog -remove_cells [physical_only_masters] $views/crb.v
+            open_supply_layers $views/crb_bloated.lef $views/crb.lef
+            file delete $views/crb_bloated.lef
         }
     }
     func - shift {
