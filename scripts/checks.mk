@@ -92,3 +92,31 @@ checks-cases:
 		$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/$$name $(CHECK_SPEF) \
 			--damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,power,$(CASE_BUILD)/$$name.txt); done
+
+# VIEWS READ-BACK
+# The hand-off views read as the top level reads them: the abstract against the GDS, the timing models
+# against flat timing of the netlist, and each mode's constraints on the netlist. The tables land in
+# build/checks/views/tables.rst. Each case in tests/cases/scripts/views_*.sh damages a linked copy of the
+# views and must make the read-back fail.
+.PHONY: views-readback views-readback-cases
+views-readback views-readback-cases: THREADS = 4
+
+VIEW_FILES = $(addprefix $(VIEWS)/,crb.gds crb.lef crb.v crb_slow.lib crb_fast.lib crb_slow.spef crb_fast.spef \
+	crb_func.sdc crb_shift.sdc)
+
+views-readback:
+	$(call need,$(VIEW_FILES))
+	$(call run_check,views,$(PYTHON_EXE) scripts/read_views $(VIEWS) $(CHECK_BUILD)/views,.)
+
+views-readback-cases:
+	$(call need,$(VIEW_FILES))
+	@mkdir -p $(CASE_BUILD)
+	@$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CASE_BUILD)/clean_views > $(CASE_BUILD)/clean_views.txt 2>&1; \
+	for case in tests/cases/scripts/views_*.sh; do \
+		name=$$(basename $$case .sh); \
+		rm -rf $(CASE_BUILD)/$$name && mkdir -p $(CASE_BUILD)/$$name/views && \
+		ln -s $(abspath $(VIEW_FILES)) $(CASE_BUILD)/$$name/views/ && \
+		sh $$case $(CASE_BUILD)/$$name/views || { echo "$$case: does not apply"; exit 1; }; \
+		$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(CASE_BUILD)/$$name/views $(CASE_BUILD)/$$name \
+			> $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(call expect_failure,$$case,views,$(CASE_BUILD)/$$name.txt); done
