@@ -5,10 +5,13 @@ The reorder buffer is delivered as one hardened block, ``crb``, for placement be
 The DMA engines connect on the east edge and the SoC fabric on the north edge.
 What the ports and registers do is specified in *Interface of the completion reorder buffer*.
 
+The figures below come from the read-back of the views of the signed-off build (``785f82b``), recorded in *Read-back of the hand-off views*.
+``make views-readback`` renews them on another build and fails on any disagreement between the views.
+
 Views
 -----
 
-``make views`` builds every view from the committed sources into ``build/flow/views/``.
+``make views`` builds every view from the final routed database into ``build/flow/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -19,42 +22,75 @@ Views
    * - ``crb.gds``
      - layout, pins on their drawn metal as well as on the pin datatype
    * - ``crb.lef``
-     - abstract, with the occupied layers blocked
+     - abstract, with M1 to M7 blocked over the whole block, M8 under the supply straps only and M9 free but for the supply pins
    * - ``crb.v``
      - routed netlist without taps, fill and decap
    * - ``crb_slow.lib``, ``crb_fast.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session of its own corner
+     - timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session of its own corner
    * - ``crb_slow.spef``, ``crb_fast.spef``
-     - extracted parasitics at each corner
+     - extracted parasitics, the same wires in both, since the kit has one set of extraction rules
    * - ``crb_func.sdc``, ``crb_shift.sdc``
      - the constraints of the two modes
-
-The timing models are written from the functional constraints without their driving cells, so that no arc carries the delay of a port driver that the top level supplies itself.
-The SRAM macros have a typical timing view only, so every figure that rests on them, the models' arcs into and out of the macros among them, is an estimate.
+   * - ``crb_model.sdc``
+     - the functional constraints without driving cells, from which the models are written
 
 Floorplan and pins
 ------------------
 
-The outline is 1.5 times taller than wide, with the wide buses on the long edges.
-``cpl_`` and ``hdr_`` pins are spread over the logic band's height on the west edge, with ``clk_core`` at the middle of that edge.
-``req_`` and ``rel_`` pins take the same band on the east edge.
-``ahb_``, ``clk_fab`` and ``rst_fab_n`` stand in the north-east corner, and the scan ports on the south edge.
-Signals use M1 to M7, and the supply pins are on M9, so the top level can route over the block only on M8 and M9 and must join the block's M9 mesh.
-The static drop within the block is part of the 3% budget per rail and adds to the top level's own drop.
-
-Clocks and budgets
-------------------
+The outline is 210.762 um wide and 315.09 um tall, with its origin at the lower left corner.
+Every signal pin is a single shape on the die edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 36 12 10 14 14
+
+   * - Ports
+     - Edge
+     - Layer
+     - Inputs
+     - Outputs
+   * - ``cpl_``, ``hdr_``, ``clk_core``, ``rst_core_n``
+     - west
+     - M4
+     - 528
+     - 130
+   * - ``req_``, ``rel_``
+     - east
+     - M4
+     - 79
+     - 584
+   * - ``ahb_``, ``clk_fab``, ``rst_fab_n``
+     - north
+     - M5
+     - 54
+     - 34
+   * - ``scan_``, ``clk_scan``
+     - south
+     - M5
+     - 19
+     - 16
+
+``cpl_`` and ``hdr_`` pins are spread over the logic band's height, with ``clk_core`` at the middle of the west edge, and the north pins stand in the north-east corner.
+Signals use M1 to M7.
+The supply pins are the block's M9 straps, 19 for ``VDD`` and 20 for ``VSS``, 1.6 um wide at a pitch of 10.8 um, which the top level must join.
+The top level can route over the block on M8 between the block's 1.6 um M8 straps (72% of the area is open) and on M9 between the supply pins (71% open).
+
+The block does not read ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` or ``ahb_hwdata[31:5]``, and drives ``ahb_hreadyout`` from a tie cell at 1, and ``ahb_hresp`` and ``ahb_hrdata`` bits 19, 21, 23, 26 to 29 and 31 from tie cells at 0.
+These ports have no arc in the timing models.
+
+Clocks and insertion delay
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
 
    * - Clock
      - Period
      - Notes
    * - ``clk_core``
      - 941 ps
-     - insertion delay at most 350 ps at SS, to be balanced with the controller's tree across the west interface
+     - to be balanced with the controller's tree across the west interface
    * - ``clk_fab``
      - 2.5 ns
      - asynchronous to ``clk_core``, every crossing synchronized inside the block
@@ -62,17 +98,161 @@ Clocks and budgets
      - 5 ns
      - scan shift only, through the block's clock muxes when ``scan_mode`` is 1
 
-Port budgets count from the mean clock arrival at the block's registers: west ports 380 ps in and out, east ports 470 ps in and 500 ps out, AHB ports 1.25 ns in and out, with minimum delays of zero.
-A top level that times the block by its timing models gets these arrivals from the models' clock latency, and must balance its own tree against the block's insertion delay.
+The insertion delay is the rising arrival at the block's register and SRAM clock pins, from the clock port, with the sign-off's 5% derate.
+The top level balances its own tree against the mean.
 
-Resets and test
----------------
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 18 18 18
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+   * - ``clk_core``
+     - SS
+     - 213.5 ps
+     - 278.2 ps
+     - 317.2 ps
+   * - ``clk_core``
+     - FF
+     - 133.0 ps
+     - 167.4 ps
+     - 191.0 ps
+   * - ``clk_fab``
+     - SS
+     - 152.4 ps
+     - 167.0 ps
+     - 180.6 ps
+   * - ``clk_fab``
+     - FF
+     - 97.4 ps
+     - 105.9 ps
+     - 114.5 ps
+
+The models give the clock latency without derate (224.7 to 302.3 ps for ``clk_core`` at SS, 140.0 to 182.0 ps at FF), and with the top level's 0.95 and 1.05 derates applied they give the figures above within 0.2 ps.
+
+Port budgets
+------------
+
+Each budget is the time the logic outside the block may take, counted from the mean clock arrival at the block's registers, which is the mean insertion delay above.
+The views' constraints express this with a ``-reference_pin`` on one register clock pin at that mean.
+Minimum delays are zero throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - Ports
+     - Clock
+     - Input, max
+     - Output, max
+   * - west (``cpl_``, ``hdr_``)
+     - ``clk_core``
+     - 380 ps
+     - 380 ps
+   * - east (``req_``, ``rel_``)
+     - ``clk_core``
+     - 470 ps
+     - 500 ps
+   * - north (``ahb_``)
+     - ``clk_fab``
+     - 1,250 ps
+     - 1,250 ps
+   * - ``scan_in``, ``scan_out[14:0]``, functional mode
+     - ``clk_core``
+     - 188.2 ps
+     - 188.2 ps
+   * - ``scan_out[15]``, functional mode
+     - ``clk_fab``
+     -
+     - 500 ps
+   * - every port, shift mode
+     - ``clk_scan``
+     - 1,000 ps
+     - 1,000 ps
+
+Timing by the models
+--------------------
+
+The models hold delays without derate, so the top level applies its own derate to the block as to its cells.
+Timed so, against flat timing of the routed netlist with its SPEF and the same port constraints, they agreed within 0.8 ps at every port without a driving cell, at SS and FF.
+With a ``BUFx2_ASAP7_75t_R`` driving each input they agreed within 1.9 ps, except on the scan inputs.
+Their nets run far into the block, and the model's pin is a lumped capacitance, so the driver sees another load than in flat timing.
+The model's hold slack on ``scan_in[9]`` was 7.0 ps better than flat timing's at SS and 6.9 ps at FF, and a top level that times the scan inputs by the models should keep that margin.
+
+Three paths end under a maximum delay that ignores clock latency, which a model cannot carry, since its arcs count from the clock port.
+The models show their setup slack larger by about the capture latency (up to 262 ps at SS).
+
+- ``rst_core_n`` and ``rst_fab_n`` are asynchronous, and the block bounds the wire to its synchronizers itself, so the top level gives them a false path.
+- ``scan_in[15]`` feeds ``clk_fab`` flops under a ``clk_core`` budget in the functional mode, where the chain is idle.
+
+The models cover the functional mode only.
+The shift mode is timed by the block's own sign-off against the budgets of ``crb_shift.sdc``.
+No port path starts or ends at an SRAM, so no arc of the models rests on the SRAMs' timing views.
+
+Resets
+------
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low, and each is synchronized inside the block.
-``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles and ``rst_fab_n`` for at least 4 ``clk_fab`` cycles, with the clocks running.
 The DMA engines and the controller's user logic are reset with ``rst_core_n``, because a core reset abandons packets and headers in flight.
-The AHB master must not expect the first two ``clk_fab`` edges after ``rst_fab_n`` rises to serve a transfer.
+The lengths and first accesses below are those of *Interface of the completion reorder buffer*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Reset
+     - Minimum length
+     - First access after release
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles, with ``clk_core`` running
+     - ``cpl_tready`` is 1 from the third ``clk_core`` edge, and a completion taken then is checked and dropped.
+       ``req_ready`` rises once the core has its settings, within 40 ``clk_fab`` cycles with the fabric out of reset.
+   * - ``rst_fab_n``
+     - 4 ``clk_fab`` cycles, with ``clk_fab`` running
+     - The first AHB transfer served has its address phase at the third ``clk_fab`` edge.
+       A transfer at one of the first two edges completes with OKAY, a write has no effect and a read returns 0.
+
+Scan
+----
 
 ``scan_mode`` and ``scan_en`` are 0 in functional operation.
-The block has sixteen scan chains, fifteen on ``clk_core`` flops and one (``scan_in[15]`` to ``scan_out[15]``) on ``clk_fab`` flops.
-Every chain inverts at each flop, because the ASAP7 scan flops have only an inverted output, so a chain's output after a shift is the pattern inverted once for each flop on the chain.
+The block has sixteen scan chains, fifteen on ``clk_core`` flops and one on ``clk_fab`` flops.
+Every flop inverts, because the ASAP7 scan flops have only an inverted output, so a chain's output after a shift is the pattern inverted once for each flop and inverter on the chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chains
+     - Flops
+     - Length
+     - Output
+   * - 0 to 6, 8 to 14
+     - ``clk_core``
+     - 1,003
+     - inverted
+   * - 7
+     - ``clk_core``
+     - 1,002
+     - true
+   * - 15
+     - ``clk_fab``
+     - 98
+     - true
+
+Supply
+------
+
+The sign-off's static analysis at ``785f82b``, with ideal supplies on the block's own M9 pins, gave a drop of 2.68% on ``VSS`` and 2.52% on ``VDD``.
+This is the block's own share of the 3% allowed per rail.
+The drop in the top level's grid down to those pins adds to it, so the top level has 0.32% of ``VSS`` and 0.48% of ``VDD`` left above the block.
+
+Estimates
+---------
+
+The SRAM macros have a typical timing view only.
+The figures that rest on them are estimates: the block's setup and hold at the macros, the SRAM clock schedule, the block's power, and the static drop, whose worst point is at a tag-context macro.
+The models' port arcs and the insertion delays above do not rest on the macros' views.
