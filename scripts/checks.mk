@@ -13,13 +13,20 @@ CLOCK_STAGE = $(if $(filter 6_final,$(CHECK_STAGE)),6_final,4_cts)
 CLOCK_ARGS = $(RESULTS)/$(CLOCK_STAGE).odb $(if $(filter 6_final,$(CLOCK_STAGE)),--spef $(RESULTS)/6_final.spef)
 CHECK_ENV = SIMULATE="$(SIMULATE_RUN)" SIM_THREADS=$(THREADS) LAYOUT="$(LAYOUT_RUN)"
 
-.PHONY: checks checks-cases check-scan check-reset check-clock check-cells check-power
+.PHONY: checks checks-cases check-scan check-reset check-clock check-cells check-power check-layout
 .NOTPARALLEL: checks checks-cases
 
 # Four threads at most for every check.
 checks checks-cases check-scan check-reset check-clock check-cells check-power: THREADS = 4
 
-checks: check-scan check-reset check-clock check-cells check-power
+checks: check-scan check-reset check-clock check-cells check-power check-layout views-readback
+
+# The floorplan and scan rules of CI, again on the routed block, whose chains were ordered along the tree.
+check-layout:
+	@mkdir -p $(CHECK_BUILD)
+	@scripts/check_floorplan $(RESULTS)/6_final.def > $(CHECK_BUILD)/layout.txt 2>&1 || \
+		{ grep '^FAIL\|^check_floorplan' $(CHECK_BUILD)/layout.txt; exit 1; }
+	@grep '^check_floorplan' $(CHECK_BUILD)/layout.txt
 
 # A check passes only on exit 0 and its own pass line. Its whole output stays in build/checks/NAME.txt.
 define run_check

@@ -17,9 +17,10 @@ proc port_slacks {out} {
     }
 }
 
-# Pins and ports on a net besides its driver.
+# Pins and ports on a net besides its driver; none for an output left without a net or alone on one.
 proc loads {net} {
-    expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}
+    if {$net eq ""} { return 0 }
+    expr {max(0, [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1)}
 }
 
 switch $::env(SESSION) {
