@@ -2,7 +2,7 @@ Project checks
 ==============
 
 Sign-off measures timing, layout, power grid and the testbench, but not every target of the block.
-We cover the rest with five scripts of our own, run by ``make checks``.
+We cover the rest with scripts of our own, run by ``make checks``.
 Each prints one verdict line (``check NAME: pass ...`` or ``check NAME: FAIL reason``) and exits non-zero on a failure, and its figures stand in lines that begin with ``figure``.
 A check that cannot run fails: a missing file or tool, an unparsed line, a crash or a time-out never passes.
 The whole output of each check stays in ``build/checks/NAME.txt``.
@@ -40,6 +40,22 @@ Each check first runs on the clean input, and a case whose verdict is the same a
      - idle power within 15% of full load
      - routed netlist and database
      - 20 pF on the ``clk_core`` mux output
+   * - ``layout``
+     - the CI floorplan and scan rules on the routed block
+     - routed DEF
+     - the floorplan cases (a cell in a channel, a macro turned)
+   * - ``views``
+     - the hand-off views agree with each other and with flat timing
+     - ``build/flow/views``
+     - a pin moved to the wrong edge, M8 blocked, the slow model as the fast one, a tap in the netlist
+
+Layout rules and views
+----------------------
+
+``make check-layout`` runs the CI's floorplan and scan rules (``scripts/check_floorplan``) on the routed DEF, because the chains are ordered again along the clock tree after placement, which CI does not reach.
+``make views-readback`` reads the hand-off views as the top level does and fails on any disagreement (``runs/views_readback.rst``); ``make views-readback-cases`` runs its bad inputs.
+
+``make hold-classes`` and ``make worst-paths`` are reports, not checks: the hold buffers by the path they serve, and the worst paths of a sign-off output (``runs/hold_buffers.rst``, ``runs/worst_paths.rst``).
 
 Scan shift
 ----------
@@ -96,7 +112,8 @@ Offsets and skew use each pin's arrival midway between early and late, as sign-o
 
 The schedule is a table in the script: the 12 SRAM clock pins, with a target of -35 ps.
 A group that the flow adds needs a row there, with its pin count, target and reason.
-The check prints the schedule table (group, target, achieved mean and range at both corners, reason), which the plan and the README take over.
+The check prints the schedule table (group, target, achieved mean and range at both corners, reason), every scheduled pin's offset at both corners, and the release loop registers and all other registers as groups held at nominal.
+With ``--table`` it writes these rows as the plan's schedule table (``make check-clock SCHEDULE_TABLE=doc/schedule_table.rst SCHEDULE_RUN=...``).
 It also fails when the database has no clock tree.
 
 The bad input moves one SRAM clock pin from its leaf to the ``clk_core`` port.

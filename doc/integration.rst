@@ -5,7 +5,7 @@ The reorder buffer is delivered as one hardened block, ``crb``, for placement be
 The DMA engines connect on the east edge and the SoC fabric on the north edge.
 What the ports and registers do is specified in *Interface of the completion reorder buffer*.
 
-The figures below come from the read-back of the views of the signed-off build (``785f82b``), recorded in *Read-back of the hand-off views*.
+The figures below come from the read-back of the views of the release build (commit ``3dac30e``, rebuilt by ``make signoff``), recorded in *Read-back of the hand-off views*.
 ``make views-readback`` renews them on another build and fails on any disagreement between the views.
 
 Views
@@ -112,26 +112,27 @@ The top level balances its own tree against the mean.
      - Latest
    * - ``clk_core``
      - SS
-     - 213.5 ps
-     - 278.2 ps
-     - 317.2 ps
+     - 221.7 ps
+     - 284.8 ps
+     - 322.2 ps
    * - ``clk_core``
      - FF
-     - 133.0 ps
-     - 167.4 ps
-     - 191.0 ps
+     - 127.7 ps
+     - 167.0 ps
+     - 188.7 ps
    * - ``clk_fab``
      - SS
-     - 152.4 ps
-     - 167.0 ps
-     - 180.6 ps
+     - 159.6 ps
+     - 172.6 ps
+     - 185.7 ps
    * - ``clk_fab``
      - FF
-     - 97.4 ps
-     - 105.9 ps
-     - 114.5 ps
+     - 99.8 ps
+     - 108.0 ps
+     - 116.3 ps
 
-The models give the clock latency without derate (224.7 to 302.3 ps for ``clk_core`` at SS, 140.0 to 182.0 ps at FF), and with the top level's 0.95 and 1.05 derates applied they give the figures above within 0.2 ps.
+The models give the clock latency without derate (233.3 to 307.1 ps for ``clk_core`` at SS, 134.4 to 179.8 ps at FF), and with the top level's 0.95 and 1.05 derates applied they give the figures above within 0.2 ps.
+The SRAM clock pins are scheduled 35 ps ahead of the registers (the plan's schedule table), and the mean above is that of the registers alone.
 
 Port budgets
 ------------
@@ -178,9 +179,9 @@ Timing by the models
 
 The models hold delays without derate, so the top level applies its own derate to the block as to its cells.
 Timed so, against flat timing of the routed netlist with its SPEF and the same port constraints, they agreed within 0.8 ps at every port without a driving cell, at SS and FF.
-With a ``BUFx2_ASAP7_75t_R`` driving each input they agreed within 1.9 ps, except on the scan inputs.
+With a ``BUFx2_ASAP7_75t_R`` driving each input they agreed within 1.5 ps, except on the scan inputs.
 Their nets run far into the block, and the model's pin is a lumped capacitance, so the driver sees another load than in flat timing.
-The model's hold slack on ``scan_in[9]`` was 7.0 ps better than flat timing's at SS and 6.9 ps at FF, and a top level that times the scan inputs by the models should keep that margin.
+The model's hold slack on ``scan_in[9]`` was 9.9 ps better than flat timing's at SS and 6.9 ps at FF, and a top level that times the scan inputs by the models should keep that margin.
 
 Three paths end under a maximum delay that ignores clock latency, which a model cannot carry, since its arcs count from the clock port.
 The models show their setup slack larger by about the capture latency (up to 262 ps at SS).
@@ -208,7 +209,7 @@ The lengths and first accesses below are those of *Interface of the completion r
      - First access after release
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles, with ``clk_core`` running
-     - ``cpl_tready`` is 1 from the third ``clk_core`` edge, and a completion taken then is checked and dropped.
+     - ``cpl_tready`` rises at the third ``clk_core`` edge, so the first beat can be taken at the fourth, and a completion taken then is checked and dropped.
        ``req_ready`` rises once the core has its settings, within 40 ``clk_fab`` cycles with the fabric out of reset.
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
@@ -230,25 +231,27 @@ Every flop inverts, because the ASAP7 scan flops have only an inverted output, s
      - Flops
      - Length
      - Output
-   * - 0 to 6, 8 to 14
+   * - 0, 1, 3, 4, 7, 8, 11
      - ``clk_core``
-     - 1,003
-     - inverted
-   * - 7
-     - ``clk_core``
-     - 1,002
+     - 1,004, 1,012, 1,020, 982, 1,004, 1,026, 1,016
      - true
+   * - 2, 5, 6, 9, 10, 12, 13, 14
+     - ``clk_core``
+     - 999, 1,001, 1,005, 995, 991, 985, 1,025, 979
+     - inverted
    * - 15
      - ``clk_fab``
      - 98
      - true
 
+The chains are ordered along the clock tree, each visiting whole leaves from the latest-clocked to the earliest, so their lengths differ by a few flops.
+
 Supply
 ------
 
-The sign-off's static analysis at ``785f82b``, with ideal supplies on the block's own M9 pins, gave a drop of 2.68% on ``VSS`` and 2.52% on ``VDD``.
+The sign-off's static analysis of the release build, with ideal supplies on the block's own M9 pins, gave a drop of 2.69% on ``VSS`` and 2.52% on ``VDD``.
 This is the block's own share of the 3% allowed per rail.
-The drop in the top level's grid down to those pins adds to it, so the top level has 0.32% of ``VSS`` and 0.48% of ``VDD`` left above the block.
+The drop in the top level's grid down to those pins adds to it, so the top level has 0.31% of ``VSS`` and 0.48% of ``VDD`` left above the block.
 
 Estimates
 ---------

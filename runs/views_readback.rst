@@ -310,6 +310,34 @@ Bad inputs
    * - a tap cell in the netlist
      - a master without a Liberty view, in all four flat sessions
 
+On the release build
+--------------------
+
+``make views-readback``, run by ``make checks`` within ``make signoff`` on the release build (commit ``3dac30e``), passed: ``check views: pass layout and timing read back without a disagreement``.
+On that build's netlist one full adder's carry output has no net at all, which the script counted as driving -1 pins and failed on; it now counts such a pin as driving none, as it does the nine unloaded sum outputs, and the cases still fail as they should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``785f82b``
+     - ``3dac30e``
+   * - ``clk_core`` mean insertion, SS / FF
+     - 278.2 / 167.4 ps
+     - 284.8 / 167.0 ps
+   * - ``clk_core`` latest arrival, SS / FF
+     - 317.2 / 191.0 ps
+     - 322.2 / 188.7 ps
+   * - model against flat, with drivers, largest outside the scan inputs
+     - 1.9 ps
+     - 1.5 ps
+   * - model against flat on ``scan_in[9]`` hold, SS / FF
+     - 7.0 / 6.9 ps
+     - 9.9 / 6.9 ps
+   * - model against flat, without drivers, largest
+     - 0.8 ps
+     - 0.6 ps
+
 Not checked
 -----------
 
