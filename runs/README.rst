@@ -162,3 +162,12 @@ Runs that decided something have a record beside this table.
      - 
      - 11,955
      - ``flop_inverters.rst``
+   * - Clean rebuild of ``3dac30e`` in a fresh checkout by ``make signoff``, recorded in ``signoff.csv``
+     - GDS, views, sign-off: PASS, project checks pass
+     - +39.5 (sign-off)
+     - 0
+     - +36.5 (SS), +11.9 (func, FF), +5.8 (shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 11,370
+     - ``closure.rst``, ``worst_paths.rst``

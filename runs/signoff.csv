@@ -5,16 +5,16 @@ crb,bench_latency_cycles,11
 crb,bench_link_mbps,68013
 crb,bench_workload_end_ns,3650
 crb,bench_workload_start_ns,827
-crb,cell_area_um2,11872.8
+crb,cell_area_um2,11369.9
 crb,core_area_um2,65277.8
 crb,die_area_um2,66409
 crb,excepted_endpoints,180
 crb,exceptions,12
-crb,hold_slack_ns,0.007762
+crb,hold_slack_ns,0.005846
 crb,max_delays_ns,0.941
 crb,period_ns,0.941
-crb,power_mw,131.512
-crb,setup_slack_ns,0.036401
+crb,power_mw,131.179
+crb,setup_slack_ns,0.039485
 crb,synth_cells,63914
 crb,timed_endpoints,66809
-crb,wire_length_um,1.1258e+06
+crb,wire_length_um,1.15221e+06
