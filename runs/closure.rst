@@ -104,6 +104,15 @@ The worst setup path is now an east port path (``rel_tready`` into the output re
      - 1.09%
      - 1.30%
 
+The release run
+---------------
+
+``signoff run signoff/crb.toml --release`` then ran on the same build folder at commit ``82c9957``, whose build inputs are those of ``3dac30e`` (only records and documents changed), with ``signoff/pending`` and ``tb/pending`` empty.
+It took 20 minutes, and its figures equal those of the rebuild, so ``record`` compared them with ``signoff.csv`` and passed::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS crb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
