@@ -115,7 +115,7 @@ The attempt
 
 We changed the synthesis script to the free register policy, still with every register kept under its own name, and without the guard against complemented registers (the tools note gives the settings).
 Dropping the guard alone gave the same netlist byte for byte.
-Each build ran ``make synth``, ``make place``, ``make equivalence``, ``make report`` and ``make check-power CHECK_STAGE=3_place``, all with ``THREADS=4``, in the worktree's own build folder.
+Each build ran ``make synth``, ``make place``, ``make equivalence``, ``make report`` and ``make check-power CHECK_STAGE=3_place``, all with ``THREADS=4`` (synthesis itself runs on the eight threads that its script sets), in a build folder of their own.
 For sign-off's ``rtl`` and ``equiv`` checks, which read the final DEF, the attempt was also taken through ``make finish``, and then ``signoff run signoff/crb.toml --only design,rtl,equiv`` ran on it.
 The figures before the change come from the unchanged script, whose netlist was the signed-off one byte for byte, and for the routed block from the signed-off build itself.
 
@@ -325,5 +325,5 @@ Not checked
 - Sign-off's timing, crossings, power and gate-level simulation did not run on the attempt, so its hold margin at FF is the flow's figure only.
 - No register was stored complemented, so whether sign-off's register proof can pair a complemented register went untested.
 - The inverters were classed by the cells that they drive, one level deep. Whether a deeper rewrite could absorb more, for instance with selects proved complementary, was not studied.
-- The equivalence job ran from a copy of its script set to four threads, as the build machine allows. The job was otherwise the committed one.
+- The equivalence job ran from a copy of its script set to four threads, to share the build machine with other runs. The job was otherwise the committed one.
 - Every figure that rests on the SRAM macros is an estimate, because they have a typical timing view only.
