@@ -270,7 +270,6 @@ module crb_release #(
   logic error_here;
   logic error_after;
   logic done_here;
-  logic done_after;
 
   assign next_line_bank = line_bank + 2'd1;
   assign next_head_bank = head_bank + 2'd1;
@@ -279,7 +278,6 @@ module crb_release #(
   assign error_here = error[head_bank][error_pointer[head_bank]];
   assign error_after = error[next_head_bank][error_pointer[next_head_bank]];
   assign done_here = done[head_bank][error_pointer[head_bank]];
-  assign done_after = done[next_head_bank][error_pointer[next_head_bank]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,15 +287,16 @@ module crb_release #(
     end else begin
       written_current <= read ? written_after : written_here;
       error_current <= advance ? error_after : error_here;
-      done_current <= advance ? done_after : done_here;
+      done_current <= !advance && done_here;
     end
   end
 
   // ERRORED AND ENDED
   // A part that is errored and ended goes without the lines it still lacks, once every
   // line write taken before that has landed. A poisoned part can be errored before it
-  // ends, and its last lines can then still be on their way; a part that ended in error
-  // writes nothing more, so for it this only adds a few cycles.
+  // ends, and its last lines can then still be on their way. A part that ended in error
+  // writes nothing more, so for it this only adds a few cycles, as does looking up the
+  // done bit of a new head a cycle late.
   typedef enum logic [1:0] {
     DRAIN_IDLE,
     DRAIN_CLEAR,
