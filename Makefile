@@ -171,7 +171,7 @@ equivalence: place
 	@tail -1 $(BUILD)/equivalence/run.log
 
 clean:
-	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS)
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) build/eco1
 
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the
@@ -186,6 +186,9 @@ test-bench:
 
 # PROJECT CHECKS
 include scripts/checks.mk
+
+# RELEASE 1.1
+include eco/eco1.mk
 
 # PROTOCOL MODELS
 # Outside CI: they need the Debian package rumur and take about six minutes.

@@ -126,7 +126,6 @@ module crb #(
   logic error_valid;
   logic [TAG_BITS-1:0] error_index;
   logic error_space;
-  logic error_pending;
 
   logic [511:0] beat_data;
   logic [1:0] lane_active;
@@ -292,7 +291,6 @@ module crb #(
     .error_valid       (error_valid),
     .error_index       (error_index),
     .error_space       (error_space),
-    .error_pending     (error_pending),
     .timeout           (timeout),
     .count_drop_tag    (count_drop_tag),
     .count_drop_length (count_drop_length),
@@ -362,8 +360,6 @@ module crb #(
     .error_valid      (error_valid),
     .error_index      (error_index),
     .error_space      (error_space),
-    .error_pending    (error_pending),
-    .lines_clear      (lines_clear),
     .land             (land),
     .land_address     (land_address),
     .queue_count_next (queue_count_next),

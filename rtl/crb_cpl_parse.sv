@@ -44,7 +44,6 @@ module crb_cpl_parse #(
   output logic                                  error_valid,
   output logic [$clog2(TAG_WINDOW)-1:0]         error_index,
   input  logic                                  error_space,
-  output logic                                  error_pending,
   output logic                                  timeout,
   output logic [1:0]                            count_drop_tag,
   output logic [1:0]                            count_drop_length,
@@ -191,7 +190,6 @@ module crb_cpl_parse #(
   logic [1:0] lane_port_next;
   logic [1:0][13:0] lane_tag_next;
   logic [1:0][2:0] lane_status_next;
-  logic [1:0] lane_poisoned_next;
   logic [1:0][12:0] lane_count_next;
   logic [1:0][6:0] lane_lower_next;
   logic [1:0][9:0] lane_length_next;
@@ -210,7 +208,6 @@ module crb_cpl_parse #(
       lane_port_next[lane] = !is_first;
       lane_tag_next[lane] = header_word0[!is_first][13:0];
       lane_status_next[lane] = header_word0[!is_first][18:16];
-      lane_poisoned_next[lane] = header_word0[!is_first][19];
       lane_count_next[lane] = header_word1[!is_first][12:0];
       lane_lower_next[lane] = header_word1[!is_first][22:16];
       lane_length_next[lane] = header_word2[!is_first][9:0];
@@ -268,7 +265,6 @@ module crb_cpl_parse #(
 
   // STAGE A
   logic [1:0][2:0] a_status;
-  logic [1:0] a_poisoned;
   logic [1:0][12:0] a_count;
   logic [1:0][1:0] a_lower;
   logic [1:0][9:0] a_length;
@@ -287,7 +283,6 @@ module crb_cpl_parse #(
     lane_shift <= lane_shift_next;
     a_tag <= lane_tag_next;
     a_status <= lane_status_next;
-    a_poisoned <= lane_poisoned_next;
     a_count <= lane_count_next;
     for (int lane = 0; lane < 2; lane++) begin
       a_lower[lane] <= lane_lower_next[lane][1:0];
@@ -378,7 +373,6 @@ module crb_cpl_parse #(
   logic [1:0] b_check;
   logic [1:0] b_carries_last;
   logic [1:0][2:0] b_status;
-  logic [1:0] b_poisoned;
   logic [1:0][12:0] b_count;
   logic [1:0][25:0] b_context;
   logic b_first;
@@ -396,7 +390,6 @@ module crb_cpl_parse #(
     b_check <= check_next;
     b_carries_last <= carries_last_next;
     b_status <= a_status;
-    b_poisoned <= a_poisoned;
     b_count <= a_count;
     for (int lane = 0; lane < 2; lane++) begin
       b_context[lane] <= a_held[lane] ? a_context[lane] : lookup_data[a_port[lane]][25:0];
@@ -423,7 +416,6 @@ module crb_cpl_parse #(
   logic [1:0] accept;
   logic [1:0] is_error;
   logic [1:0] is_timeout;
-  logic [1:0] is_poisoned;
   logic [1:0] length_ok;
   logic [1:0] check_final;
   logic [1:0] keep_lines;
@@ -443,9 +435,6 @@ module crb_cpl_parse #(
       lane_second_line[lane] = 10'((part_end + 16'd64 - {3'd0, b_count[lane]}) >> 6);
       is_error[lane] = b_status[lane] != 3'b000;
       is_timeout[lane] = b_status[lane] == 3'b111;
-      // The poisoned bit counts only beside a successful status. A poisoned completion is
-      // checked and written like a good one and ends its part only with its last byte.
-      is_poisoned[lane] = b_poisoned[lane] && b_status[lane] == 3'b000;
       length_ok[lane] = b_count[lane] != 13'd0 && b_count[lane] <= {3'd0, b_context[lane][25:16]};
     end
   end
@@ -495,8 +484,7 @@ module crb_cpl_parse #(
 
   // STAGE C EVENTS
   // An error waits here until the lines of its beat have been taken by the buffer, so the
-  // release engine counts them among the writes ahead of it. An accepted poisoned
-  // completion sends its tag the same way, to set the error bit without ending the part.
+  // release engine counts them among the writes ahead of it.
   logic [1:0] event_valid;
   logic [1:0][TAG_BITS-1:0] event_index;
   logic event_push;
@@ -506,13 +494,12 @@ module crb_cpl_parse #(
   assign c_free = lines_clear && events_clear;
   assign error_valid = event_push;
   assign error_index = event_valid[0] ? event_index[0] : event_index[1];
-  assign error_pending = event_valid != 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 2'd0;
     end else if (b_finish) begin
-      event_valid <= (b_ends & is_error) | (accept & is_poisoned);
+      event_valid <= b_ends & is_error;
     end else if (event_push) begin
       if (event_valid[0]) begin
         event_valid[0] <= 1'b0;
@@ -537,7 +524,7 @@ module crb_cpl_parse #(
 
   assign drop_tag = b_new & ~check_final;
   assign drop_length = b_new & check_final & ~is_error & ~length_ok;
-  assign error_seen = accept & ((is_error & ~is_timeout) | is_poisoned);
+  assign error_seen = accept & is_error & ~is_timeout;
   assign timeout_seen = accept & is_timeout;
 
   always_ff @(posedge clk) begin

@@ -22,8 +22,6 @@ module crb_release #(
   input  logic                               error_valid,
   input  logic [$clog2(TAG_WINDOW)-1:0]      error_index,
   output logic                               error_space,
-  input  logic                               error_pending,   // an error waits in the parser
-  input  logic                               lines_clear,     // no line write waits for the buffer
   input  logic [3:0]                         land,
   input  logic [3:0][7:0]                    land_address,
   input  logic [3:0][1:0]                    queue_count_next,
@@ -55,10 +53,7 @@ module crb_release #(
   logic [1:0] credit;
   logic [5:0] packet_offset;
   logic written_current;                     // the line at the read pointer has landed
-  logic error_current;                       // the head part has its error bit
-  logic done_current;                        // the head part has ended
-  logic skip_current;                        // the head part may go without its lines
-  logic error_busy;                          // an error is on its way to its bit
+  logic error_current;                       // the head part has ended in error
 
   // CONTEXT QUEUE
   logic [3:0][3:0] context_lines;            // lines less one
@@ -72,8 +67,7 @@ module crb_release #(
 
   // RELEASE DECISION
   // Every term is a flop or a registered lookup, so the cycle that moves the head only
-  // selects among stored values. No line is read while an error is on its way to its bit,
-  // so the bit is in place when the last line of its part is read.
+  // selects among stored values.
   logic [1:0] line_bank;
   logic [1:0] head_bank;
   logic context_valid;
@@ -85,7 +79,7 @@ module crb_release #(
   assign line_bank = line_pointer[1:0];
   assign head_bank = head_pointer[1:0];
   assign context_valid = context_count != 3'd0;
-  assign line_ready = (written_current || skip_current) && !error_busy;
+  assign line_ready = written_current || error_current;
   assign read = context_valid && credit != 2'd0 && line_ready;
   assign last_in_part = line_in_part == context_lines[0];
   assign advance = read && last_in_part;
@@ -210,9 +204,8 @@ module crb_release #(
   end
 
   // DONE AND ERROR BITS
-  // Done marks a part that has ended, for the completion checks. Error flags the part's
-  // packet, from an error that ended it or from a poisoned completion, and is set only after
-  // the part's earlier writes landed.
+  // Done marks a part that has ended, for the completion checks. Error lets the rest of a
+  // part go without its lines, so it is set only after the part's earlier writes landed.
   logic [3:0][SLOTS-1:0] done;
   logic [3:0][SLOTS-1:0] error;
   logic error_fire;
@@ -269,7 +262,6 @@ module crb_release #(
   logic written_after;
   logic error_here;
   logic error_after;
-  logic done_here;
 
   assign next_line_bank = line_bank + 2'd1;
   assign next_head_bank = head_bank + 2'd1;
@@ -277,73 +269,14 @@ module crb_release #(
   assign written_after = written[next_line_bank][bank_pointer[next_line_bank]];
   assign error_here = error[head_bank][error_pointer[head_bank]];
   assign error_after = error[next_head_bank][error_pointer[next_head_bank]];
-  assign done_here = done[head_bank][error_pointer[head_bank]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written_current <= 1'b0;
       error_current <= 1'b0;
-      done_current <= 1'b0;
     end else begin
       written_current <= read ? written_after : written_here;
       error_current <= advance ? error_after : error_here;
-      done_current <= !advance && done_here;
-    end
-  end
-
-  // ERRORED AND ENDED
-  // A part that is errored and ended goes without the lines it still lacks, once every
-  // line write taken before that has landed. A poisoned part can be errored before it
-  // ends, and its last lines can then still be on their way. A part that ended in error
-  // writes nothing more, so for it this only adds a few cycles, as does looking up the
-  // done bit of a new head a cycle late.
-  typedef enum logic [1:0] {
-    DRAIN_IDLE,
-    DRAIN_CLEAR,
-    DRAIN_COUNT
-  } drain_state_t;
-
-  drain_state_t drain_state;
-  logic [3:0][1:0] drain_pending;
-  logic [3:0][1:0] drain_left;
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      drain_left[bank] = drain_pending[bank];
-      if (land[bank] && drain_pending[bank] != 2'd0) begin
-        drain_left[bank] = drain_pending[bank] - 2'd1;
-      end
-    end
-  end
-
-  // The count is judged from its flops, so the last line written lands a cycle before the
-  // first read that goes without waiting, and its written bit is set before that read
-  // clears it.
-  always_ff @(posedge clk) begin
-    if (!rst_n || advance) begin
-      drain_state <= DRAIN_IDLE;
-      drain_pending <= '0;
-      skip_current <= 1'b0;
-    end else begin
-      case (drain_state)
-        DRAIN_IDLE: begin
-          if (error_current && done_current) begin
-            drain_state <= DRAIN_CLEAR;
-          end
-        end
-        DRAIN_CLEAR: begin
-          if (lines_clear) begin
-            drain_pending <= queue_count_next;
-            drain_state <= DRAIN_COUNT;
-          end
-        end
-        default: begin
-          drain_pending <= drain_left;
-          if (drain_pending == '0) begin
-            skip_current <= 1'b1;
-          end
-        end
-      endcase
     end
   end
 
@@ -381,16 +314,6 @@ module crb_release #(
       if (error_valid) begin
         error_entry_pending[error_kept[0]] <= queue_count_next;
       end
-    end
-  end
-
-  // An error is on its way while it waits in the parser or here, and for the cycle in
-  // which its bit is set.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      error_busy <= 1'b0;
-    end else begin
-      error_busy <= error_pending || error_count != 2'd0;
     end
   end
 
