@@ -47,7 +47,7 @@ proc open_supply_layers {bloated abstract} {
 set view $::env(VIEW)
 set views $::env(VIEWS_DIR)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-set libraries [expr {$view eq "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
+set libraries [expr {$view in {fast shift_fast} ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
 foreach library $libraries {
     read_liberty $library
 }
@@ -79,6 +79,15 @@ switch $view {
             file delete $views/crb_bloated.lef
         }
     }
+    shift_slow - shift_fast {
+        # SHIFT-MODE TIMING MODEL
+        # The shift constraints without their driving cells, for a top level that times the scan ports in shift.
+        read_sdc $views/crb_shift_model.sdc
+        set_propagated_clock [all_clocks]
+        set_clock_latency -source 0 [all_clocks]
+        write_timing_model -library_name crb_$view $views/crb_$view.lib
+        file delete $views/crb_$view.spef
+    }
     func - shift {
         # CONSTRAINTS BY MODE
         # Port delays are written against the registers' mean arrival on this tree.
@@ -86,6 +95,9 @@ switch $view {
         set_propagated_clock [all_clocks]
         write_sdc $views/crb_$view.sdc
         file delete $views/crb_$view.spef
+    }
+    default {
+        error "unknown view $view"
     }
 }
 puts "views: $view written"
