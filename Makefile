@@ -46,7 +46,7 @@ FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.t
 VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: synth floorplan place cts route eco finish views signoff early report congestion picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases equivalence clean
+.PHONY: synth floorplan place cts route eco finish views views-shift signoff early report congestion picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases equivalence clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -91,6 +91,20 @@ views: finish
 			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(VIEWS) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
 				> $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; done && \
 		cp $(RESULTS)/6_final.gds $(VIEWS)/crb.gds)
+
+# SHIFT-MODE TIMING MODELS
+# A Liberty model of the shift mode at SS and FF, for a top level that times the scan ports in shift. Only this
+# target writes them, so the views above stay as they were. A build with its results elsewhere names its
+# folders by RESULTS and VIEWS.
+SHIFT_VIEWS_INPUTS = $(RESULTS)/6_final.odb flow/views.tcl constraints/crb_shift.sdc
+
+views-shift: finish
+	$(call stage,$(SHIFT_VIEWS_INPUTS),$(VIEWS)/shift.stamp,views-shift,\
+		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(VIEWS)/crb_shift_model.sdc && \
+		for view in shift_slow shift_fast; do \
+			VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) RESULTS_DIR=$(abspath $(RESULTS)) run \
+				RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl > $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; \
+		done)
 
 # SIGN-OFF
 # Everything again from a clean build, the sign-off command in both modes with every check, then the project's
