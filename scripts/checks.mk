@@ -155,8 +155,8 @@ worst-paths:
 # against flat timing of the netlist, and each mode's constraints on the netlist. The tables land in
 # build/checks/views/tables.rst. Each case in tests/cases/scripts/views_*.sh damages a linked copy of the
 # views and must make the read-back fail.
-.PHONY: views-readback views-readback-cases
-views-readback views-readback-cases: THREADS = 4
+.PHONY: views-readback views-readback-cases views-readback-shift views-readback-shift-cases
+views-readback views-readback-cases views-readback-shift views-readback-shift-cases: THREADS = 4
 
 VIEW_FILES = $(addprefix $(VIEWS)/,crb.gds crb.lef crb.v crb_slow.lib crb_fast.lib crb_slow.spef crb_fast.spef \
 	crb_func.sdc crb_shift.sdc)
@@ -175,5 +175,33 @@ views-readback-cases:
 		ln -s $(abspath $(VIEW_FILES)) $(CASE_BUILD)/$$name/views/ && \
 		sh $$case $(CASE_BUILD)/$$name/views || { echo "$$case: does not apply"; exit 1; }; \
 		$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(CASE_BUILD)/$$name/views $(CASE_BUILD)/$$name \
+			> $(CASE_BUILD)/$$name.txt 2>&1; \
+		$(call expect_failure,$$case,views,$(CASE_BUILD)/$$name.txt); done
+
+# SHIFT-MODE MODELS READ-BACK
+# The read-back above, and the shift models of make views-shift against flat timing in shift at both corners.
+# Its output goes to build/checks/views_shift.txt and its tables to build/checks/views_shift/tables.rst. Each
+# case in tests/cases/scripts/shift_views_*.sh damages a linked copy of the views and must make it fail.
+SHIFT_VIEW_FILES = $(VIEW_FILES) $(addprefix $(VIEWS)/,crb_shift_slow.lib crb_shift_fast.lib)
+
+views-readback-shift:
+	$(call need,$(SHIFT_VIEW_FILES))
+	@mkdir -p $(CHECK_BUILD)
+	@$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CHECK_BUILD)/views_shift --shift-models \
+		> $(CHECK_BUILD)/views_shift.txt 2>&1; status=$$?; \
+		cat $(CHECK_BUILD)/views_shift.txt; [ $$status -eq 0 ] && grep -q '^check views: pass' $(CHECK_BUILD)/views_shift.txt
+
+views-readback-shift-cases: CASE_BUILD = $(CHECK_BUILD)/cases/shift
+views-readback-shift-cases:
+	$(call need,$(SHIFT_VIEW_FILES))
+	@mkdir -p $(CASE_BUILD)
+	@$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CASE_BUILD)/clean_views --shift-models \
+		> $(CASE_BUILD)/clean_views.txt 2>&1; \
+	for case in tests/cases/scripts/shift_views_*.sh; do \
+		name=$$(basename $$case .sh); \
+		rm -rf $(CASE_BUILD)/$$name && mkdir -p $(CASE_BUILD)/$$name/views && \
+		ln -s $(abspath $(SHIFT_VIEW_FILES)) $(CASE_BUILD)/$$name/views/ && \
+		sh $$case $(CASE_BUILD)/$$name/views || { echo "$$case: does not apply"; exit 1; }; \
+		$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(CASE_BUILD)/$$name/views $(CASE_BUILD)/$$name --shift-models \
 			> $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,views,$(CASE_BUILD)/$$name.txt); done
