@@ -258,6 +258,56 @@ proc place_new_cells {} {
 place_new_cells
 puts "eco1: [llength $new_cells] cells added by the patch"
 
+# CLOCK LEAVES
+# Each new flop moves from its reference register's leaf to the least loaded leaf among the ten nearest flops
+# of the same tree (the same gate or clock input above the buffers), so no one leaf takes them all.
+proc clock_source {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+set start_flops {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} { lappend start_flops [list $inst $net] }
+}
+set sources [dict create]
+foreach inst $new_cells {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set source [clock_source [$clock getNet]]
+    lassign [$inst getLocation] x y
+    set near {}
+    foreach entry $start_flops {
+        lassign $entry flop net
+        lassign [$flop getLocation] fx fy
+        lappend near [list [expr {abs($fx - $x) + abs($fy - $y)}] $net]
+    }
+    set chosen ""
+    set count 0
+    foreach entry [lsort -integer -index 0 $near] {
+        set net [lindex $entry 1]
+        if {![dict exists $sources [$net getName]]} { dict set sources [$net getName] [clock_source $net] }
+        if {[dict get $sources [$net getName]] ne $source} continue
+        set sinks [llength [$net getITerms]]
+        if {$chosen eq "" || $sinks < [llength [$chosen getITerms]]} { set chosen $net }
+        if {[incr count] == 10} break
+    }
+    if {$chosen eq ""} { error "no leaf of $source near [$inst getName]" }
+    eco_pin [$inst getName] CLK $chosen
+    puts "eco1: [$inst getName] clocked from [$chosen getName], [llength [$chosen getITerms]] pins"
+}
+
 # ROUTING
 # Every net with a new or changed pin loses its wires and is routed again inside the incremental session.
 proc route_changes {} {
@@ -315,7 +365,7 @@ set_dont_touch [get_cells $kept]
 foreach round {1 2} {
     global_route -start_incremental
     repair_design
-    repair_timing -setup_margin 0 -hold_margin 0 -verbose
+    repair_timing -setup_margin 20 -hold_margin 0 -verbose
     place_new_cells
     route_changes
     extract

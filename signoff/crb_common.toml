@@ -1,0 +1,87 @@
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/crb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crb_shift.sdc"]
+
+# PORTS WITHOUT A BUDGET IN THE LIMITS
+# The scan ports get a fifth of their clock's period in both modes, and the functional ports a
+# plain 1 ns against clk_scan in the shift mode, where they carry no traffic.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.188]
+output_ns = [0.0, 0.188]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk_*", "rst_*", "scan_en", "scan_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cpl_*", "hdr_*", "ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["req_*", "rel_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# PORTS THAT CARRY NO INFORMATION
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp", "ahb_hreadyout"]
+reason = "no register has a one in these read-data bits, and the slave has zero wait states and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "registers are word aligned, a sequential transfer is served as a non-sequential one, and the only writable register has five bits at 512 tags"
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after the first global placement; the RTL ties scan_out"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through crb_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.settings_request_q", "u_regs.snapshot_ack_q", "u_regs.settings_ack_q", "u_regs.core_wants_settings_q", "u_regs.snapshot_request_q"]
+reason = "single-bit request and acknowledge levels of the settings transfer and the status snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.transfer_q", "u_regs.snapshot_q"]
+reason = "held words of the settings transfer and the status snapshot, stable from before the request rises until the acknowledge falls"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
