@@ -107,13 +107,16 @@ views-shift: finish
 		done)
 
 # SIGN-OFF
-# Everything again from a clean build, the sign-off command in both modes with every check, then the project's
-# own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Everything again from a clean build, release 1.0 and then its ECO to release 1.1, the sign-off command on
+# both with every check, then the project's own checks on both databases. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff:
 	$(MAKE) clean
-	$(MAKE) views
+	$(MAKE) views eco1-views
 	status=0; signoff run signoff/crb.toml $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) checks || status=1; exit $$status
+		$(MAKE) checks || status=1; \
+		signoff run signoff/crb_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) eco1-checks || status=1; exit $$status
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, in every mode.
@@ -193,7 +196,7 @@ clean:
 # placed layout.
 .PHONY: test test-bench
 
-test: test-bench ci early
+test: test-bench eco1-test ci early
 
 test-bench:
 	signoff run signoff/crb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

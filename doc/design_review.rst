@@ -95,3 +95,40 @@ The last column names the bench run, model or flow step that covers the case.
      - medium
      - A transfer register that reset does not clear and that changes only while the handshake is idle. The core copies it at once into a holding register and applies it after the drain.
      - register unit bench; bench ``test=resets`` (fabric reset in each cycle of a transfer)
+
+Poisoned completions
+--------------------
+
+Release 1.1 reads the poisoned bit of the completion header, as a functional ECO on the routed database of release 1.0.
+The plan of that change was reviewed in the same way before the RTL patch was written (E-1, E-2).
+Two more faults, E-3 and E-4, were found by reasoning while the release engine's part of the patch was written, and the patch closes them too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A 512-byte read answered by eight 64-byte completions at a full 512-tag window, the second poisoned with status 000. Handled as an error, it ends the part, the release sends the rest without waiting and frees the index, and a waiting 64-byte request is sent on the same tag. The third to seventh completions of the old read are dropped for length, and the eighth (byte count 64) lands in the new request's line and is released as its data with the flag at 0.
+     - high
+     - A poisoned completion does not end its part. It is written like a good one and sets the tag's error bit through the error queue but not its done bit, and the release skips waiting only for a part that is errored and ended.
+     - message model (``messages``, and ``messages_poison_end`` with the rule off); bench ``test=poison_window``, ``test=poison_multi``
+   * - E-2
+     - A 128-byte part is outstanding and a poisoned completion arrives with status 000 and byte count 256. Folded into the status as an error code, it skips the length check, is accepted, ends the part and counts in ``ERROR_COUNT``, where the same completion without the bit is dropped and counted in ``DROP_LENGTH_COUNT``.
+     - medium
+     - The bit travels in its own flops beside the status through both header stages, and a poisoned completion is checked as a good one.
+     - bench ``test=poison_drop`` (counters read over AHB)
+   * - E-3
+     - A poisoned part whose error bit is set by its second completion, and whose last completion then ends it while that completion's lines still wait in their bank queues. With "errored and ended" taken from the error and done bits alone, the release skips the lines still on their way, reads stale lines, and their late writes leave written bits set for the next pass of the ring.
+     - high
+     - The release skips lines only once the part is errored and ended and every line write accepted before that has landed: it waits for stage C to clear, takes the bank queues' counts and lets them drain.
+     - pipeline model (``pipeline``, and ``pipeline_skip_drained`` with the rule off); bench ``test=poison_random``
+   * - E-4
+     - A poisoned last completion of the part at the head. Its lines land at once, and the release reads the last line three cycles later, one cycle before the error bit, which waits for the same writes in the error queue, reaches the release. The packet leaves with the flag at 0.
+     - high
+     - No line is read while an error or poisoned completion is on its way to its error bit, in stage C or in the error queue, and in the cycle after.
+     - pipeline model (``pipeline_error_busy`` with the rule off); bench assertion on every run and ``test=poison_head``

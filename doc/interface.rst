@@ -215,6 +215,10 @@ A header always starts at doubleword 0 or 8 of a beat, so it lies in one beat.
      - [18:16]
      - status
      - 000 successful, 001 unsupported request, 010 configuration retry, 100 completer abort, 111 completion timeout (reported by the controller)
+   * - 0
+     - [19]
+     - poisoned
+     - 1 on a completion with data whose payload must not be used (PCIe EP), read from release 1.1 on
    * - 1
      - [12:0]
      - byte count
@@ -274,10 +278,18 @@ A part ends with the completion that carries its last byte (byte count equal to 
      - ends the part with the error flag, payload discarded, counted in ``ERROR_COUNT``
    * - status 111, tag outstanding
      - as an error, counted in ``TIMEOUT_COUNT``, and the core moves to another window (below)
+   * - successful and poisoned, tag outstanding, byte count at most the part's remaining length
+     - written as a successful one, ends the part only when it carries the part's last byte, gives the part's packet the error flag, counted in ``ERROR_COUNT``
 
 The line of a completion in its part is ``start + ((offset + bytes - byte count) >> 6)``, where ``start`` is the part's first line, ``offset`` its address bits [5:0] and ``bytes`` its length.
 A part's end, and an error's end, takes effect only when every line write accepted earlier for that tag has landed in its bank.
 Two completions of one tag in one beat are handled in beat order, so one that follows the part's end in the same beat is dropped.
+
+The poisoned bit counts only with status 000.
+A poisoned completion is checked against its tag and its part's length exactly as a successful one, so one that is dropped is counted as the same completion without the bit, in ``DROP_TAG_COUNT`` or ``DROP_LENGTH_COUNT``, and sets no flag.
+With any other status the bit is ignored: a timeout stays a timeout and an error status stays one error that ends its part.
+The controller goes on sending the rest of a read after a poisoned completion, under the same tag, so the part is released only when all of it has arrived, and its index is not reused before.
+Release 1.0 does not read bit 19: it handles a poisoned completion as a successful one, releases its packet with the flag at 0 and does not count it.
 
 A completion timeout means that the host may still answer later, while the controller already treats the tag as free.
 After one, ``req_ready`` stays 0 until nothing is outstanding.
@@ -301,11 +313,12 @@ Beat ``k`` of a packet holds the request's bytes ``64k`` to ``64k + 63``, byte `
 
 - It is 0 on every beat of a packet none of whose parts ended in error.
 - Once it is 1 on a beat, it is 1 on every later beat of the packet, through the second part of a split request.
-- It is 1 on the last beat of a packet one of whose parts ended in error, so the ``rel_tlast`` beat decides.
+- It is 1 on the last beat of a packet one of whose parts ended in error or took a poisoned completion, so the ``rel_tlast`` beat decides.
 - Beats with the flag at 0 carry the right bytes. Beats with the flag at 1 may carry any bytes.
 
 The head request is released line by line as its lines land, so the first beats of a packet can leave before its last completion arrives.
-A part that ends in error releases its remaining lines without waiting for them.
+A part that ends in error releases its remaining lines without waiting for them, once every line write accepted before its end has landed.
+A part with a poisoned completion waits for every line, as a good one does.
 
 Throughput and latency
 ----------------------
@@ -313,12 +326,14 @@ Throughput and latency
 The ring takes two line writes and one line read a cycle.
 Under a stream of completions offered every cycle, ``cpl_tready`` falls mainly when a bank's write queue is full, when two completions of one beat hit one bank, when a beat completes more than two lines, or when two context lookups in one beat need one context bank.
 It also falls for a cycle on a beat with two error completions and while two errors wait for earlier writes to land.
+From release 1.1 on, an accepted poisoned completion counts as an error completion here.
 These are all the causes, and each of those that "may fall for a cycle" holds ``cpl_tready`` at 0 for at most one edge a beat.
 With none of them, ``cpl_tready`` stays 1, and after it falls it is 1 again within 15 edges of the last beat taken.
 A beat offered while ``cpl_tready`` is 0 is not taken.
 On the sustained workload (512-byte reads at 64-byte alignment, completions split at random 64 or 128-byte boundaries, random order across tags, 0.5 µs round trip, ``rel_tready`` at 1) the block accepts at least 64,000 MB/s, counted as accepted beats times 64 bytes over the window.
 
 When a request is at the head, its other lines are in their banks or not owed, no other line write or read competes for a bank and ``rel_tready`` is 1, the beat that carries a completion's last byte transfers on ``rel_`` at most 15 cycles after the edge that accepted that completion's last beat.
+From release 1.1 on, the release pauses while an error or poisoned completion is on its way to its part's error flag, a few cycles, so the bound holds only when no such completion was accepted in the 15 cycles before.
 
 Registers
 ---------

@@ -64,7 +64,7 @@
       "+test=random",
       "+test=workload",
       "+test=idle",
-      "+test=errors",
+      "+test=errors,poisoned",
       "+test=backpressure",
       "+test=conflicts",
       "+test=latency",

@@ -29,7 +29,7 @@ ECO1_VIEWS_INPUTS = $(ECO1)/finish.stamp flow/views.tcl constraints/crb_func.sdc
 
 eco1-source:
 	$(call stage,$(ECO1_SOURCE_INPUTS),$(ECO1_SOURCE)/stamp,eco1-source,\
-		rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb model $(ECO1_SOURCE)/ && \
+		rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb model design.json $(ECO1_SOURCE)/ && \
 		patch -s -p1 -d $(ECO1_SOURCE) < eco/eco1.patch)
 
 eco1-synth: eco1-source
@@ -52,3 +52,29 @@ eco1-finish: eco1
 		rm -f $(ECO1_RESULTS)/6_* && $(ECO1_ORFS) do-finish do-gds > $(ECO1)/finish.log 2>&1 && \
 		$(PYTHON_EXE) flow/gds_pins.py $(ECO1_RESULTS)/6_final.gds >> $(ECO1)/finish.log 2>&1 && \
 		grep '^final:\|^clock:\|^gds_pins:' $(ECO1)/finish.log)
+
+# HAND-OFF VIEWS
+# Those of release 1.0, and the shift-mode timing models at SS and FF.
+eco1-views: eco1-finish
+	$(call stage,$(ECO1_VIEWS_INPUTS),$(ECO1_VIEWS)/stamp,eco1-views,\
+		mkdir -p $(ECO1_VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(ECO1_VIEWS)/crb_model.sdc && \
+		sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(ECO1_VIEWS)/crb_shift_model.sdc && \
+		for view in slow fast func shift shift_slow shift_fast; do \
+			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(ECO1_VIEWS) $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
+				> $(ECO1_VIEWS)/$$view.log 2>&1 && grep '^views:' $(ECO1_VIEWS)/$$view.log || exit 1; done && \
+		cp $(ECO1_RESULTS)/6_final.gds $(ECO1_VIEWS)/crb.gds)
+
+# PROJECT CHECKS
+# The checks of release 1.0 on the ECO's database, reference netlist and views, with the shift models read back.
+ECO1_CHECK_VARIABLES = RESULTS=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS) SYNTH_DIR=$(ECO1_SYNTH) CHECK_BUILD=$(ECO1)/checks \
+	SCHEDULE_RUN="the release 1.1 build in build/eco1"
+
+.PHONY: eco1-checks eco1-test
+
+eco1-checks:
+	$(MAKE) checks views-readback-shift $(ECO1_CHECK_VARIABLES)
+
+# CI
+# The patched copy's sources and bench, with mutants.
+eco1-test: eco1-source
+	signoff run signoff/crb_eco1.toml --only lock,design,bench,mutants --out build/signoff/ci-eco1

@@ -10,7 +10,18 @@ set dbu [$block getDbUnitsPerMicron]
 # Names of the release database's cells, so that the edit can tell its own cells and touched nets apart.
 set start_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set start_cells [$inst getName] 1
+    dict set start_cells [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+
+# Every cell of the release database but the filler cells stays where it was.
+proc check_start_cells {step} {
+    set moved {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::start_cells $name] || [string match FILLER_* $name]} continue
+        if {[dict get $::start_cells $name] ne [concat [$inst getLocation] [$inst getOrient]]} { lappend moved $name }
+    }
+    if {[llength $moved]} { error "$step moved [llength $moved] cells of the release database: [lrange $moved 0 4]" }
 }
 set touched_nets [dict create]
 
@@ -63,9 +74,9 @@ proc port_net {name} {
         if {[$::block findInst $inverter] eq "NULL"} {
             eco_cell $inverter INVx1_ASAP7_75t_R
             eco_pin $inverter A $net
-            eco_pin $inverter Y [eco_net $inverter]
+            eco_pin $inverter Y [eco_net ${inverter}_out]
         }
-        set net [eco_net $inverter]
+        set net [eco_net ${inverter}_out]
     }
     return $net
 }
@@ -131,17 +142,17 @@ puts "eco1: release decision gate [[$written_pin getInst] getName], pins [[$writ
 
 eco_cell eco1_busy INVx1_ASAP7_75t_R
 eco_pin eco1_busy A [pin_net [register u_release.error_busy] QN]
-eco_pin eco1_busy Y [eco_net eco1_busy]
+eco_pin eco1_busy Y [eco_net eco1_busy_out]
 eco_cell eco1_written_ready OR2x2_ASAP7_75t_R
 eco_pin eco1_written_ready A [pin_net [register u_release.written_current] QN]
-eco_pin eco1_written_ready B [eco_net eco1_busy]
-eco_pin eco1_written_ready Y [eco_net eco1_written_ready_n]
+eco_pin eco1_written_ready B [eco_net eco1_busy_out]
+eco_pin eco1_written_ready Y [eco_net eco1_written_ready_n_out]
 eco_cell eco1_skip_ready OR2x2_ASAP7_75t_R
 eco_pin eco1_skip_ready A [pin_net [register u_release.skip_current] QN]
-eco_pin eco1_skip_ready B [eco_net eco1_busy]
-eco_pin eco1_skip_ready Y [eco_net eco1_skip_ready_n]
-eco_pin [[$written_pin getInst] getName] [[$written_pin getMTerm] getName] [eco_net eco1_written_ready_n]
-eco_pin [[$error_pin getInst] getName] [[$error_pin getMTerm] getName] [eco_net eco1_skip_ready_n]
+eco_pin eco1_skip_ready B [eco_net eco1_busy_out]
+eco_pin eco1_skip_ready Y [eco_net eco1_skip_ready_n_out]
+eco_pin [[$written_pin getInst] getName] [[$written_pin getMTerm] getName] [eco_net eco1_written_ready_n_out]
+eco_pin [[$error_pin getInst] getName] [[$error_pin getMTerm] getName] [eco_net eco1_skip_ready_n_out]
 
 # PARSER EVENTS AND COUNTS
 # An accepted poisoned completion sends its tag to the error queue and counts as an error. Release 1.0 already
@@ -166,19 +177,19 @@ foreach lane {0 1} {
     }
     eco_cell eco1_poisoned_$lane INVx1_ASAP7_75t_R
     eco_pin eco1_poisoned_$lane A [pin_net [register u_cpl_parse.b_poisoned\[$lane\]] QN]
-    eco_pin eco1_poisoned_$lane Y [eco_net eco1_poisoned_$lane]
+    eco_pin eco1_poisoned_$lane Y [eco_net eco1_poisoned_${lane}_out]
     eco_cell eco1_poisoned_event_$lane AND3x1_ASAP7_75t_R
     eco_pin eco1_poisoned_event_$lane A $accepted
-    eco_pin eco1_poisoned_event_$lane B [eco_net eco1_poisoned_$lane]
+    eco_pin eco1_poisoned_event_$lane B [eco_net eco1_poisoned_${lane}_out]
     eco_pin eco1_poisoned_event_$lane C [[$gate findITerm C1] getNet]
-    eco_pin eco1_poisoned_event_$lane Y [eco_net eco1_poisoned_event_$lane]
+    eco_pin eco1_poisoned_event_$lane Y [eco_net eco1_poisoned_event_${lane}_out]
 
     set event [register u_cpl_parse.event_valid\[$lane\]]
     eco_cell eco1_event_$lane OR2x2_ASAP7_75t_R
     eco_pin eco1_event_$lane A [pin_net $event D]
-    eco_pin eco1_event_$lane B [eco_net eco1_poisoned_event_$lane]
-    eco_pin eco1_event_$lane Y [eco_net eco1_event_$lane]
-    eco_pin $event D [eco_net eco1_event_$lane]
+    eco_pin eco1_event_$lane B [eco_net eco1_poisoned_event_${lane}_out]
+    eco_pin eco1_event_$lane Y [eco_net eco1_event_${lane}_out]
+    eco_pin $event D [eco_net eco1_event_${lane}_out]
 }
 
 set count_low [register u_cpl_parse.count_error\[0\]]
@@ -186,26 +197,26 @@ set count_high [register u_cpl_parse.count_error\[1\]]
 set low [pin_net $count_low D]
 set high [pin_net $count_high D]
 eco_cell eco1_count_either OR2x2_ASAP7_75t_R
-eco_pin eco1_count_either A [eco_net eco1_poisoned_event_0]
-eco_pin eco1_count_either B [eco_net eco1_poisoned_event_1]
-eco_pin eco1_count_either Y [eco_net eco1_count_either]
+eco_pin eco1_count_either A [eco_net eco1_poisoned_event_0_out]
+eco_pin eco1_count_either B [eco_net eco1_poisoned_event_1_out]
+eco_pin eco1_count_either Y [eco_net eco1_count_either_out]
 eco_cell eco1_count_odd XOR2x2_ASAP7_75t_R
-eco_pin eco1_count_odd A [eco_net eco1_poisoned_event_0]
-eco_pin eco1_count_odd B [eco_net eco1_poisoned_event_1]
-eco_pin eco1_count_odd Y [eco_net eco1_count_odd]
+eco_pin eco1_count_odd A [eco_net eco1_poisoned_event_0_out]
+eco_pin eco1_count_odd B [eco_net eco1_poisoned_event_1_out]
+eco_pin eco1_count_odd Y [eco_net eco1_count_odd_out]
 eco_cell eco1_count_low XOR2x2_ASAP7_75t_R
 eco_pin eco1_count_low A $low
-eco_pin eco1_count_low B [eco_net eco1_count_odd]
-eco_pin eco1_count_low Y [eco_net eco1_count_low]
-eco_pin $count_low D [eco_net eco1_count_low]
+eco_pin eco1_count_low B [eco_net eco1_count_odd_out]
+eco_pin eco1_count_low Y [eco_net eco1_count_low_out]
+eco_pin $count_low D [eco_net eco1_count_low_out]
 eco_cell eco1_count_high AO221x1_ASAP7_75t_R
 eco_pin eco1_count_high A1 $low
-eco_pin eco1_count_high A2 [eco_net eco1_count_either]
-eco_pin eco1_count_high B1 [eco_net eco1_poisoned_event_0]
-eco_pin eco1_count_high B2 [eco_net eco1_poisoned_event_1]
+eco_pin eco1_count_high A2 [eco_net eco1_count_either_out]
+eco_pin eco1_count_high B1 [eco_net eco1_poisoned_event_0_out]
+eco_pin eco1_count_high B2 [eco_net eco1_poisoned_event_1_out]
 eco_pin eco1_count_high C $high
-eco_pin eco1_count_high Y [eco_net eco1_count_high]
-eco_pin $count_high D [eco_net eco1_count_high]
+eco_pin eco1_count_high Y [eco_net eco1_count_high_out]
+eco_pin $count_high D [eco_net eco1_count_high_out]
 
 # SUPPLIES
 global_connect
@@ -241,18 +252,18 @@ while {[llength $unplaced]} {
     set unplaced $left
 }
 
-proc lock_start_cells {status} {
-    foreach inst [$::block getInsts] {
-        if {[dict exists $::start_cells [$inst getName]] && [$inst getPlacementStatus] in {PLACED LOCKED}} {
-            $inst setPlacementStatus $status
-        }
+# The cells of the release database stay locked from here to the end, since repair, too, moves cells.
+set start_status [dict create]
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        dict set start_status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst isPlaced]} { $inst setPlacementStatus LOCKED }
     }
 }
 
 proc place_new_cells {} {
-    lock_start_cells LOCKED
     detailed_placement
-    lock_start_cells PLACED
+    check_start_cells detailed_placement
 }
 
 place_new_cells
@@ -328,6 +339,7 @@ proc route_changes {} {
     set ::touched_nets [dict create]
     global_route -end_incremental
     detailed_route -output_drc $::env(REPORTS_DIR)/eco1_drc.rpt -verbose 1
+    check_start_cells routing
 }
 
 route_changes
@@ -365,7 +377,9 @@ set_dont_touch [get_cells $kept]
 foreach round {1 2} {
     global_route -start_incremental
     repair_design
+    check_start_cells repair_design
     repair_timing -setup_margin 20 -hold_margin 0 -verbose
+    check_start_cells repair_timing
     place_new_cells
     route_changes
     extract
@@ -374,6 +388,11 @@ foreach round {1 2} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+check_start_cells filler_placement
+dict for {name status} $start_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] ne $status} { $inst setPlacementStatus $status }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
