@@ -78,3 +78,10 @@ eco1-checks:
 # The patched copy's sources and bench, with mutants.
 eco1-test: eco1-source
 	signoff run signoff/crb_eco1.toml --only lock,design,bench,mutants --out build/signoff/ci-eco1
+
+# PROTOCOL MODELS
+# The models of the patched copy, outside CI like those of release 1.0.
+.PHONY: eco1-model
+
+eco1-model: eco1-source
+	$(MAKE) -C $(ECO1_SOURCE)/model
