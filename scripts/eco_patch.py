@@ -16,6 +16,7 @@ from netlist import Netlist, NetlistError
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
+INVERTER = re.compile(r"^INV")
 KIND = re.compile(r"^([A-Z]+\d*?)x\d+(p\d+)?_ASAP7")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ)\d+$")
 SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
@@ -115,6 +116,26 @@ def main():
                   for pin, net in connections.items() if pin not in outputs}
         base_gates.setdefault(key(master, inputs), (name, outputs[0], base_netlist.net(connections[outputs[0]])))
 
+    # Layout repair keeps gate names but may move an inversion across a gate, so a gate of the routed
+    # netlist is taken only where its own inputs, through buffers and inverter pairs, are the expected nets.
+    old_driven_by = drivers(old)
+
+    def routed_source(net):
+        net = old.net(net)
+        while net in old_driven_by:
+            name, pin = old_driven_by[net]
+            master, connections = old.instances[name]
+            if BUFFER.match(master):
+                net = old.net(connections["A"])
+                continue
+            if INVERTER.match(master):
+                inner = old.net(connections["A"])
+                if inner in old_driven_by and INVERTER.match(old.instances[old_driven_by[inner][0]][0]):
+                    net = old.net(old.instances[old_driven_by[inner][0]][1]["A"])
+                    continue
+            break
+        return net
+
     cells = {}
     leaves = {}
     matched = {}      # net of the patched netlist: net of the synthesized release netlist
@@ -157,8 +178,15 @@ def main():
             routed = old.instances.get(base_name)
             if routed and KIND.match(routed[0]) and KIND.match(routed[0]).group(1) == KIND.match(master).group(1) \
                     and base_pin in routed[1]:
-                mapped[net] = old.net(routed[1][base_pin])
-                reused[KIND.match(master).group(1)] += 1
+                expected = {pin: routed_source(mapped[through_buffers(new, driven_by, input_net)])
+                            for pin, input_net in connections.items()
+                            if pin.split("[")[0] not in new.outputs[master]
+                            and mapped.get(through_buffers(new, driven_by, input_net)) is not None}
+                found = {pin: routed_source(input_net) for pin, input_net in routed[1].items()
+                         if pin not in old.outputs[routed[0]]}
+                if len(expected) == len(inputs) and key(master, expected) == key(routed[0], found):
+                    mapped[net] = old.net(routed[1][base_pin])
+                    reused[KIND.match(master).group(1)] += 1
         if mapped[net] is None:
             cells[name] = net
         return matched[net]
