@@ -7,6 +7,24 @@ What the ports and registers do is specified in *Interface of the completion reo
 
 The figures below come from the read-back of the views of the release build (commit ``3dac30e``, rebuilt by ``make signoff``), recorded in *Read-back of the hand-off views*.
 ``make views-readback`` renews them on another build and fails on any disagreement between the views.
+The section Release 1.1 gives what changed with the ECO for poisoned completions.
+
+Release 1.1
+-----------
+
+Release 1.1 is the routed block of release 1.0 with a functional ECO: it reads the poisoned bit of the completion header (bit 19 of doubleword 0).
+The figures of this section come from ``make signoff`` at commit ``db89a92`` in a fresh clone (*ECO of release 1.1 on the routed database of release 1.0*), and ``make eco1-views`` writes the views into ``build/eco1/views/``.
+
+- Ports, pins and outline are those of release 1.0. The sign-off's frozen check found no change in ports, pin shapes, pin order, outline or the placement of any cell of release 1.0, and the LEF abstract is the same file.
+  What changes at the ports is behaviour only: a poisoned completion is written and flags its packet on ``rel_tuser[4]``, it counts in ``ERROR_COUNT``, and the release pauses for a few cycles while an error or poisoned completion reaches its part's error flag (*Interface of the completion reorder buffer*).
+- The GDS, netlist, parasitics, both functional models and both mode SDCs are written anew from the ECO database.
+  The netlist has 661 more cells, among them 17 registers that are not on a scan chain.
+- Two views are new: ``crb_shift_slow.lib`` and ``crb_shift_fast.lib``, timing models of the shift mode at SS and FF written from ``crb_shift.sdc`` without its driving cells (``crb_shift_model.sdc``), each in a session of its own corner.
+  Read back against flat timing in shift, they agree within 2.8 ps at every port but the scan inputs, where the lumped pin of the model is 8.3 ps optimistic on ``scan_in[9]`` at SS and 5.1 ps at FF, as the functional models are.
+- The port budgets of the mode SDCs now count from ``u_data_buf.u_bank0.g_entry[0].data_q[353]$_DFF_P_/CLK``, the register clock pin nearest the new mean arrival, in place of ``u_cpl_parse.beat_data[118]$_DFF_P_/CLK``.
+- ``clk_core`` insertion is 323.7 ps at SS and 189.1 ps at FF (322.2 and 188.7 in release 1.0), with a register mean of 285.2 and 167.3 ps, skew 32.8 and 20.5 ps, and SRAM clock pins -45.9 to -37.6 ps at SS and -30.5 to -23.3 ps at FF from the mean.
+  ``clk_fab`` is unchanged.
+- The functional models agree with flat timing as those of release 1.0 did: within 1.5 ps at every port but the scan inputs, and 9.9 ps on ``scan_in[9]``.
 
 Views
 -----

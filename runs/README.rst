@@ -171,3 +171,30 @@ Runs that decided something have a record beside this table.
      - 0 (router), deck passes
      - 11,370
      - ``closure.rst``, ``worst_paths.rst``
+   * - Release 1.1 ECO, first trial: cones of the changed parser registers copied whole, no repair for setup
+     - GDS
+     - -482.4 (flow)
+     - -10,720 (flow)
+     - +9.3 (flow, FF)
+     - none
+     - 0 (router)
+     - 
+     - ``eco1.rst``
+   * - Release 1.1 ECO: the parser's registers patched on the existing accept term, new flops spread over leaves, routed gates taken by name
+     - GDS, sign-off of slack, electrical, frozen, equiv: equiv failed on 11 registers
+     - +39.2 (sign-off)
+     - 0
+     - +9.3 (flow, FF)
+     - none
+     - 0 (router)
+     - 
+     - ``eco1.rst``
+   * - Release 1.1 ECO in the clean rebuild of ``db89a92`` by ``make signoff``, recorded in ``signoff.csv``
+     - GDS, views, sign-off of ``crb-eco1``: PASS, project checks pass
+     - +38.9 (sign-off)
+     - 0
+     - +36.5 (SS), +11.9 (func, FF), +6.5 (shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 11,448
+     - ``eco1.rst``

@@ -18,3 +18,22 @@ crb,setup_slack_ns,0.039485
 crb,synth_cells,63914
 crb,timed_endpoints,66809
 crb,wire_length_um,1.15221e+06
+crb-eco1,bench_idle_end_ns,2377
+crb-eco1,bench_idle_start_ns,495
+crb-eco1,bench_latency_cycles,11
+crb-eco1,bench_link_mbps,68013
+crb-eco1,bench_workload_end_ns,3650
+crb-eco1,bench_workload_start_ns,827
+crb-eco1,cell_area_um2,11448.1
+crb-eco1,core_area_um2,65277.8
+crb-eco1,die_area_um2,66409
+crb-eco1,excepted_endpoints,180
+crb-eco1,exceptions,12
+crb-eco1,hold_slack_ns,0.006455
+crb-eco1,max_delays_ns,0.941
+crb-eco1,period_ns,0.941
+crb-eco1,power_mw,131.323
+crb-eco1,setup_slack_ns,0.038926
+crb-eco1,synth_cells,64480
+crb-eco1,timed_endpoints,66843
+crb-eco1,wire_length_um,1.16587e+06
