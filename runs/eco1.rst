@@ -140,3 +140,14 @@ What is not covered
   Stitching them in would reroute a chain segment of the routed block for little coverage.
 - Control mutant 90 (the drain's count never counting a landed write) survives at the sign-off's seed; the bench catches it at seed 2 and with the break in ``tests/cases/bench/poison_breaks.patch`` (``runs/poison_bench_breaks.txt``).
 - The bench assertion that the error bit is set before the release reads a poisoned part's last line runs in ``tb/run`` on the RTL only, since sign-off's bench also runs on netlists.
+
+Release run
+-----------
+
+``signoff run signoff/crb_eco1.toml --release`` on the same build, at commit ``630cee4`` (the build inputs of ``db89a92``, with ``runs/signoff.csv`` recorded), passed with nothing open, in 26 minutes::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS crb-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
