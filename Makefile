@@ -1,5 +1,16 @@
 PROJECT_ROOT := $(CURDIR)
+
+# BLOCK
+# The derivative crb1k goes through the same flow from its own copy of the sources, in a build folder of its
+# own, as BLOCK=crb1k.
+BLOCK ?= crb
+ifeq ($(BLOCK),crb)
 BUILD := build/flow
+BLOCK_SOURCE :=
+else
+BUILD := build/$(BLOCK)/flow
+BLOCK_SOURCE := build/$(BLOCK)/source/
+endif
 THREADS := 8
 PYTHON_EXE ?= python3
 SHELL := /bin/bash
@@ -7,7 +18,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # DESIGN
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(addprefix $(BLOCK_SOURCE),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 ifeq ($(RTL_FILES),)
 $(error design.json lists no RTL files)
 endif
@@ -188,7 +199,7 @@ equivalence: place
 	@tail -1 $(BUILD)/equivalence/run.log
 
 clean:
-	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) build/eco1
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) $(if $(BLOCK_SOURCE),build/$(BLOCK),build/eco1 build/crb1k)
 
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the
@@ -206,6 +217,9 @@ include scripts/checks.mk
 
 # RELEASE 1.1
 include eco/eco1.mk
+
+# RELEASE 1.2
+include crb1k/crb1k.mk
 
 # PROTOCOL MODELS
 # Outside CI: they need the Debian package rumur and take about six minutes.
