@@ -10,7 +10,9 @@ BLOCK_SOURCE :=
 else
 BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
+BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1
 endif
+export SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 THREADS := 8
 PYTHON_EXE ?= python3
 SHELL := /bin/bash
@@ -30,7 +32,7 @@ ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/asap7/crb/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(PROJECT_ROOT)/$(ORFS_HOME) PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_DIR=$(PROJECT_ROOT)/$(SYNTH_DIR) \
-	NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) \
+	NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) $(BLOCK_FLOW_ARGS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*'
 
 # STAGE STAMPS
@@ -48,7 +50,7 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/crb_func.sdc $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_func.sdc flow/config.mk \
 	flow/setrc.tcl flow/plan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
-PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/scan_util.tcl flow/write_def.tcl
+PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/scan_util.tcl flow/write_def.tcl flow/spares.tcl
 CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/scan_order.tcl flow/scan_util.tcl flow/clock_util.tcl flow/post_cts.tcl \
 	flow/clock_report.tcl
 ROUTE_INPUTS = $(ORFS_HOME)/cts.stamp
@@ -138,9 +140,12 @@ early: place
 FLOW_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(SYNTH_LIBS)" \
 	RESULTS_DIR=$(RESULTS)
 
+# REPORT_STAGE=4_cts gives the same report once the tree stands and setup has been repaired.
+REPORT_STAGE ?= 3_place
+
 report: place
-	@$(FLOW_ENV) STAGE=3_place $(LAYOUT_RUN) flow/report_place.tcl > $(BUILD)/report_place.txt 2>&1
-	@grep '^summary:' $(BUILD)/report_place.txt
+	@$(FLOW_ENV) STAGE=$(REPORT_STAGE) $(LAYOUT_RUN) flow/report_place.tcl > $(BUILD)/report_$(REPORT_STAGE).txt 2>&1
+	@grep '^summary:\|^lookup:' $(BUILD)/report_$(REPORT_STAGE).txt
 
 congestion: place
 	@$(FLOW_ENV) STAGE=3_place REPORT=$(BUILD)/congestion.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \

@@ -32,6 +32,11 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+# Spare cells as a share of the standard-cell area, placed after global placement. The crb base has none.
+export SPARE_AREA_PCT ?= 0
+ifneq ($(SPARE_AREA_PCT),0)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
+endif
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

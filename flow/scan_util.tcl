@@ -14,9 +14,10 @@ proc scan_domains {} {
     }
 }
 
+# Spare flops stay off the chains.
 proc scan_flops {} {
     lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {
-        expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : ""}
+        expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? $inst : ""}
     }] ?*
 }
 
