@@ -60,6 +60,27 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -endpoint_p
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [expr {$outputs - 1}]]
 }
 
+# LOOKUPS
+# The parser's done-bit lookups and the release engine's error-bit lookups, with their latest paths.
+foreach {lookup from to} {
+    done u_release.g_tag_flags*u_done* u_cpl_parse*
+    error u_release.g_tag_flags*u_error* u_release*
+} {
+    set paths [find_timing_paths -path_delay max -from [get_cells $from] -to [get_cells $to] \
+        -path_group clk_core -group_path_count 3 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { error "no path of the $lookup lookup" }
+    foreach path $paths {
+        set outputs 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} { incr outputs }
+        }
+        puts [format "lookup: %s %6.1f ps  %s -> %s, %d cells" $lookup [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [expr {$outputs - 1}]]
+    }
+    report_checks -path_delay max -path_group clk_core -from [get_cells $from] -to [get_cells $to] -fields {fanout cap slew} -digits 1
+}
+
 # PATHS
 foreach clock {clk_core clk_fab clk_scan} {
     puts "paths: $clock"
