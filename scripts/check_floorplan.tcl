@@ -40,6 +40,16 @@ set utilization_tolerance 4.0
 set channel_width 24.0
 set chains 16
 
+# DIE AREA
+set die [$block getDieArea]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+lassign $::env(DIE_AREA_BAND) die_min die_max
+if {$die_area < $die_min || $die_area > $die_max} {
+    fail [format "die area %.0f um2, outside the goal's %.0f to %.0f um2" $die_area $die_min $die_max]
+} else {
+    pass [format "die area %.0f um2, goal %.0f to %.0f um2" $die_area $die_min $die_max]
+}
+
 # UTILIZATION
 # Standard cells, taps and macros over the core, as sign-off counts it. The tolerance covers the port
 # buffers, the scan enable tree and the repair buffers that placement adds to the synthesized netlist.
@@ -288,13 +298,30 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr scanned $length
     puts "chain $chain: $length flops on $wanted"
 }
+# Spare flops stay off the chains, with every input on a tie cell.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set tied 0
+            if {[$iterm getNet] ne "NULL"} {
+                foreach driver [[$iterm getNet] getITerms] {
+                    if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+                }
+            }
+            if {!$tied} { fail "spare flop [$inst getName] has [[$iterm getMTerm] getName] not on a tie cell" }
+        }
+        continue
+    }
     incr scan_flops
     if {![info exists in_chain([$inst getName])]} { fail "[$inst getName] is in no chain" }
 }
 if {$scanned != $scan_flops} { fail "$scanned flops in chains, $scan_flops scan flops" } else { pass "$chains chains, $scanned flops" }
+if {$spare_flops} { pass "$spare_flops spare flops off the chains, inputs tied" }
 
 if {$failures} {
     puts "check_floorplan: $failures failed"
