@@ -132,3 +132,99 @@ Two more faults, E-3 and E-4, were found by reasoning while the release engine's
      - high
      - No line is read while an error or poisoned completion is on its way to its error bit, in stage C or in the error queue, and in the cycle after.
      - pipeline model (``pipeline_error_busy`` with the rule off); bench assertion on every run and ``test=poison_head``
+
+Derivative crb1k
+----------------
+
+The plan of the derivative ``crb1k`` (1,024 tags, release 1.2) was reviewed, and findings D-1 to D-6 changed it as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D-1
+     - Aligned 64-byte reads at a 1 µs round trip. A completion is 20 doublewords and a header starts only at doubleword 0 or 8, so the first completion fills beat n and doublewords 0 to 3 of beat n+1, the second runs from doubleword 8 of beat n+1 to doubleword 11 of beat n+2, and the third waits for beat n+3. The port takes two completions every three beats, 45.3 GB/s of payload, so the first target of 60,800 MB/s, set against the tag bound of 64.7 GB/s, could never be met. A figure counted in accepted beats, as ``link_mbps`` is, reads about 68,000 MB/s at any tag count.
+     - high
+     - ``short_read_mbps`` counts the payload bytes released on ``rel_``. The plan tables the bounds (port 45.3, ring 64.2, tags 64.7, release 68.0 GB/s), and the target is 95% of the port's bound, 43,000 MB/s, against about 32,300 for release 1.1.
+     - the bench's short-read run on crb1k (``FIGURE short_read_mbps``, goal ``bench_short_read_mbps`` of at least 43,000) and on release 1.1's copy
+   * - D-2
+     - A 64-byte read at a nonzero offset takes two lines, so the ring's 1,016 usable lines hold 508 reads, 32.1 GB/s at 1 µs, no better than 512 tags.
+     - medium
+     - The plan and the integration notes say that only aligned short reads gain. The bench records ``short_unaligned_mbps`` without a target.
+     - the bench's unaligned short-read run on crb1k and on release 1.1's copy
+   * - D-3
+     - The extra 2:1 level of each lookup was priced at 15 ps against release 1.1's +38.9 ps. Paths in this block average about 30 ps a cell, the doubled fanout of each index bit adds a buffer stage (the worst path already has a 58.9 ps ``BUFx3`` stage at a fanout of 27), and earlier 1,024-tag placements ran to -32 ps. About -21 ps is the likelier outcome.
+     - medium
+     - Release 1.1's RTL is placed at 1,024 first and the parser's and release's lookups are reported. The named fallback registers the bank-level result and moves the final select to the next stage, with the release decision kept to one cycle.
+     - the timing record of crb1k's first placement, within 5% of the period before routing
+   * - D-4
+     - A ceiling of 162,000 cells was planned for crb1k, which relaxes a locked limit. crb's ceiling of 100,000 is already twice the 50,000 cells that were planned at 1,024 tags, and the estimate for crb1k, 77,177 x 1.062 plus 1% of spare cells, is about 83,000.
+     - medium
+     - The ceiling of crb1k is 100,000.
+     - crb1k's locked limits and the sign-off's cell count
+   * - D-5
+     - There are 16,384 / ``TAG_WINDOW`` windows, and each completion timeout leaves one, once its drain ends, until a core reset, so crb stops taking requests after 32 timeouts and crb1k after 16. The plan did not list this, and it said that the window compare doubles, where the index grows from 9 to 10 bits and the window field shrinks from 5 to 4.
+     - medium
+     - The plan lists the window count, the register widths and the stop after 16 windows, and the bench's error run uses up all 16.
+     - the bench's error run on crb1k, with ``WINDOWS_EXHAUSTED`` and ``req_ready`` checked
+   * - D-6
+     - Chains of about 1,000 flops were planned. No chain changes domain and the ``clk_fab`` chain has fewer than 100 flops, so the 15 ``clk_core`` chains must take all the other scan flops, well over 1,000 each.
+     - low
+     - The plan states the split, about 1,072 ``clk_core`` flops a chain by the trial synthesis's register count.
+     - the scan shift simulation through every chain, and the CI scan check
+
+The covering runs stand as follows.
+Where a result is not in yet, its place is marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 20 30
+
+   * - Item
+     - Run
+     - State
+     - Result
+   * - D-1
+     - bench, short-read run on crb1k
+     - not run
+     - ``short_read_mbps`` [[D1_SHORT_READ_CRB1K]]
+   * - D-1
+     - bench, short-read run on release 1.1's copy
+     - not run
+     - ``short_read_mbps`` [[D1_SHORT_READ_CRB]]
+   * - D-2
+     - bench, unaligned short-read run on crb1k and on release 1.1's copy
+     - not run
+     - ``short_unaligned_mbps`` [[D2_UNALIGNED_CRB1K]] on crb1k, [[D2_UNALIGNED_CRB]] on release 1.1
+   * - D-3
+     - first placement of crb1k, timing record
+     - not run
+     - worst ``clk_core`` slack [[D3_WNS_PS]] ps, parser lookups [[D3_PARSER_SLACK_PS]] ps, release lookups [[D3_RELEASE_SLACK_PS]] ps
+   * - D-4
+     - locked limits of crb1k
+     - read
+     - ``cells = 100000`` in ``signoff/crb1k.limits.toml``
+   * - D-4
+     - sign-off cell count of crb1k
+     - not run
+     - [[D4_CELLS]] cells
+   * - D-5
+     - bench, error run on crb1k
+     - not run
+     - [[D5_ERRORS_RESULT]]
+   * - D-6
+     - scan shift simulation of crb1k's stitched netlist
+     - not run
+     - [[D6_SCAN_RESULT]]
+   * - D-6
+     - CI floorplan and scan rules on crb1k's placement
+     - not run
+     - [[D6_CI_RESULT]]
+
+The error run of the bench reads ``CONFIG`` and takes its window count from it, and its last step leaves windows until ``WINDOWS_EXHAUSTED`` reads 1 and checks that no request is taken before a core reset.
+It has been run on crb at 32 windows only.

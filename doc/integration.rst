@@ -7,7 +7,7 @@ What the ports and registers do is specified in *Interface of the completion reo
 
 The figures below come from the read-back of the views of the release build (commit ``3dac30e``, rebuilt by ``make signoff``), recorded in *Read-back of the hand-off views*.
 ``make views-readback`` renews them on another build and fails on any disagreement between the views.
-The section Release 1.1 gives what changed with the ECO for poisoned completions.
+The section Release 1.1 gives what changed with the ECO for poisoned completions, and Release 1.2 what differs in the derivative ``crb1k``.
 
 Release 1.1
 -----------
@@ -25,6 +25,67 @@ The figures of this section come from ``make signoff`` at commit ``db89a92`` in 
 - ``clk_core`` insertion is 323.7 ps at SS and 189.1 ps at FF (322.2 and 188.7 in release 1.0), with a register mean of 285.2 and 167.3 ps, skew 32.8 and 20.5 ps, and SRAM clock pins -45.9 to -37.6 ps at SS and -30.5 to -23.3 ps at FF from the mean.
   ``clk_fab`` is unchanged.
 - The functional models agree with flat timing as those of release 1.0 did: within 1.5 ps at every port but the scan inputs, and 9.9 ps on ``scan_in[9]``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``crb1k``, a block of its own laid out from release 1.1's RTL with 1,024 tags in place of 512.
+It behaves as release 1.1 does, poisoned completions included, and ``crb`` of releases 1.0 and 1.1 is not changed.
+``make crb1k-views`` writes its views into ``build/crb1k/flow/views/``.
+That build has not been made yet, so the figures of crb1k below that come from it are marked.
+
+The top module and the cell are still named ``crb``, and the view files keep their names.
+A chip therefore uses one of the two blocks, never both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``crb``, releases 1.0 and 1.1
+     - ``crb1k``, release 1.2
+   * - ports
+     - as in Floorplan and pins
+     - the same names, widths, edges and layers
+   * - outline
+     - 210.762 x 315.09 um
+     - [[DIE_W_UM]] x [[DIE_H_UM]] um
+   * - pin positions
+     - as in Floorplan and pins, ``clk_core`` at the middle of the west edge
+     - spread in the same way over crb1k's own band, ``clk_core`` at y = [[CLK_CORE_Y_UM]] um
+   * - ``CONFIG``
+     - 0x0005_0200
+     - 0x0004_0400
+   * - ``WINDOW_BASE``, ``STATUS.ACTIVE_WINDOW``
+     - [4:0], [12:8]
+     - [3:0], [11:8]
+   * - tag windows
+     - 32
+     - 16
+   * - unread inputs
+     - ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:5]``
+     - ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:4]``
+   * - ``ahb_hrdata`` bits that are always 0
+     - 19, 21, 23, 26 to 29, 31
+     - 16, 19, 21, 23, 26 to 29, 31
+   * - scan chains
+     - as in Scan
+     - 15 of about 1,072 ``clk_core`` flops and one of about 95 ``clk_fab`` flops, [[CRB1K_CHAIN_LENGTHS]]
+   * - insertion delay, port budgets' reference pin, timing models
+     - as in the sections below
+     - [[CRB1K_VIEWS_READBACK]]
+   * - static drop on the block's M9 pins
+     - 2.69% ``VSS``, 2.52% ``VDD``
+     - [[CRB1K_IR_DROP]]
+
+The port budgets, clocks, resets and supply pins are specified as for crb.
+Software tells the two apart by ``CONFIG``, and a driver that takes the window width from its bits [19:16] serves both.
+With 16 windows, crb1k stops taking requests after it has left 16 windows to completion timeouts, and only a core reset starts it again (*Interface of the completion reorder buffer*, section Tag window sizes).
+
+Only reads that lie within one 64-byte line gain from crb1k, descriptor fetches among them.
+At a 1 µs round trip, aligned 64-byte reads are held by the completion port at 45.3 GB/s on crb1k, where crb holds them at about 32 GB/s by its tags.
+A 64-byte read at a nonzero offset takes two ring lines, and every longer read takes at least two, so the ring binds before the tags on both blocks, and unaligned short reads stay near 32 GB/s.
+The bench gives [[D1_SHORT_READ_CRB1K]] MB/s for aligned and [[D2_UNALIGNED_CRB1K]] MB/s for unaligned short reads on crb1k, and [[D1_SHORT_READ_CRB]] and [[D2_UNALIGNED_CRB]] MB/s on release 1.1 (*Plan of the completion reorder buffer*, section Derivative crb1k).
 
 Views
 -----

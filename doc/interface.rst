@@ -367,7 +367,7 @@ Bits of a mapped register outside its fields are reserved: they read 0, and writ
    * - 0x00C
      - ``STATUS``
      - RO
-     - [0] ``SETTINGS_BUSY``, [1] ``CORE_IDLE``, [2] ``WINDOWS_EXHAUSTED``, [12:8] ``ACTIVE_WINDOW``
+     - [0] ``SETTINGS_BUSY``, [1] ``CORE_IDLE``, [2] ``WINDOWS_EXHAUSTED``, [window bits + 7:8] ``ACTIVE_WINDOW``
    * - 0x010
      - ``DROP_TAG_COUNT``
      - RO
@@ -404,6 +404,47 @@ It reaches the core in two steps, so that a reset of either side in any cycle ca
    Requests accepted before the core takes the value use the old window, and every request accepted after ``SETTINGS_BUSY`` reads 0 uses the new one.
 
 A base that names a window left after a timeout is moved to the next free window above it.
+
+Tag window sizes
+----------------
+
+Release 1.2 adds ``crb1k``, the same block with ``TAG_WINDOW`` at 1,024, beside ``crb`` at 512.
+Its ports are those of ``crb``, with the same widths, because a tag always travels as 14 bits.
+What differs is how those 14 bits divide, and with it the registers and the number of windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``crb`` (512 tags)
+     - ``crb1k`` (1,024 tags)
+   * - tag index, ``tag[index bits - 1:0]``
+     - 9 bits
+     - 10 bits
+   * - window, the rest of the tag
+     - 5 bits
+     - 4 bits
+   * - tag windows
+     - 32
+     - 16
+   * - ``CONFIG``
+     - 0x0005_0200
+     - 0x0004_0400
+   * - ``WINDOW_BASE``
+     - [4:0]
+     - [3:0]
+   * - ``STATUS.ACTIVE_WINDOW``
+     - [12:8]
+     - [11:8]
+
+Write data above the window field is ignored, and ``STATUS`` bits above ``ACTIVE_WINDOW`` read 0, as reserved bits do.
+
+The core leaves a window when the drain after a completion timeout ends.
+Timeouts reported while a drain is still under way are counted but leave no further window.
+With timeouts that come one drain apart, the 16th since a core reset therefore leaves crb1k with no window.
+``STATUS.WINDOWS_EXHAUSTED`` is then 1 and ``req_ready`` stays 0 until the next core reset.
+crb, with 32 windows, gets there at the 32nd.
 
 Where requests meet
 -------------------

@@ -379,3 +379,225 @@ Hierarchy
 
 The block is one flat level, so flat timing across a hierarchy has nothing to judge here.
 At about 50,000 cells and 12 macros the whole block lays out in minutes, and a partition would only add boundary budgets.
+
+Derivative crb1k
+----------------
+
+At 512 tags, aligned 64-byte reads at a 1 µs round trip are held to about 32 GB/s by the tags, because each tag stays taken for the whole round trip.
+Systems behind a switch or retimers see round trips near 1 µs, and descriptor fetches are aligned 64-byte reads.
+Release 1.2 therefore adds ``crb1k``, a block of its own with ``TAG_WINDOW`` at 1,024, the value the parameter was planned with.
+Releases 1.0 and 1.1 of ``crb`` are left as they are.
+
+The RTL of crb1k is release 1.1's (release 1.0 with the patch for poisoned completions) with ``TAG_WINDOW`` set to 1,024.
+``make crb1k-source`` applies ``crb1k/crb1k.patch`` to release 1.1's copy of the sources, and every target of the flow runs on it as ``make crb1k-TARGET``, in ``build/crb1k``.
+An RTL change that closure calls for is a further patch on that copy, recorded with the report that calls for it.
+
+Sizes
+~~~~~
+
+The table gives what changes with the window, and in its last rows the written bits, ring and macros, which do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - crb (512 tags)
+     - crb1k (1,024 tags)
+   * - tag index
+     - 9 bits
+     - 10 bits
+   * - window field of the tag, ``WINDOW_BASE``, ``ACTIVE_WINDOW``
+     - 5 bits
+     - 4 bits
+   * - tag windows
+     - 32
+     - 16
+   * - done and error bits
+     - 2 x 512 flops
+     - 2 x 1,024 flops
+   * - done and error lookups (parser and release)
+     - 512-way
+     - 1,024-way
+   * - tag-context words used in each 256x32 macro
+     - 128
+     - 256
+   * - written bits
+     - 1,024
+     - 1,024
+   * - ring
+     - 64 KB, 1,024 lines
+     - 64 KB, 1,024 lines
+   * - macros
+     - 12
+     - 12
+
+With 16 windows, crb1k stops taking requests once it has left 16 windows after completion timeouts, where crb stops after 32 (*Interface of the completion reorder buffer*, section Tag window sizes).
+
+A trial synthesis and placement of release 1.1's RTL at 1,024 tags gave these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 69,545 cells, 16,175 registers, 33,314 um2 of cell area with the macros
+   * - placement
+     - 80,048 placed cells (11,848 um2), utilization 53.3%
+
+For the routed block we expect about 83,000 cells.
+Release 1.1 has 77,177 placed cells, the first synthesis grew by 6.2% from 512 to 1,024 tags (66,229 against 62,362 cells), and the spare cells add about 1%.
+The cell ceiling of crb1k stays at 100,000, as for crb.
+
+Throughput of short reads
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We bound aligned 64-byte reads at a 1 µs round trip, 1,062 cycles of ``clk_core``.
+A tag is held for about 1,076 cycles, made up of the round trip, 3 cycles in the allocator and 11 from the last beat to the release.
+The allocator takes a request only while two tags and nine lines are free, so at most ``TAG_WINDOW`` - 1 tags and about 1,016 lines are held.
+
+A completion of 64 bytes is a header of four doublewords and 16 of payload, and a header starts only at doubleword 0 or 8.
+The first completion therefore fills beat n and doublewords 0 to 3 of beat n+1, the second starts at doubleword 8 of beat n+1 and ends at doubleword 11 of beat n+2, and the third waits for beat n+3.
+The completion port takes two completions every three beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Bound
+     - Arithmetic
+     - crb1k
+     - crb (512)
+   * - completion port
+     - 2 x 64 B per 3 cycles
+     - 45.3 GB/s
+     - 45.3 GB/s
+   * - ring
+     - 1,016 x 64 B per 1,076 cycles
+     - 64.2 GB/s
+     - 64.2 GB/s
+   * - tags
+     - 1,023 (511) x 64 B per 1,076 cycles
+     - 64.7 GB/s
+     - 32.3 GB/s
+   * - release
+     - 64 B per cycle
+     - 68.0 GB/s
+     - 68.0 GB/s
+
+Each bound is taken at 1.0625 GHz.
+crb1k is held by its completion port and crb by its tags.
+
+The bench counts this case as ``short_read_mbps``, the payload bytes released on ``rel_`` over the run's window.
+``link_mbps`` cannot serve, because it counts accepted beats at 64 bytes each and reads about 68,000 MB/s at any tag count.
+The target on crb1k is 95% of the port's bound, 43,000 MB/s, and release 1.1 is held near its tag bound, about 32,300 MB/s.
+A figure short of its bound is first compared with this table, before anything is changed.
+
+Unaligned short reads do not gain.
+A 64-byte read at a nonzero offset takes two lines, so the ring holds 508 of them, and 508 x 64 B per 1,076 cycles is about 32.1 GB/s at either size.
+The bench records this case as ``short_unaligned_mbps``, without a target.
+The same holds for every read that spans two or more lines, since the ring binds before the tags for all of them.
+
+Timing of the lookups
+~~~~~~~~~~~~~~~~~~~~~
+
+The release loop and the lookups are the block's named timing risk.
+At 1,024 tags each done and error lookup has one more 2:1 level, and every slot bit of a tag index drives twice as many inputs.
+In this block that costs about one cell and one buffer stage, some 60 ps, against the +38.9 ps with which release 1.1 closed.
+Paths here average about 30 ps a cell, and the worst path of release 1.0 already has a 58.9 ps ``BUFx3`` stage at a fanout of 27 (*Worst paths of the signed-off build*), so we expect about -21 ps.
+Earlier placements of the first RTL at 1,024 tags ran from +0.2 to -32 ps (*First placement at TAG_WINDOW 1024*).
+
+Release 1.1's RTL is therefore placed at 1,024 before any change, with scan flops, clock gates, OCV and uncertainty, and the record of that placement reports the parser's and the release's lookups.
+A path that misses by more than 5% of the period (47 ps) is fixed in an RTL patch, not by the flow.
+The fallback registers the bank-level result of the lookup, where tag bits [1:0] select the bank as they do for the context macros, and moves the final select to the next stage where the pipeline has one.
+In the parser that is stage B.
+The release decision stays one cycle.
+A registered bank-level bit is a cycle older than its flag, so the patch must also cover a bit set in that cycle, as the tag check already does with its compare against stage B.
+
+Scan chains
+~~~~~~~~~~~
+
+The 16 chains keep one domain each.
+The ``clk_fab`` chain has about 95 flops, three fewer than in release 1.0, because ``WINDOW_BASE``, its transfer register and the fabric's copy of ``ACTIVE_WINDOW`` each lose a bit.
+Of the trial synthesis's 16,175 registers, the four flops of the reset synchronizers have no scan twin and stay off the chains.
+The 15 ``clk_core`` chains therefore take about (16,175 - 4 - 95) / 15 = 1,072 flops each, and the final lengths come from the stitched netlist.
+Spare scan flops have their inputs tied and are not stitched.
+
+Spare cells
+~~~~~~~~~~~
+
+A new base is the place to add spare cells, so that later fixes can be made in metal only.
+About 1% of the standard-cell area, some 120 um2 at the trial placement, is placed in groups of inverters, NAND2, NOR2, AOI, MUX2, buffers and scan flops.
+The groups stand on a grid over the core, denser near the parser and the release engine, where fixes are likeliest.
+They are created after global placement with their inputs tied, and they are counted in every cell figure.
+The grid has [[SPARE_GROUPS]] groups at a pitch of [[SPARE_PITCH_UM]] um.
+
+.. list-table:: Spare cells
+   :header-rows: 1
+   :widths: 20 30 15 15 20
+
+   * - Kind
+     - Master
+     - Per group
+     - Total
+     - Area (um2)
+   * - inverter
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+   * - NAND2
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+   * - NOR2
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+   * - AOI
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+   * - MUX2
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+   * - buffer
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+   * - scan flop
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+   * - all
+     -
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+     - [[SPARE_TABLE]]
+
+Floorplan of crb1k
+~~~~~~~~~~~~~~~~~~
+
+The topology is crb's, with completions and headers west, requests and release east, AHB north and the data banks in the two macro rows by bank.
+The outline is derived as crb's, by ``flow/outline.tcl`` from crb1k's own synthesized netlist.
+
+- Floorplan area: [[FLOORPLAN_CELLS_UM2]] um2 of cells, each flop counted at the size of its scan flop, and 23,748.5 um2 of macros.
+- Core: ([[FLOORPLAN_CELLS_UM2]] + 23,748.5) / 0.52 = [[CORE_AREA_UM2]] um2, a width of sqrt([[CORE_AREA_UM2]] / 1.5) snapped to whole sites, [[CORE_W_UM]] um, and a height of 1.5 times that on whole rows, [[CORE_H_UM]] um.
+- Die: four rows (1.08 um) more on every side, [[DIE_W_UM]] x [[DIE_H_UM]] um ([[DIE_AREA_UM2]] um2).
+
+We expect about 67,800 um2, crb's 66,410 um2 raised by the 2.1% that the first synthesis gained in area with macros from 512 to 1,024 tags (33,041.6 against 32,358.0 um2).
+The goal band for ``die_area_um2`` is taken as crb's was, from the same floorplan area at 53.5% and 50.5% with the same margin, which gives [[DIE_AREA_MIN_UM2]] to [[DIE_AREA_MAX_UM2]] um2.
+crb1k's locked limits carry no outline goal until this first floorplan gives one.
+
+Clocks, modes, the SRAM schedule rule and the insertion limit are those of crb.
+Standard-cell power rises by about 6% with the cells, which at the same macro powers would move the static drop from 2.69% to about 2.76%, and the grid is checked at placement.
+crb1k is signed off as its own level from ``signoff/crb1k.toml``, with locked limits of its own in ``signoff/crb1k.limits.toml``.

@@ -284,6 +284,43 @@ Control flops have a synchronous reset from the synchronized core reset.
 Registers that hold only data qualified by a valid flag (beats, lines, header fields, context words, queue entries) have no reset.
 The ``rel_`` qualifiers (``tkeep``, ``tlast``, ``tuser``) are reset, so no control output is unknown after reset.
 
+Lookups at 1,024 tags
+---------------------
+
+``crb1k`` is this RTL at ``TAG_WINDOW`` = 1,024, so only the logic that holds or looks up per-tag bits changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Logic
+     - 512 tags
+     - 1,024 tags
+   * - done and error banks, four each by tag bits [1:0]
+     - 128 bits a bank, 4 gated groups
+     - 256 bits a bank, 8 gated groups
+   * - parser's done-bit lookups, one a lane, from the stage A tag
+     - 128:1 in each bank, then 4:1
+     - 256:1 in each bank, then 4:1
+   * - release's error-bit lookups (head and next tag) and the head's done bit, from the bank tag pointers
+     - 128:1 in the bank, then 4:1, pointers of 7 bits
+     - 256:1 in the bank, then 4:1, pointers of 8 bits
+   * - written-bit lookups
+     - 256:1 in each bank, then 4:1
+     - unchanged
+   * - tag-context macros
+     - address ``tag[8:2]``, 128 of 256 words
+     - address ``tag[9:2]``, all 256 words
+   * - window compare of the tag check, window search of the allocator
+     - 5 bits, 32 windows
+     - 4 bits, 16 windows
+
+Each done and error lookup has one more 2:1 level, and every slot bit of an index (``tag[9:2]``) selects among twice as many inputs, so its fanout doubles.
+The parser's lookup runs from the stage A tag flops through the check into stage B.
+The release's lookups run from the bank tag pointers into ``error_current`` and ``done_current``, which feed the one-cycle release decision.
+The head's done bit is looked up there since release 1.1, for the skip of an errored and ended part.
+The four context macros are used in full, 256 tags each, where at 512 tags half of every macro stays empty.
+
 Size
 ----
 
