@@ -4,7 +4,8 @@
 # parasitics). The clock check reads the clock tree's database up to routing, then the routed one.
 include tools/simulation.mk
 
-CHECK_BUILD := build/checks
+CHECK_BUILD := $(if $(BLOCK_SOURCE),build/$(BLOCK)/checks,build/checks)
+RESET_ROOT := $(if $(BLOCK_SOURCE),$(BLOCK_SOURCE),.)
 CHECK_STAGE ?= 6_final
 CHECK_NETLIST = $(RESULTS)/$(CHECK_STAGE).v
 CHECK_DATABASE = $(RESULTS)/$(CHECK_STAGE).odb
@@ -39,12 +40,12 @@ check-scan:
 	$(call run_check,scan,scripts/check_scan $(CHECK_NETLIST) $(CHECK_BUILD)/scan,^check\|^figure)
 
 check-reset:
-	$(call run_check,reset,scripts/check_reset $(CHECK_BUILD)/reset --netlist $(SYNTH_DIR)/crb.v,^check\|^figure)
+	$(call run_check,reset,scripts/check_reset $(CHECK_BUILD)/reset --root $(RESET_ROOT) --netlist $(SYNTH_DIR)/crb.v,^check\|^figure)
 
 # SCHEDULE_RUN names the run in the schedule table, which goes to doc/schedule_table.rst with
 # SCHEDULE_TABLE=doc/schedule_table.rst.
 SCHEDULE_TABLE ?= $(CHECK_BUILD)/clock/schedule_table.rst
-SCHEDULE_RUN ?= the build in build/flow
+SCHEDULE_RUN ?= the build in $(BUILD)
 
 check-clock:
 	$(call run_check,clock,scripts/check_clock $(CLOCK_ARGS) $(CHECK_BUILD)/clock --table $(SCHEDULE_TABLE) --run "$(SCHEDULE_RUN)",.)

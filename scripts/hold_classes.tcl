@@ -48,6 +48,13 @@ if {$estimate} {
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         fail "no annotation count after reading $::env(SPEF)"
     }
+    # Spare cells drive nothing, so their outputs count as unannotated drivers.
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { incr unannotated -1 }
+        }
+    }
     set net_count [llength [$block getNets]]
     if {$unannotated > 0.01 * $net_count} {
         fail "$unannotated of $net_count nets have no parasitics in $::env(SPEF)"
