@@ -120,21 +120,36 @@ views-shift: finish
 		done)
 
 # SIGN-OFF
-# Everything again from a clean build, release 1.0 and then its ECO to release 1.1, the sign-off command on
-# both with every check, then the project's own checks on both databases. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
-signoff:
+# Everything again from a clean build: release 1.0, its ECO to release 1.1 and the derivative crb1k, the
+# sign-off command on each with every check, then the project's own checks on each database.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_LEVELS := crb crb-eco1 crb1k
+
+signoff: signoff-folders
 	$(MAKE) clean
-	$(MAKE) views eco1-views
+	$(MAKE) views eco1-views crb1k-views crb1k-views-shift
 	status=0; signoff run signoff/crb.toml $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) checks || status=1; \
 		signoff run signoff/crb_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) eco1-checks || status=1; exit $$status
+		$(MAKE) eco1-checks || status=1; \
+		signoff run signoff/crb1k.toml $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) crb1k-checks crb1k-views-readback-shift || status=1; exit $$status
+
+# A sign-off run holds a lock on its folder's mark for as long as its process lives, and refuses a folder
+# whose mark another live run holds. A run of an earlier attempt that is still going would make a level
+# fail an hour later, so its process is named here before anything is built. The mark itself is left alone.
+.PHONY: signoff-folders
+signoff-folders:
+	@for level in $(SIGNOFF_LEVELS); do mark=build/signoff/$$level/.signoff; \
+		if [ -e $$mark ] && ! flock -n $$mark true; then \
+			holders=$$(find /proc/[0-9]*/fd -lname "$$(realpath $$mark)" 2>/dev/null | cut -d/ -f3 | sort -u | tr '\n' ' '); \
+			echo "signoff-folders: a live run holds $$mark (process $$holders)"; exit 1; fi; done
+	@echo "signoff-folders: no live run holds a level's folder"
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed design, in every mode.
 early: place
-	signoff run signoff/crb.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
 # REPORTS
 FLOW_ENV = PROJECT_ROOT=$(PROJECT_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_FILES="$(SYNTH_LIBS)" \
@@ -156,12 +171,12 @@ congestion: place
 picture: place
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$(BUILD)/place_large.png WIDTH=1600 \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	convert $(BUILD)/place_large.png -resize 500x -colors 64 runs/crb_place.png
+	convert $(BUILD)/place_large.png -resize 500x -colors 64 runs/$(BLOCK)_place.png
 
 picture-route: finish
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$(BUILD)/route_large.png WIDTH=1600 \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_route.log 2>&1
-	convert $(BUILD)/route_large.png -resize 500x -colors 64 runs/crb_route.png
+	convert $(BUILD)/route_large.png -resize 500x -colors 64 runs/$(BLOCK)_route.png
 
 # FLOORPLAN AND SCAN RULES
 check-floorplan: place
@@ -209,10 +224,10 @@ clean:
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the
 # flow through placement with its own checks and the equivalence proof, then the early sign-off on the
-# placed layout.
+# placed layout, and the same for crb1k with its mutants.
 .PHONY: test test-bench
 
-test: test-bench eco1-test ci early
+test: test-bench eco1-test ci early crb1k-test
 
 test-bench:
 	signoff run signoff/crb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -15,3 +15,13 @@ crb1k-source: eco1-source
 
 crb1k-%: crb1k-source
 	$(MAKE) --no-print-directory BLOCK=crb1k $*
+
+# CI
+# The copy's sources, bench and mutants, then the flow through placement with the CI checks, the floorplan
+# rules and the equivalence proof, and the early sign-off. The bad-input cases of those checks run on crb only,
+# since the scripts are the same.
+.PHONY: crb1k-test
+
+crb1k-test: crb1k-source
+	signoff run signoff/crb1k.toml --only lock,design,bench,mutants --out build/signoff/ci-crb1k
+	$(MAKE) --no-print-directory BLOCK=crb1k ci-checks check-floorplan equivalence early
