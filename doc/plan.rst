@@ -529,14 +529,18 @@ Spare cells
 ~~~~~~~~~~~
 
 A new base is the place to add spare cells, so that later fixes can be made in metal only.
-About 1% of the standard-cell area, some 120 um2 at the trial placement, is placed in groups of inverters, NAND2, NOR2, AOI, MUX2, buffers and scan flops.
-The groups stand on a grid over the core, denser near the parser and the release engine, where fixes are likeliest.
-They are created after global placement with their inputs tied, and they are counted in every cell figure.
-The grid has [[SPARE_GROUPS]] groups at a pitch of [[SPARE_PITCH_UM]] um.
+About 1% of the standard-cell area is placed in groups of inverters, NAND2, NOR2, AOI, 2:1 mux, buffer and scan flop cells.
+The library has no 2:1 mux cell, so an AO22 with one of the group's inverters on its select stands in for one.
+``flow/spares.tcl`` creates the groups after global placement and sizes their number from the standard-cell area that global placement leaves (11,845.8 um2 in the crb1k build), so 84 groups take 118.8 um2, 1.00%.
+Three fifths of them (50) are spread evenly over the free points of a 6 um grid on the core, outside the macros, their halos and the pin channels.
+The other 34 stand among the cells of the completion parser and the release engine (17 each), where fixes are likeliest.
+Each group has its own tie cell, which holds every input low, clock and scan pins of the flop included.
+The gates and ties are kept from repair (dont_touch), and the flops are not, because a dont_touch flop stops the tree builder.
+Spare flops are not stitched into the chains.
+They are counted in every cell figure.
 
-.. list-table:: Spare cells
+.. list-table:: Spare cells of crb1k
    :header-rows: 1
-   :widths: 20 30 15 15 20
 
    * - Kind
      - Master
@@ -544,45 +548,50 @@ The grid has [[SPARE_GROUPS]] groups at a pitch of [[SPARE_PITCH_UM]] um.
      - Total
      - Area (um2)
    * - inverter
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 168
+     - 9.80
    * - NAND2
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 168
+     - 14.70
    * - NOR2
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 168
+     - 14.70
    * - AOI
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-   * - MUX2
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
+     - ``AOI21x1_ASAP7_75t_R``, ``AOI22x1_ASAP7_75t_R``
+     - 1 + 1
+     - 168
+     - 22.05
+   * - 2:1 mux (AO22)
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 84
+     - 11.02
    * - buffer
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 168
+     - 12.25
    * - scan flop
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 84
+     - 30.62
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 84
+     - 3.67
    * - all
      -
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
-     - [[SPARE_TABLE]]
+     - 13
+     - 1,092
+     - 118.80
 
 Floorplan of crb1k
 ~~~~~~~~~~~~~~~~~~
@@ -590,13 +599,14 @@ Floorplan of crb1k
 The topology is crb's, with completions and headers west, requests and release east, AHB north and the data banks in the two macro rows by bank.
 The outline is derived as crb's, by ``flow/outline.tcl`` from crb1k's own synthesized netlist.
 
-- Floorplan area: [[FLOORPLAN_CELLS_UM2]] um2 of cells, each flop counted at the size of its scan flop, and 23,748.5 um2 of macros.
-- Core: ([[FLOORPLAN_CELLS_UM2]] + 23,748.5) / 0.52 = [[CORE_AREA_UM2]] um2, a width of sqrt([[CORE_AREA_UM2]] / 1.5) snapped to whole sites, [[CORE_W_UM]] um, and a height of 1.5 times that on whole rows, [[CORE_H_UM]] um.
-- Die: four rows (1.08 um) more on every side, [[DIE_W_UM]] x [[DIE_H_UM]] um ([[DIE_AREA_UM2]] um2).
+- Floorplan area: 11,102.3 um2 of cells, each flop counted at the size of its scan flop, and 23,748.5 um2 of macros.
+- Core: (11,102.3 + 23,748.5) / 0.52 = 67,021 um2, a width of sqrt(67,021 / 1.5) snapped to whole sites, 211.356 um, and a height of 1.5 times that on whole rows, 316.980 um.
+- Die: four rows (1.08 um) more on every side, 213.516 x 319.140 um (68,141 um2).
 
-We expect about 67,800 um2, crb's 66,410 um2 raised by the 2.1% that the first synthesis gained in area with macros from 512 to 1,024 tags (33,041.6 against 32,358.0 um2).
-The goal band for ``die_area_um2`` is taken as crb's was, from the same floorplan area at 53.5% and 50.5% with the same margin, which gives [[DIE_AREA_MIN_UM2]] to [[DIE_AREA_MAX_UM2]] um2.
-crb1k's locked limits carry no outline goal until this first floorplan gives one.
+The plan had expected about 67,800 um2, crb's 66,410 um2 raised by the 2.1% that the first synthesis gained in area with macros from 512 to 1,024 tags, and the floorplan of the crb1k build gave 68,141 um2 (2.6% over crb).
+The goal band for ``die_area_um2`` is taken as crb's was, from the same floorplan area at 53.5% and 50.5% with the same margin, which gives 66,271 to 70,173 um2.
+The goal in crb1k's sign-off configuration is 66,200 to 70,200 um2, rounded outwards as crb's was, since crb1k's locked limits carry no outline goal.
+The CI floorplan check holds the die to it.
 
 Clocks, modes, the SRAM schedule rule and the insertion limit are those of crb.
 Standard-cell power rises by about 6% with the cells, which at the same macro powers would move the static drop from 2.69% to about 2.76%, and the grid is checked at placement.
