@@ -10,7 +10,7 @@ BLOCK_SOURCE :=
 else
 BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
-BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1
+BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40
 endif
 export SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 THREADS := 8
@@ -50,7 +50,7 @@ SYNTH_INPUTS = $(RTL_FILES) constraints/crb_func.sdc $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/stamp constraints/crb_flow.sdc constraints/crb_func.sdc flow/config.mk \
 	flow/setrc.tcl flow/plan.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/pdn_open.tcl tools/tools.mk
-PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/scan_util.tcl flow/write_def.tcl flow/spares.tcl
+PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/scan_util.tcl flow/write_def.tcl flow/spares.tcl flow/port_buffers.tcl
 CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/scan_order.tcl flow/scan_util.tcl flow/clock_util.tcl flow/post_cts.tcl \
 	flow/clock_report.tcl
 ROUTE_INPUTS = $(ORFS_HOME)/cts.stamp
