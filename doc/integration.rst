@@ -32,7 +32,6 @@ Release 1.2
 Release 1.2 adds ``crb1k``, a block of its own laid out from release 1.1's RTL with 1,024 tags in place of 512.
 It behaves as release 1.1 does, poisoned completions included, and ``crb`` of releases 1.0 and 1.1 is not changed.
 ``make crb1k-views`` writes its views into ``build/crb1k/flow/views/``.
-That build has not been made yet, so the figures of crb1k below that come from it are marked.
 
 The top module and the cell are still named ``crb``, and the view files keep their names.
 A chip therefore uses one of the two blocks, never both.
@@ -49,10 +48,10 @@ A chip therefore uses one of the two blocks, never both.
      - the same names, widths, edges and layers
    * - outline
      - 210.762 x 315.09 um
-     - [[DIE_W_UM]] x [[DIE_H_UM]] um
+     - 213.516 x 319.14 um
    * - pin positions
      - as in Floorplan and pins, ``clk_core`` at the middle of the west edge
-     - spread in the same way over crb1k's own band, ``clk_core`` at y = [[CLK_CORE_Y_UM]] um
+     - spread in the same way over crb1k's own band, ``clk_core`` at y = 159.57 um
    * - ``CONFIG``
      - 0x0005_0200
      - 0x0004_0400
@@ -70,13 +69,13 @@ A chip therefore uses one of the two blocks, never both.
      - 16, 19, 21, 23, 26 to 29, 31
    * - scan chains
      - as in Scan
-     - 15 of about 1,072 ``clk_core`` flops and one of about 95 ``clk_fab`` flops, [[CRB1K_CHAIN_LENGTHS]]
+     - 15 of 1,050 to 1,091 ``clk_core`` flops once ordered along the tree, and one of 95 ``clk_fab`` flops; the 84 spare flops are on no chain
    * - insertion delay, port budgets' reference pin, timing models
      - as in the sections below
      - [[CRB1K_VIEWS_READBACK]]
    * - static drop on the block's M9 pins
      - 2.69% ``VSS``, 2.52% ``VDD``
-     - [[CRB1K_IR_DROP]]
+     - 2.05% ``VSS``, 1.90% ``VDD``
 
 The port budgets, clocks, resets and supply pins are specified as for crb.
 Software tells the two apart by ``CONFIG``, and a driver that takes the window width from its bits [19:16] serves both.

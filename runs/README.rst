@@ -198,3 +198,30 @@ Runs that decided something have a record beside this table.
      - 0 (router), deck passes
      - 11,448
      - ``eco1.rst``
+   * - crb1k trial: release 1.1's RTL at 1,024 tags in a scratch clone, no spare cells
+     - routing
+     - +39.1 (4_cts)
+     - 0
+     - +30.9 (4_cts)
+     - none
+     - not run
+     - 12,194 (4_cts)
+     - ``crb1k_placement.rst``
+   * - crb1k, first build: 84 spare groups, same scripts as crb; sign-off of every check
+     - GDS, views, sign-off: layout checks pass, bench, port allow lists and record fail
+     - +56.0 (sign-off)
+     - 0
+     - +30.9 (SS), +10.6 (FF)
+     - none
+     - 0 (router), deck passes
+     - 12,382
+     - ``crb1k_placement.rst``, ``crb1k_layout.rst``
+   * - crb1k with the output buffers over 40 um from their pins moved to them
+     - GDS, views, sign-off of placement, slack, electrical, lvs, routing, drc and ir
+     - +18.1 (4_cts), +28.1 (flow)
+     - 0
+     - +8.0 (flow, FF)
+     - none
+     - 0 (router)
+     - 
+     - ``crb1k_layout.rst``

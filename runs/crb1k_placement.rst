@@ -61,6 +61,9 @@ Both lookups are far from critical at 1,024: the done-bit lookup has a whole sta
 The worst paths of crb1k are the ports ``rel_tready`` and ``hdr_ready`` into clock-gate enables and the allocator's skid count into ``active_window``, as in crb.
 The placed design meets the clock, where a miss of up to 5% of the period (47 ps) was allowed before routing, so the fallback of registering the bank-level result was not needed and the RTL of release 1.1 stands unchanged at 1,024.
 
-After routing and the closure stage, the flow's own final report of the crb1k build gave +47.7 ps of setup and +31.3 ps of hold at SS and +10.7 ps of hold at FF.
+Later, crb1k's output buffers that global placement leaves over 40 um from their pins were moved to the pins (*crb1k from placement to GDS*, section Shift-mode model at one output).
+The same report on that build gives +18.1 ps at 4_cts, on ``rel_tready`` into the output realigner's clock-gate enables, with the done-bit lookup at +221.1 ps and the error-bit lookup at +317.7 ps.
+
+Of the first build, after routing and the closure stage, the flow's own final report of the crb1k build gave +47.7 ps of setup and +31.3 ps of hold at SS and +10.7 ps of hold at FF.
 
 Not checked here: the lookups on extracted wires, which the sign-off's slack check covers as part of all paths.
