@@ -1,4 +1,4 @@
-include = ["signoff/crb.limits.toml", "signoff/crb_common.toml"]
+include = ["signoff/crb.limits.toml", "signoff/crb_common.toml", "signoff/crb_ports.toml"]
 design = "design.json"
 
 [files]
