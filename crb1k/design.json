@@ -57,6 +57,9 @@
       "build/crb1k/source/tb/crb_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "CRB_TAG_WINDOW": "1024"
+    },
     "data": [],
     "seconds": 5,
     "plusargs": [
@@ -64,10 +67,10 @@
       "+test=random",
       "+test=workload",
       "+test=idle",
-      "+test=errors,poisoned",
+      "+test=errors,poisoned,drain",
       "+test=backpressure",
       "+test=conflicts",
-      "+test=latency",
+      "+test=latency,short_read,short_unaligned",
       "+test=split",
       "+test=settings",
       "+test=registers",
