@@ -43,7 +43,7 @@ Each check first runs on the clean input, and a case whose verdict is the same a
    * - ``layout``
      - the CI floorplan and scan rules on the routed block
      - routed DEF
-     - the floorplan cases (a cell in a channel, a macro turned)
+     - the floorplan cases (a cell in a channel, a macro turned, a die a tenth too short)
    * - ``views``
      - the hand-off views agree with each other and with flat timing
      - ``build/flow/views``
@@ -53,6 +53,8 @@ Layout rules and views
 ----------------------
 
 ``make check-layout`` runs the CI's floorplan and scan rules (``scripts/check_floorplan``) on the routed DEF, because the chains are ordered again along the clock tree after placement, which CI does not reach.
+The floorplan check also holds the die area to the ``die_area_um2`` goal of the block's sign-off configuration (``SIGNOFF_CONFIG``, ``signoff/crb.toml`` or ``signoff/crb1k.toml``), and requires every spare flop to be off the chains with all its inputs on a tie cell.
+The same targets run on crb1k as ``make crb1k-checks``, in ``build/crb1k/checks``, with the reset check on crb1k's copy of the RTL.
 ``make views-readback`` reads the hand-off views as the top level does and fails on any disagreement (``runs/views_readback.rst``); ``make views-readback-cases`` runs its bad inputs.
 
 ``make hold-classes`` and ``make worst-paths`` are reports, not checks: the hold buffers by the path they serve, and the worst paths of a sign-off output (``runs/hold_buffers.rst``, ``runs/worst_paths.rst``).
