@@ -69,7 +69,7 @@
       "+test=idle",
       "+test=errors,poisoned,drain",
       "+test=backpressure",
-      "+test=conflicts",
+      "+test=conflicts,error_groups",
       "+test=latency,short_read,short_unaligned",
       "+test=split",
       "+test=settings",
