@@ -84,7 +84,7 @@ With 16 windows, crb1k stops taking requests after it has left 16 windows to com
 Only reads that lie within one 64-byte line gain from crb1k, descriptor fetches among them.
 At a 1 µs round trip, aligned 64-byte reads are held by the completion port at 45.3 GB/s on crb1k, where crb holds them at about 32 GB/s by its tags.
 A 64-byte read at a nonzero offset takes two ring lines, and every longer read takes at least two, so the ring binds before the tags on both blocks, and unaligned short reads stay near 32 GB/s.
-The bench gives [[D1_SHORT_READ_CRB1K]] MB/s for aligned and [[D2_UNALIGNED_CRB1K]] MB/s for unaligned short reads on crb1k, and [[D1_SHORT_READ_CRB]] and [[D2_UNALIGNED_CRB]] MB/s on release 1.1 (*Plan of the completion reorder buffer*, section Derivative crb1k).
+The bench gives 45,342 MB/s for aligned and 32,173 MB/s for unaligned short reads on crb1k, and 32,372 and 32,215 MB/s on release 1.1 (*Plan of the completion reorder buffer*, section Derivative crb1k).
 
 Views
 -----
