@@ -198,3 +198,30 @@ Runs that decided something have a record beside this table.
      - 0 (router), deck passes
      - 11,448
      - ``eco1.rst``
+   * - Release 1.1 bench at ``ceb1be4``, sign-off of lock, design, bench and mutants of ``crb-eco1``
+     - sign-off of the bench: all groups pass, control mutant 90 survives
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``short_reads.rst``
+   * - Bench with short reads, the window define, every window left and the drain case, at ``d4a8590``, sign-off of lock, design, bench, coverage and mutants of ``crb-eco1`` and ``crb1k``
+     - sign-off of the bench: all groups pass, ``crb1k`` survivor 17
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``short_reads.rst``
+   * - Bench with error bits over a lap, at ``f8be9f2``, the same sign-off of both
+     - sign-off of the bench: all groups pass, 30 of 30 and 20 of 20 mutants for both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``short_reads.rst``
