@@ -210,8 +210,8 @@ The covering runs stand as follows, with the bench figures from ``signoff run --
      - ``cells = 100000`` in ``signoff/crb1k.limits.toml``
    * - D-4
      - sign-off cell count of crb1k
-     - not run
-     - [[D4_CELLS]] cells
+     - run
+     - 82,546 placed cells, 1,092 of them spare cells, under the ceiling of 100,000
    * - D-5
      - bench, error run on crb1k
      - run

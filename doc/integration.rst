@@ -69,10 +69,10 @@ A chip therefore uses one of the two blocks, never both.
      - 16, 19, 21, 23, 26 to 29, 31
    * - scan chains
      - as in Scan
-     - 15 of 1,050 to 1,091 ``clk_core`` flops once ordered along the tree, and one of 95 ``clk_fab`` flops; the 84 spare flops are on no chain
+     - 15 of about 1,050 to 1,090 ``clk_core`` flops once ordered along the tree, and one of 95 ``clk_fab`` flops; the 84 spare flops are on no chain
    * - insertion delay, port budgets' reference pin, timing models
      - as in the sections below
-     - [[CRB1K_VIEWS_READBACK]]
+     - insertion 328.6 ps at SS; the functional and shift-mode models read back against flat timing without a disagreement (``make crb1k-checks crb1k-views-readback-shift``)
    * - static drop on the block's M9 pins
      - 2.69% ``VSS``, 2.52% ``VDD``
      - 2.05% ``VSS``, 1.90% ``VDD``

@@ -22,6 +22,8 @@ crb-eco1,bench_idle_end_ns,2377
 crb-eco1,bench_idle_start_ns,495
 crb-eco1,bench_latency_cycles,11
 crb-eco1,bench_link_mbps,68013
+crb-eco1,bench_short_read_mbps,32372
+crb-eco1,bench_short_unaligned_mbps,32215
 crb-eco1,bench_workload_end_ns,3650
 crb-eco1,bench_workload_start_ns,827
 crb-eco1,cell_area_um2,11448.1
@@ -37,3 +39,24 @@ crb-eco1,setup_slack_ns,0.038926
 crb-eco1,synth_cells,64480
 crb-eco1,timed_endpoints,66843
 crb-eco1,wire_length_um,1.16587e+06
+crb1k,bench_idle_end_ns,2377
+crb1k,bench_idle_start_ns,495
+crb1k,bench_latency_cycles,11
+crb1k,bench_link_mbps,68013
+crb1k,bench_short_read_mbps,45342
+crb1k,bench_short_unaligned_mbps,32173
+crb1k,bench_workload_end_ns,3650
+crb1k,bench_workload_start_ns,827
+crb1k,cell_area_um2,12365.2
+crb1k,core_area_um2,66995.6
+crb1k,die_area_um2,68141.5
+crb1k,excepted_endpoints,176
+crb1k,exceptions,12
+crb1k,hold_slack_ns,0.002749
+crb1k,max_delays_ns,0.941
+crb1k,period_ns,0.941
+crb1k,power_mw,130.876
+crb1k,setup_slack_ns,0.029773
+crb1k,synth_cells,69533
+crb1k,timed_endpoints,70995
+crb1k,wire_length_um,1.22049e+06
