@@ -252,3 +252,12 @@ Runs that decided something have a record beside this table.
      - 0 (router)
      - 
      - ``crb1k_layout.rst``
+   * - Release 1.2: clean rebuild of ``2e3201c`` in a fresh checkout by ``make signoff``, all three levels, recorded in ``signoff.csv``
+     - GDS, views, sign-off of ``crb``, ``crb-eco1`` and ``crb1k``: PASS, project checks pass on all three
+     - +29.8 (``crb1k``, sign-off)
+     - 0
+     - +30.0 (SS), +11.0 (func, FF), +2.7 (shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 12,365
+     - ``crb1k_layout.rst``

@@ -87,6 +87,18 @@ The flow's final report gave +28.1 ps of setup at SS and +8.0 ps of hold at FF, 
 The project's checks passed on it too: hold buffers 1.81% of the cell area, idle over full load 6.6% (2.443 of 37.166 mW), insertion 328.6 ps and skew 30.5 ps at SS.
 crb keeps its own placement, since the hook runs only for crb1k.
 
+Release build
+-------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``2e3201c`` in a fresh clone rebuilt this layout with the same figures, and the whole sign-off passed::
+
+    SIGNOFF PASS crb1k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... bench_short_read_mbps=45342 bench_short_unaligned_mbps=32173 synth_cells=69533 die_area_um2=68141 ...
+             setup_slack_ns=0.029773 hold_slack_ns=0.002749
+
+Its worst hold, +2.7 ps, is in the shift mode at FF; the functional mode keeps +11.0 ps at FF and +30.0 ps at SS.
+The project's checks passed on it: 16 chains of 95 to 1,083 flops, insertion 328.6 ps and skew 30.5 ps at SS (20.3 ps at FF), the SRAM pins -47.3 to -38.9 ps at SS and -32.8 to -20.7 ps at FF, hold buffers 1.81% and SLVT 2.12%, idle over full load 6.6%, and both views checks.
+
 Known causes in crb
 -------------------
 
@@ -96,3 +108,8 @@ Known causes in crb
   The straps take about 5% of the M7 tracks outside the channels, and the static drop of crb1k is 2.05% against the 3% limit, so they were kept as in crb.
 
 Not run on this build: the release run, and the shift-mode views' cases of bad input, which run on release 1.1's build.
+
+``signoff run signoff/crb1k.toml --release`` on the same build at commit ``2edf7df``, with ``runs/signoff.csv`` committed, then passed with nothing open::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS crb1k: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
