@@ -241,6 +241,9 @@ include eco/eco1.mk
 # RELEASE 1.2
 include crb1k/crb1k.mk
 
+# RELEASE 1.3
+include eco/metal1.mk
+
 # PROTOCOL MODELS
 # Outside CI: they need the Debian package rumur and take about six minutes.
 .PHONY: model
