@@ -20,3 +20,8 @@ ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR)
 
 # EQUIVALENCE
 equivalence_run = SYNTH_LIBS="$(SYNTH_LIBS)" tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
+
+# METAL-ONLY ECO
+# The router's own command keeps the two new output nets of release 1.3 on the upper layers.
+METAL1_TOOL_FILES = tools/metal1_routing.tcl
+METAL1_TOOL_ARGS = METAL1_ROUTING_HOOK=$(PROJECT_ROOT)/tools/metal1_routing.tcl
