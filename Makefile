@@ -120,20 +120,24 @@ views-shift: finish
 		done)
 
 # SIGN-OFF
-# Everything again from a clean build: release 1.0, its ECO to release 1.1 and the derivative crb1k, the
-# sign-off command on each with every check, then the project's own checks on each database.
+# Everything again from a clean build: release 1.0, its ECO to release 1.1, the derivative crb1k and its
+# metal-only ECO, the sign-off command on each with every check, then the project's own checks on each
+# database. The metal-only ECO's views are read back in both modes ahead of its sign-off.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := crb crb-eco1 crb1k
+SIGNOFF_LEVELS := crb crb-eco1 crb1k crb1k-metal1
 
 signoff: signoff-folders
 	$(MAKE) clean
-	$(MAKE) views eco1-views crb1k-views crb1k-views-shift
+	$(MAKE) views eco1-views crb1k-views crb1k-views-shift crb1k-metal1-views
 	status=0; signoff run signoff/crb.toml $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) checks || status=1; \
 		signoff run signoff/crb_eco1.toml $(SIGNOFF_ARGS) || status=1; \
 		$(MAKE) eco1-checks || status=1; \
 		signoff run signoff/crb1k.toml $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) crb1k-checks crb1k-views-readback-shift || status=1; exit $$status
+		$(MAKE) crb1k-checks crb1k-views-readback-shift || status=1; \
+		$(MAKE) crb1k-metal1-readback || status=1; \
+		signoff run signoff/crb1k_metal1.toml $(SIGNOFF_ARGS) || status=1; \
+		$(MAKE) crb1k-metal1-checks || status=1; exit $$status
 
 # A sign-off run holds a lock on its folder's mark for as long as its process lives, and refuses a folder
 # whose mark another live run holds. A run of an earlier attempt that is still going would make a level
@@ -219,7 +223,7 @@ equivalence: place
 	@tail -1 $(BUILD)/equivalence/run.log
 
 clean:
-	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) $(if $(BLOCK_SOURCE),build/$(BLOCK),build/eco1 build/crb1k)
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) $(if $(BLOCK_SOURCE),build/$(BLOCK),build/eco1 build/crb1k build/metal1)
 
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the

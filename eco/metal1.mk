@@ -23,6 +23,69 @@ metal1-synth: metal1-source
 		mkdir -p $(METAL1_SYNTH) && rm -rf $(METAL1_SYNTH)/stages && \
 		$(call synth_run,$(METAL1_SYNTH),constraints/crb_func.sdc,rtl,$(METAL1_RTL)))
 
+# LAYOUT
+# These targets run with BLOCK=crb1k, on crb1k's routed database, and write the flow variant metal1 beside it.
+METAL1_RESULTS := $(ORFS_HOME)/results/asap7/crb/metal1
+METAL1_VIEWS := $(METAL1)/views
+METAL1_ORFS = $(ORFS) FLOW_VARIANT=metal1
+
+# The new clock load is kept off the leaves of the hold endpoints under 16 ps in either mode at FF.
+METAL1_HOLD_INPUTS = $(ORFS_HOME)/finish.stamp flow/metal1_hold.tcl scripts/read_corner.tcl constraints/crb_func.sdc \
+	constraints/crb_shift.sdc
+METAL1_INPUTS = $(ORFS_HOME)/finish.stamp $(METAL1)/hold/stamp $(METAL1_SYNTH)/stamp eco/metal1.mk flow/metal1.tcl \
+	$(METAL1_TOOL_FILES)
+METAL1_FINISH_INPUTS = $(METAL1)/eco.stamp flow/final_report.tcl flow/clock_report.tcl flow/clock_util.tcl flow/gds_pins.py
+METAL1_VIEWS_INPUTS = $(METAL1)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
+
+.PHONY: metal1-hold metal1 metal1-finish metal1-views
+
+metal1-hold: finish
+	$(call stage,$(METAL1_HOLD_INPUTS),$(METAL1)/hold/stamp,metal1-hold,\
+		mkdir -p $(METAL1)/hold && for mode in func shift; do \
+			PROJECT_ROOT=$(PROJECT_ROOT) CORNER=FF DATABASE=$(RESULTS)/6_final.odb SDC=constraints/crb_$$mode.sdc \
+				SPEF=$(RESULTS)/6_final.spef ENDPOINTS=40 OUTPUT=$(METAL1)/hold/$$mode.txt \
+				$(LAYOUT_RUN) flow/metal1_hold.tcl > $(METAL1)/hold/$$mode.log 2>&1 && \
+			grep '^metal1_hold:' $(METAL1)/hold/$$mode.log || exit 1; done)
+
+metal1: finish metal1-synth metal1-hold
+	$(call stage,$(METAL1_INPUTS),$(METAL1)/eco.stamp,metal1,\
+		mkdir -p $(METAL1_RESULTS) && cp $(RESULTS)/6_final.odb $(METAL1_RESULTS)/start.odb && \
+		cp $(RESULTS)/6_final.sdc $(METAL1_RESULTS)/start.sdc && \
+		$(METAL1_ORFS) METAL1_HOLD_BUFFERS=2 METAL1_HOLD_MARGIN=16 METAL1_HOLD_FILES="$(addprefix $(PROJECT_ROOT)/$(METAL1)/hold/,func.txt shift.txt)" \
+			$(METAL1_TOOL_ARGS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/metal1.tcl > $(METAL1)/eco.log 2>&1 && \
+		grep '^metal1:' $(METAL1)/eco.log)
+
+metal1-finish: metal1
+	$(call stage,$(METAL1_FINISH_INPUTS),$(METAL1)/finish.stamp,metal1-finish,\
+		rm -f $(METAL1_RESULTS)/6_* && $(METAL1_ORFS) do-finish do-gds > $(METAL1)/finish.log 2>&1 && \
+		$(PYTHON_EXE) flow/gds_pins.py $(METAL1_RESULTS)/6_final.gds >> $(METAL1)/finish.log 2>&1 && \
+		grep '^final:\|^clock:\|^gds_pins:' $(METAL1)/finish.log)
+
+# HAND-OFF VIEWS
+# Those of crb1k, with the shift-mode timing models at SS and FF.
+metal1-views: metal1-finish
+	$(call stage,$(METAL1_VIEWS_INPUTS),$(METAL1_VIEWS)/stamp,metal1-views,\
+		mkdir -p $(METAL1_VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(METAL1_VIEWS)/crb_model.sdc && \
+		sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(METAL1_VIEWS)/crb_shift_model.sdc && \
+		for view in slow fast func shift shift_slow shift_fast; do \
+			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(METAL1_VIEWS) $(METAL1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
+				> $(METAL1_VIEWS)/$$view.log 2>&1 && grep '^views:' $(METAL1_VIEWS)/$$view.log || exit 1; done && \
+		cp $(METAL1_RESULTS)/6_final.gds $(METAL1_VIEWS)/crb.gds)
+
+# PROJECT CHECKS
+# The checks of crb1k on the ECO's database, reference netlist and views. The views are read back in both
+# modes on their own, ahead of sign-off, because the new port buffers could not be placed near their pins.
+METAL1_CHECK_VARIABLES = RESULTS=$(METAL1_RESULTS) VIEWS=$(METAL1_VIEWS) SYNTH_DIR=$(METAL1_SYNTH) \
+	CHECK_BUILD=$(METAL1)/checks RESET_ROOT=$(METAL1_SOURCE) SCHEDULE_RUN="the release 1.3 build in build/metal1"
+
+.PHONY: metal1-readback metal1-checks
+
+metal1-readback:
+	$(MAKE) views-readback views-readback-shift $(METAL1_CHECK_VARIABLES)
+
+metal1-checks:
+	$(MAKE) check-scan check-reset check-clock check-cells check-power check-layout $(METAL1_CHECK_VARIABLES)
+
 # CI
 # The patched copy's sources and bench, with mutants.
 .PHONY: metal1-test

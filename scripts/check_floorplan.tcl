@@ -298,12 +298,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr scanned $length
     puts "chain $chain: $length flops on $wanted"
 }
-# Spare flops stay off the chains, with every input on a tie cell.
+# Spare flops stay off the chains, with every input on a tie cell, until a metal-only ECO takes one into use
+# and into a chain.
 set scan_flops 0
 set spare_flops 0
+set used_spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && [info exists in_chain([$inst getName])]} { incr used_spares }
+    if {[string match spare_* [$inst getName]] && ![info exists in_chain([$inst getName])]} {
         incr spare_flops
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -322,6 +325,7 @@ foreach inst [$block getInsts] {
 }
 if {$scanned != $scan_flops} { fail "$scanned flops in chains, $scan_flops scan flops" } else { pass "$chains chains, $scanned flops" }
 if {$spare_flops} { pass "$spare_flops spare flops off the chains, inputs tied" }
+if {$used_spares} { pass "$used_spares spare flops in use, in chains" }
 
 if {$failures} {
     puts "check_floorplan: $failures failed"
