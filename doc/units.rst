@@ -321,6 +321,22 @@ The release's lookups run from the bank tag pointers into ``error_current`` and 
 The head's done bit is looked up there since release 1.1, for the skip of an errored and ended part.
 The four context macros are used in full, 256 tags each, where at 512 tags half of every macro stays empty.
 
+Error responses of crb1k-metal1
+-------------------------------
+
+``crb1k-metal1`` adds two ``clk_fab`` flops to ``crb_regs`` and nothing else.
+``error_first_q`` is loaded by a transfer taken in the address phase (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``) at an unmapped address (``ahb_haddr[11:5]`` not 0), and ``error_second_q`` follows it one cycle later.
+Both have the synchronous fabric reset on D, as the other fabric registers do.
+
+- ``ahb_hreadyout`` is 0 while ``error_first_q`` is 1, and ``ahb_hresp`` is 1 while either flop is 1.
+- Both outputs are gated by the fabric reset itself, as the read data is, so they read OKAY while the reset is asserted, between clock edges too.
+- An unmapped transfer never loads ``read_q`` or ``base_write_q``, so its read data is 0 and its write has no effect.
+- During the first ERROR cycle the fabric holds ``ahb_hready`` at 0, so no address phase is taken then.
+- ``ID`` reads 0x4352_4202.
+
+In the layout the change is made in spare cells, on ``crb1k``'s routed database (*Metal-only ECO of crb1k-metal1*).
+The transfer and unmapped terms are the nets that ``crb1k`` already forms for ``read_q``, and the ``ID`` bits are changed in front of the existing read-data gates.
+
 Size
 ----
 

@@ -72,11 +72,20 @@ metal1-views: metal1-finish
 				> $(METAL1_VIEWS)/$$view.log 2>&1 && grep '^views:' $(METAL1_VIEWS)/$$view.log || exit 1; done && \
 		cp $(METAL1_RESULTS)/6_final.gds $(METAL1_VIEWS)/crb.gds)
 
+# PICTURE
+# The changed area, from the fabric registers to the north edge, with the used spares and the routed nets.
+.PHONY: metal1-picture
+
+metal1-picture: metal1-finish
+	FLOW_HOME=$(FLOW_HOME) python3 flow/change_picture.py $(METAL1_RESULTS)/6_final.def $(METAL1_RESULTS)/metal1_nets.txt \
+		runs/crb1k_metal1_change.png --used $(METAL1_RESULTS)/metal1_spares.txt --area 150 190 213.516 319.14
+
 # PROJECT CHECKS
 # The checks of crb1k on the ECO's database, reference netlist and views. The views are read back in both
 # modes on their own, ahead of sign-off, because the new port buffers could not be placed near their pins.
 METAL1_CHECK_VARIABLES = RESULTS=$(METAL1_RESULTS) VIEWS=$(METAL1_VIEWS) SYNTH_DIR=$(METAL1_SYNTH) \
-	CHECK_BUILD=$(METAL1)/checks RESET_ROOT=$(METAL1_SOURCE) SCHEDULE_RUN="the release 1.3 build in build/metal1"
+	CHECK_BUILD=$(METAL1)/checks RESET_ROOT=$(METAL1_SOURCE) CHECK_DESIGN=eco/metal1_design.json \
+	SCHEDULE_RUN="the release 1.3 build in build/metal1"
 
 .PHONY: metal1-readback metal1-checks
 

@@ -310,12 +310,13 @@ set first_flop [bind_flop [list QN $first_n]]
 set second_flop [bind_flop [list D $second_d QN $second_n]]
 
 # FIRST ERROR CYCLE
-# A transfer taken at an unmapped address, with the reset. The first two gates sit where the decode's
-# wires already run, and the spare buffers on the D net give the shift mode's hold from the north inputs.
+# A transfer taken at an unmapped address, with the reset. Both gates sit where the decode's wires already
+# run, which leaves the spare NOR2 beside the read data gates to the ID select. The long wire down to the
+# flop and the spare buffers on its D net give the shift mode's hold from the north inputs.
 set decode_n [new_net metal1_error_decode_n]
-bind $nand [point_of [list $access $unmapped]] [list A $access B $unmapped Y $decode_n]
+set decode_gate [bind $nand [point_of [list $access $unmapped]] [list A $access B $unmapped Y $decode_n]]
 set decode [new_net metal1_error_decode]
-bind $nor [point_of [list $decode_n $reset]] [list A $decode_n B $reset Y $decode]
+bind $nor [center $decode_gate] [list A $decode_n B $reset Y $decode]
 set hold_buffers [expr {$::env(METAL1_HOLD_BUFFERS)}]
 for {set index 1} {$index <= $hold_buffers} {incr index} {
     set held [expr {$index == $hold_buffers ? $first_d : [new_net metal1_error_first_d$index]}]
@@ -331,7 +332,8 @@ bind $inv [point_of [list $second_d]] [list A $second_d Y $ready]
 set response [new_net metal1_response]
 bind $aoi21 [point_of [list $first_n $second_n $reset]] [list A1 $first_n A2 $second_n B $reset Y $response]
 
-# Each output takes a port buffer from the group nearest its pin, and its tie cell is left unloaded.
+# Each output takes a port buffer from the group nearest its pin. The tie-high cell of ahb_hreadyout then
+# ties the ID gates below, and the tie-low cell of ahb_hresp is left unloaded.
 foreach {port net} [list ahb_hreadyout $ready ahb_hresp $response] {
     set port_net [[$block findBTerm $port] getNet]
     set tie [driver $port_net]
@@ -339,20 +341,27 @@ foreach {port net} [list ahb_hreadyout $ready ahb_hresp $response] {
     [$tie getInst] setDoNotTouch 0
     touch $port_net
     $tie disconnect
+    if {[string match TIEHI* [[[$tie getInst] getMaster] getName]]} {
+        set high [new_net metal1_high]
+        $tie connect $high
+        touch $high
+    }
     bind $buf [point_of [list $port_net]] [list A $net Y $port_net]
 }
+if {![info exists high]} { error "ahb_hreadyout was not tied high" }
 
 # ID
-# Reading ID at index 0 now sets bit 1 and clears bit 0.
+# Reading ID at index 0 now sets bit 1 and clears bit 0. Each bit's AO22 passes the old value on B1,
+# with B2 tied high.
 set index_low_n [new_net metal1_id_index_n]
 bind $nand [point_of [lrange $index_n 0 1]] [list A [lindex $index_n 0] B [lindex $index_n 1] Y $index_low_n]
 set id_select [new_net metal1_id_select]
 bind $nor [point_of [list $index_low_n $reading_n]] [list A $index_low_n B $reading_n Y $id_select]
 set new_bit1 [new_net metal1_id_bit1]
-bind $ao22 [point_of [list $bit1 $id_select]] [list A1 $id_select A2 [lindex $index_n 2] B1 $bit1 B2 $bit1 Y $new_bit1]
+bind $ao22 [point_of [list $bit1 $id_select]] [list A1 $id_select A2 [lindex $index_n 2] B1 $bit1 B2 $high Y $new_bit1]
 connect $bit1_load $new_bit1
 set new_bit0_n [new_net metal1_id_bit0_n]
-bind $ao22 [point_of [list $bit0_n $id_select]] [list A1 $id_select A2 [lindex $index_n 2] B1 $bit0_n B2 $bit0_n Y $new_bit0_n]
+bind $ao22 [point_of [list $bit0_n $id_select]] [list A1 $id_select A2 [lindex $index_n 2] B1 $bit0_n B2 $high Y $new_bit0_n]
 connect $bit0_load $new_bit0_n
 
 # SCAN
@@ -406,6 +415,9 @@ foreach inst $used {
 foreach net $tie_nets { $net setDoNotTouch 1 }
 check_start_cells edit
 puts "metal1: [llength $used] spare cells used"
+set output [open $::env(RESULTS_DIR)/metal1_spares.txt w]
+puts $output [join [lsort [lmap inst $used { $inst getName }]] \n]
+close $output
 
 # ROUTING
 # Only the nets whose pins changed lose their wires and are routed again.
@@ -419,6 +431,9 @@ foreach name [dict keys $touched] {
     incr count
 }
 puts "metal1: $count nets to route again: [lsort [dict keys $touched]]"
+set output [open $::env(RESULTS_DIR)/metal1_nets.txt w]
+puts $output [join [lsort [dict keys $touched]] \n]
+close $output
 if {[info exists ::env(METAL1_ROUTING_HOOK)] && $::env(METAL1_ROUTING_HOOK) ne ""} {
     set port_nets [list [[$block findBTerm ahb_hreadyout] getNet] [[$block findBTerm ahb_hresp] getNet]]
     source $::env(METAL1_ROUTING_HOOK)

@@ -21,3 +21,17 @@ close $output
 if {$count == 0} { error "no hold path found" }
 puts [format "metal1_hold: %d endpoints of %s at %s written, the worst at %s ps" $count [file tail $::env(SDC)] \
     $::env(CORNER) [lindex [split [exec head -1 $::env(OUTPUT)]] 1]]
+
+# NEW PATHS
+# With REPORT_TO, the worst setup and hold path into each of those pins or ports, for the ECO's record.
+if {[info exists ::env(REPORT_TO)] && $::env(REPORT_TO) ne ""} {
+    foreach name $::env(REPORT_TO) {
+        set target [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+        foreach kind {max min} {
+            set path [lindex [find_timing_paths -path_delay $kind -to $target -group_path_count 1] 0]
+            if {$path eq ""} { error "no $kind path to $name" }
+            puts [format "metal1_path: %s %s %s from %s, slack %.1f ps" $::env(CORNER) $kind $name \
+                [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+        }
+    }
+}

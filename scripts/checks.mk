@@ -12,6 +12,8 @@ CHECK_DATABASE = $(RESULTS)/$(CHECK_STAGE).odb
 CHECK_SPEF = $(if $(filter 6_final,$(CHECK_STAGE)),--spef $(RESULTS)/6_final.spef)
 CLOCK_STAGE = $(if $(filter 6_final,$(CHECK_STAGE)),6_final,4_cts)
 CLOCK_ARGS = $(RESULTS)/$(CLOCK_STAGE).odb $(if $(filter 6_final,$(CLOCK_STAGE)),--spef $(RESULTS)/6_final.spef)
+# CHECK_DESIGN names the design file whose bench gives the power runs.
+CHECK_DESIGN ?= design.json
 CHECK_ENV = SIMULATE="$(SIMULATE_RUN)" SIM_THREADS=$(THREADS) LAYOUT="$(LAYOUT_RUN)"
 
 .PHONY: checks checks-cases check-scan check-reset check-clock check-cells check-power check-layout
@@ -54,7 +56,8 @@ check-cells:
 	$(call run_check,cells,scripts/check_cells $(CHECK_DATABASE) $(CHECK_BUILD)/cells,^check\|^figure)
 
 check-power:
-	$(call run_check,power,scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CHECK_BUILD)/power $(CHECK_SPEF),^check\|^figure\|parasitics)
+	$(call run_check,power,scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CHECK_BUILD)/power $(CHECK_SPEF) \
+		--design $(CHECK_DESIGN),^check\|^figure\|parasitics)
 
 # BAD INPUTS
 # Each case in tests/cases/scripts must make its check fail: netlist edits (.sed) for the scan check,
