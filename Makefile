@@ -228,10 +228,10 @@ clean:
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the
 # flow through placement with its own checks and the equivalence proof, then the early sign-off on the
-# placed layout, and the same for crb1k with its mutants.
+# placed layout, the same for crb1k, and the sources and bench of crb1k-metal1 with its mutants.
 .PHONY: test test-bench
 
-test: test-bench eco1-test ci early crb1k-test
+test: test-bench eco1-test ci early crb1k-test metal1-test
 
 test-bench:
 	signoff run signoff/crb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

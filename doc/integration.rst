@@ -7,7 +7,7 @@ What the ports and registers do is specified in *Interface of the completion reo
 
 The figures below come from the read-back of the views of the release build (commit ``3dac30e``, rebuilt by ``make signoff``), recorded in *Read-back of the hand-off views*.
 ``make views-readback`` renews them on another build and fails on any disagreement between the views.
-The section Release 1.1 gives what changed with the ECO for poisoned completions, and Release 1.2 what differs in the derivative ``crb1k``.
+The section Release 1.1 gives what changed with the ECO for poisoned completions, Release 1.2 what differs in the derivative ``crb1k``, and Release 1.3 what its metal-only ECO changes at the ports.
 
 Release 1.1
 -----------
@@ -85,6 +85,23 @@ Only reads that lie within one 64-byte line gain from crb1k, descriptor fetches 
 At a 1 µs round trip, aligned 64-byte reads are held by the completion port at 45.3 GB/s on crb1k, where crb holds them at about 32 GB/s by its tags.
 A 64-byte read at a nonzero offset takes two ring lines, and every longer read takes at least two, so the ring binds before the tags on both blocks, and unaligned short reads stay near 32 GB/s.
 The bench gives 45,342 MB/s for aligned and 32,173 MB/s for unaligned short reads on crb1k, and 32,372 and 32,215 MB/s on release 1.1 (*Plan of the completion reorder buffer*, section Derivative crb1k).
+
+Release 1.3
+-----------
+
+Release 1.3 is ``crb1k-metal1``: the routed block of ``crb1k`` with a metal-only ECO that answers an access outside the register map with the AHB-Lite ERROR response.
+Every cell of ``crb1k`` keeps its master and its place, fill and tie cells included, and only wiring changes, in spare cells of ``crb1k``'s own spare groups (*Metal-only ECO of crb1k-metal1*).
+``make crb1k-metal1-views`` writes the views into ``build/metal1/views/``, the same set as ``crb1k``'s with the shift-mode models.
+
+What the top level must change:
+
+- ``ahb_hreadyout`` and ``ahb_hresp`` now switch, both driven from ``clk_fab`` flops through a port buffer, and must go to the fabric's response multiplexer with the other slaves' outputs, in place of a tie to OKAY.
+  The functional models have ``clk_fab`` arcs to both, and the port budgets are those of the other north outputs.
+- A transfer at ``ahb_haddr[11:5]`` not 0 takes two cycles, with the first at ``ahb_hreadyout`` = 0, so the fabric must feed its multiplexed HREADY back into ``ahb_hready``, as AHB-Lite requires.
+- ``ID`` reads 0x4352_4202, where ``crb`` and ``crb1k`` read 0x4352_4201, so a driver can tell the revision that answers ERROR.
+
+The LEF abstract is the same file as ``crb1k``'s, and pins, pin order and outline are unchanged, as the sign-off's frozen check finds.
+A chip laid out with ``crb1k`` therefore takes ``crb1k-metal1`` in the same place, and only the two outputs' connections at the top level change.
 
 Views
 -----

@@ -611,3 +611,54 @@ The CI floorplan check holds the die to it.
 Clocks, modes, the SRAM schedule rule and the insertion limit are those of crb.
 Standard-cell power rises by about 6% with the cells, which at the same macro powers would move the static drop from 2.69% to about 2.76%, and the grid is checked at placement.
 crb1k is signed off as its own level from ``signoff/crb1k.toml``, with locked limits of its own in ``signoff/crb1k.limits.toml``.
+
+Bus error responses on crb1k
+----------------------------
+
+Release 1.3, ``crb1k-metal1``, answers a transfer at an unmapped address with the two-cycle AHB-Lite ERROR response, so that the fabric's error logging sees a driver's stray access (*Interface of the completion reorder buffer*, section Error responses of crb1k-metal1).
+It is made on ``crb1k``'s routed database as a metal-only ECO, since crb1k was laid out with spare cells for such fixes.
+No cell is added, removed, moved or resized, fill included, and ``crb1k`` of release 1.2 stays as it is.
+
+``make metal1-source`` applies ``eco/metal1.patch`` to crb1k's copy of the sources, and that copy's synthesis is the reference for equivalence.
+``flow/metal1.tcl`` then rewires crb1k's routed database in ``build/crb1k/flow/orfs/results/asap7/crb/metal1``.
+
+Logic
+~~~~~
+
+The change is two ``clk_fab`` flops and 13 gates, all in the masters of the spare groups (two INV, two NAND2, two NOR2, AOI21, AOI22, AO22, two BUF and one SDFHx1 a group, with a tie cell).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Function
+     - Gates
+   * - first ERROR cycle, D input
+     - NAND2 of the transfer and unmapped nets that crb1k already forms for ``read_q``, NOR2 with the fabric reset, two BUF
+   * - second ERROR cycle, D input
+     - NOR2 of the first flop's QN and the fabric reset
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - INV and AOI21 with the reset, each followed by a BUF as its port buffer
+   * - ``ID`` bits 1 and 0
+     - NAND2 and NOR2 for a read at index 0, and an AO22 in front of each bit's existing read-data gate, tied high on B2 by the tie cell that held ``ahb_hreadyout``
+   * - state
+     - two SDFHx1, QN only, with the reset on D as the other fabric registers have it
+
+Each gate is bound to the free spare of its master nearest the cells on its nets.
+The decode's two gates sit in the group by the north inputs, where the transfer and unmapped nets already run, and the flops, the output gates and the ``ID`` gates in the group beside the fabric registers.
+The port buffers come from the group nearest the north pins, 45 um below them, and both port nets are kept on M5 to M7.
+
+Budgets
+~~~~~~~
+
+- Hold sets the first flop's D path, in the shift mode. The north inputs have a minimum delay of 0 from the mean ``clk_scan`` arrival, and the fabric flops capture about 36 ps after it at FF, so with the library's hold and the 10 ps uncertainty a path needs about 47 ps. A decode of the input buffer and two or three gates gives 30 to 40 ps, so the two spare buffers go on the D net, after the last gate where every input meets, and the wire from the decode's group down to the flop adds its own delay. Setup has hundreds of ps to give on the north inputs.
+- Each spare flop's clock pin joins a ``clk_fab`` leaf, which delays the leaf's other flops. The ECO keeps off the leaves of every hold endpoint under 16 ps in either mode at FF (``flow/metal1_hold.tcl`` on crb1k's database), and takes the leaf nearest each flop among the rest.
+- The sign-off's electrical check wants a buffer at every digital port, and the two outputs had none while they were tied. The plan of crb1k moved output buffers to within 40 um of their pins for the shift-mode models to agree with flat timing, and cells cannot move here, so the views are read back in both modes ahead of sign-off.
+
+Scan
+~~~~
+
+Both spare flops join chain 15, the ``clk_fab`` chain, between two neighbouring flops near them, with scan enable connected, so the chain grows from 95 to 97 flops and no flop of the change is outside scan.
+The first spare takes the scan data that reached the second neighbour, and the second neighbour then takes the second spare's QN.
+Two more inversions leave the chain's polarity as it was.
+The scan shift simulation, the CI scan rules and the views' chain table follow from the netlist, and the CI rules accept a spare flop that is in a chain.

@@ -80,6 +80,17 @@ metal1-picture: metal1-finish
 	FLOW_HOME=$(FLOW_HOME) python3 flow/change_picture.py $(METAL1_RESULTS)/6_final.def $(METAL1_RESULTS)/metal1_nets.txt \
 		runs/crb1k_metal1_change.png --used $(METAL1_RESULTS)/metal1_spares.txt --area 150 190 213.516 319.14
 
+# The floorplan and scan rules on the ECO's database, and the bad case of the rule for spare flops in use.
+.PHONY: metal1-layout-cases
+
+metal1-layout-cases: metal1-finish
+	@mkdir -p $(METAL1)/checks
+	@for case in tests/cases/floorplan/metal1/*.tcl; do \
+		if scripts/check_floorplan $(METAL1_RESULTS)/6_final.def $$case > $(METAL1)/checks/case.txt 2>&1; then \
+			echo "$$case: passed, but should fail"; exit 1; fi; \
+		grep -q '^check_floorplan: .* failed' $(METAL1)/checks/case.txt || { echo "$$case: no verdict"; exit 1; }; \
+		echo "$$case: fails as it should ($$(grep '^FAIL' $(METAL1)/checks/case.txt | head -2 | tr '\n' ' '))"; done
+
 # PROJECT CHECKS
 # The checks of crb1k on the ECO's database, reference netlist and views. The views are read back in both
 # modes on their own, ahead of sign-off, because the new port buffers could not be placed near their pins.

@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 
 LAYER_COLOURS = {"M1": "#8c8c8c", "M2": "#1f77b4", "M3": "#2ca02c", "M4": "#d62728", "M5": "#9467bd",
                  "M6": "#ff7f0e", "M7": "#e377c2"}
@@ -91,7 +92,14 @@ def main():
     def px(x, y):
         return (x - x1) * scale, (y2 - y) * scale
 
-    shapes = [f'<rect width="{args.width}" height="{height}" fill="white"/>']
+    # The picture is drawn by ImageMagick's own vector format, one primitive a line.
+    font = "/usr/share/fonts/truetype/dejavu/DejaVuSans.ttf"
+    shapes = [f"viewbox 0 0 {args.width} {height}", "fill white", f"rectangle 0,0 {args.width},{height}"]
+    groups = {}
+
+    def box(left, top, right, bottom, fill, stroke="none", width=0):
+        shapes.extend([f"fill {fill}", f"stroke {stroke}", f"stroke-width {width}",
+                       f"rectangle {left:.1f},{top:.1f} {right:.1f},{bottom:.1f}"])
 
     # CELLS
     for name, master, x, y in cells:
@@ -101,36 +109,39 @@ def main():
         if x + width < x1 or x > x2 or y + tall < y1 or y > y2:
             continue
         left, top = px(x, y + tall)
+        right, bottom = px(x + width, y)
         if name in used:
-            style = 'fill="#ffd700" stroke="black" stroke-width="1"'
+            box(left, top, right, bottom, "#ffd700", "black", 1)
+            groups.setdefault(name.rsplit("_", 1)[0], ((left + right) / 2, (top + bottom) / 2))
         elif name.startswith("spare_"):
-            style = 'fill="#fff3b0" stroke="#b8a000" stroke-width="0.5"'
+            box(left, top, right, bottom, "#fff3b0", "#b8a000", 0.5)
         elif width > 20:
-            style = 'fill="#d0d8e8" stroke="#506080" stroke-width="1"'
+            box(left, top, right, bottom, "#d0d8e8", "#506080", 1)
         else:
-            style = 'fill="#e4e4e4" stroke="none"'
-        shapes.append(f'<rect x="{left:.1f}" y="{top:.1f}" width="{width * scale:.1f}" height="{tall * scale:.1f}" {style}/>')
+            box(left, top, right, bottom, "#e4e4e4")
 
     # CHANGED NETS
+    shapes.append("fill none")
     for net in sorted(routes):
         for layer, start, end in routes[net]:
             (ax, ay), (bx, by) = px(*start), px(*end)
-            colour = LAYER_COLOURS.get(layer, "black")
-            shapes.append(f'<line x1="{ax:.1f}" y1="{ay:.1f}" x2="{bx:.1f}" y2="{by:.1f}" stroke="{colour}" stroke-width="2.5"/>')
+            shapes.extend([f"stroke {LAYER_COLOURS.get(layer, 'black')}", "stroke-width 3",
+                           f"line {ax:.1f},{ay:.1f} {bx:.1f},{by:.1f}"])
 
-    # KEY
-    for index, (layer, colour) in enumerate(LAYER_COLOURS.items()):
-        shapes.append(f'<rect x="10" y="{10 + 18 * index}" width="14" height="10" fill="{colour}"/>')
-        shapes.append(f'<text x="30" y="{19 + 18 * index}" font-size="13" font-family="sans-serif">{layer}</text>')
-    shapes.append(f'<rect x="10" y="{10 + 18 * 7}" width="14" height="10" fill="#ffd700" stroke="black"/>')
-    shapes.append(f'<text x="30" y="{19 + 18 * 7}" font-size="13" font-family="sans-serif">used spare</text>')
+    # GROUPS AND KEY
+    shapes.extend([f"font '{font}'", "font-size 15"])
+    for group, (x, y) in sorted(groups.items()):
+        shapes.extend(["fill none", "stroke black", "stroke-width 2", f"circle {x:.1f},{y:.1f} {x + 14:.1f},{y:.1f}",
+                       "fill black", "stroke none", f"text {x + 18:.1f},{y - 10:.1f} '{group}'"])
+    keys = list(LAYER_COLOURS.items()) + [("used spare", "#ffd700")]
+    for index, (label, colour) in enumerate(keys):
+        box(10, 10 + 20 * index, 26, 22 + 20 * index, colour, "black", 0.5)
+        shapes.extend(["fill black", "stroke none", f"text 32,{22 + 20 * index} '{label}'"])
 
-    svg = args.image.rsplit(".", 1)[0] + ".svg"
-    with open(svg, "w") as output:
-        output.write(f'<svg xmlns="http://www.w3.org/2000/svg" width="{args.width}" height="{height}">\n')
-        output.write("\n".join(shapes))
-        output.write("\n</svg>\n")
-    subprocess.run(["convert", svg, "-colors", "64", args.image], check=True)
+    drawing = os.path.join(tempfile.mkdtemp(), "change.mvg")
+    with open(drawing, "w") as output:
+        output.write("\n".join(shapes) + "\n")
+    subprocess.run(["convert", f"mvg:{drawing}", args.image], check=True)
     print(f"change_picture: {len(routes)} nets and {len(used)} used spares drawn into {args.image}")
 
 

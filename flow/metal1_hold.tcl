@@ -35,3 +35,25 @@ if {[info exists ::env(REPORT_TO)] && $::env(REPORT_TO) ne ""} {
         }
     }
 }
+
+# With REPORT_LEAVES, the worst hold slack at each flop on those clock nets, for the ECO's record.
+if {[info exists ::env(REPORT_LEAVES)] && $::env(REPORT_LEAVES) ne ""} {
+    set block [ord::get_db_block]
+    foreach name $::env(REPORT_LEAVES) {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no net $name" }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [$inst findITerm D] eq "NULL"} continue
+            set worst ""
+            foreach pin {D SI} {
+                if {[catch {find_timing_paths -path_delay min -to [get_pins [$inst getName]/$pin] -group_path_count 1} paths]} continue
+                set path [lindex $paths 0]
+                if {$path eq ""} continue
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            if {$worst ne ""} { puts [format "metal1_leaf: %s %s %s %.1f ps" $::env(CORNER) $name [$inst getName] $worst] }
+        }
+    }
+}
