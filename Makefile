@@ -201,6 +201,9 @@ check-floorplan-cases: place
 # its netlist against the RTL.
 ci: ci-checks ci-checks-cases check-floorplan check-floorplan-cases equivalence
 
+# The bad-input cases of both checks write one scratch file, so the parts of ci run one at a time.
+.NOTPARALLEL: ci
+
 ci-checks: place
 	@for sdc in constraints/crb_func.sdc constraints/crb_shift.sdc constraints/crb_flow.sdc; do \
 		$(FLOW_ENV) STAGE=3_place SDC=$$sdc $(LAYOUT_RUN) flow/ci_checks.tcl > $(BUILD)/ci_$$(basename $$sdc).txt 2>&1; \
@@ -228,10 +231,14 @@ clean:
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the
 # flow through placement with its own checks and the equivalence proof, then the early sign-off on the
-# placed layout, the same for crb1k, and the sources and bench of crb1k-metal1 with its mutants.
-.PHONY: test test-bench
+# placed layout, the same for crb1k, and the sources and bench of crb1k-metal1 with its mutants. Three of
+# them run at a time, which keeps the whole within 20 minutes on 15 cores.
+.PHONY: test test-parts test-bench
 
-test: test-bench eco1-test ci early crb1k-test metal1-test
+test:
+	$(MAKE) -j3 test-parts
+
+test-parts: test-bench eco1-test ci early crb1k-test metal1-test
 
 test-bench:
 	signoff run signoff/crb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -72,6 +72,23 @@ metal1-views: metal1-finish
 				> $(METAL1_VIEWS)/$$view.log 2>&1 && grep '^views:' $(METAL1_VIEWS)/$$view.log || exit 1; done && \
 		cp $(METAL1_RESULTS)/6_final.gds $(METAL1_VIEWS)/crb.gds)
 
+# Each case in tests/cases/metal1 damages the database after the edit, and the ECO must stop at its check of
+# unchanged cells. The cases run in a flow variant of their own.
+.PHONY: metal1-cases
+
+metal1-cases: finish metal1-hold
+	@for case in tests/cases/metal1/*.tcl; do \
+		mkdir -p $(ORFS_HOME)/results/asap7/crb/metal1_case && \
+		cp $(RESULTS)/6_final.odb $(ORFS_HOME)/results/asap7/crb/metal1_case/start.odb && \
+		cp $(RESULTS)/6_final.sdc $(ORFS_HOME)/results/asap7/crb/metal1_case/start.sdc && \
+		if $(ORFS) FLOW_VARIANT=metal1_case METAL1_HOLD_BUFFERS=2 METAL1_HOLD_MARGIN=16 \
+			METAL1_HOLD_FILES="$(addprefix $(PROJECT_ROOT)/$(METAL1)/hold/,func.txt shift.txt)" \
+			METAL1_DAMAGE=$(PROJECT_ROOT)/$$case run RUN_SCRIPT=$(PROJECT_ROOT)/flow/metal1.tcl > $(METAL1)/case.log 2>&1; then \
+			echo "$$case: passed, but should fail"; exit 1; fi; \
+		grep -q 'edit moved or resized\|edit removed cells\|edit added the cell' $(METAL1)/case.log || \
+			{ echo "$$case: no verdict"; tail -3 $(METAL1)/case.log; exit 1; }; \
+		echo "$$case: fails as it should ($$(grep -o 'edit [a-z ]*[0-9]* cells[^\"]*' $(METAL1)/case.log | head -1))"; done
+
 # PICTURE
 # The changed area, from the fabric registers to the north edge, with the used spares and the routed nets.
 .PHONY: metal1-picture

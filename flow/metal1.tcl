@@ -413,6 +413,11 @@ foreach inst $used {
     if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
 }
 foreach net $tie_nets { $net setDoNotTouch 1 }
+# A bad-input case for the check below edits the database here.
+if {[info exists ::env(METAL1_DAMAGE)] && $::env(METAL1_DAMAGE) ne ""} {
+    puts "metal1: damaged by $::env(METAL1_DAMAGE)"
+    source $::env(METAL1_DAMAGE)
+}
 check_start_cells edit
 puts "metal1: [llength $used] spare cells used"
 set output [open $::env(RESULTS_DIR)/metal1_spares.txt w]

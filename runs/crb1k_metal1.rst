@@ -1,0 +1,303 @@
+Metal-only ECO of crb1k-metal1
+==============================
+
+Release 1.3 adds the AHB-Lite ERROR response to ``crb1k`` by rewiring spare cells of its routed database (*Plan of the completion reorder buffer*, section Bus error responses on crb1k).
+``make crb1k-metal1`` runs ``flow/metal1.tcl`` on a copy of crb1k's ``6_final.odb``, and ``make crb1k-metal1-views`` finishes it to GDS and views in ``build/crb1k/flow/orfs/results/asap7/crb/metal1``.
+The figures below come from the build of commit ``dcf2e9f`` on this machine, whose ECO, finish and views the later commits leave as they are, and from ``signoff run signoff/crb1k_metal1.toml --only logic,timing,routing,antenna,placement,macros,grid,drc,lvs`` on it (output ``build/signoff/m1-layout``, with drc and lvs again in ``build/signoff/m1-decks`` because the first run met the GDS while it was being rewritten).
+
+.. image:: crb1k_metal1_change.png
+   :width: 360
+   :alt: the changed area between the fabric registers and the north edge, with the used spares and the rewired nets by layer
+
+Spares used
+-----------
+
+The ECO found every net it taps by query: the transfer AND3 of ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``, the unmapped OR5 after the OR3 of ``ahb_haddr[11:9]``, the fabric reset term and the not-reading OR2 of ``read_q``, and the gates that drive ``ahb_hrdata[1]`` and ``ahb_hrdata[0]``::
+
+    metal1: transfer _027304_, unmapped _038798_, reset _043077_, not reading _047584_
+    metal1: ID bit 1 after _100817_, bit 0 before _100816_
+
+Fifteen spare cells of four groups were used, each the free one of its master nearest the cells on its nets (the distance is the Manhattan distance from that point, and 0 for the flops, which are chosen by their leaf).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 12 30
+
+   * - Net driven
+     - Spare
+     - Place (um)
+     - From its point
+     - Function
+   * - ``metal1_error_first_n``
+     - ``spare_46_11``
+     - 194.0, 220.2
+     - 0
+     - first ERROR cycle flop
+   * - ``metal1_error_second_n``
+     - ``spare_41_11``
+     - 170.4, 208.3
+     - 0
+     - second ERROR cycle flop
+   * - ``metal1_error_decode_n``
+     - ``spare_49_3``
+     - 197.7, 274.2
+     - 25.5 um
+     - NAND2 of transfer and unmapped
+   * - ``metal1_error_decode``
+     - ``spare_49_4``
+     - 197.9, 273.9
+     - 0.5 um
+     - NOR2 with the reset
+   * - ``metal1_error_first_d1``, ``metal1_error_first_d``
+     - ``spare_46_10``, ``spare_46_9``
+     - 193.2, 220.2
+     - 1.4 um or less
+     - hold buffers on the first flop's D net
+   * - ``metal1_error_second_d``
+     - ``spare_46_5``
+     - 191.9, 220.2
+     - 13.7 um
+     - NOR2, second flop's D
+   * - ``metal1_ready``, ``metal1_response``
+     - ``spare_46_0``, ``spare_46_6``
+     - 190.3, 220.2
+     - 15.1, 9.7 um
+     - INV and AOI21 of the outputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - ``spare_49_9``, ``spare_49_10``
+     - 199.6, 274.0
+     - 45.2 um
+     - port buffers, 45 um below the pins
+   * - ``metal1_id_index_n``, ``metal1_id_select``
+     - ``spare_46_3``, ``spare_46_4``
+     - 191.5, 220.2
+     - 23.7, 20.6 um
+     - read at index 0
+   * - ``metal1_id_bit1``, ``metal1_id_bit0_n``
+     - ``spare_46_8``, ``spare_48_8``
+     - 194.0, 219.6 and 163.2, 226.1
+     - 13.0, 34.7 um
+     - AO22 of each ``ID`` bit
+
+The tie-high cell that held ``ahb_hreadyout`` now ties B2 of both AO22 gates (net ``metal1_high``), and the tie-low cell that held ``ahb_hresp`` is left in place, unloaded.
+The port nets were given M5 to M7 and were routed on M5 (45.0 and 45.2 um) with short M6 stubs.
+
+Clock leaves and hold
+---------------------
+
+``flow/metal1_hold.tcl`` listed the 40 worst hold endpoints of each mode at FF on crb1k's routed database (per clock group, so 80 in the functional mode), and the ECO kept off every leaf that has an endpoint under 16 ps.
+That left 9 of the 13 ``clk_fab`` leaves, among them none of ``u_regs.window_base_q``, ``u_regs.read_index_q``, ``u_regs.read_q`` and the fabric reset synchronizer.
+
+::
+
+    metal1: spare_46_11 clocked from clknet_leaf_3__018379_, 8 pins, its driver 4.6 um away
+    metal1: spare_41_11 clocked from clknet_leaf_1__018379_, 3 pins, its driver 28.4 um away
+
+The worst hold slack of each flop on the two leaves, before (crb1k) and after, by ``flow/metal1_hold.tcl`` with ``REPORT_LEAVES`` on the routed databases and their extracted wires (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Flop
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - ``u_regs.copy_q[1]``
+     - 80.6 / 80.5
+     - 30.0 / 29.8
+     - 80.6 / 80.5
+     - 30.0 / 29.6
+   * - ``u_regs.copy_q[4]``
+     - 88.6 / 86.0
+     - 34.8 / 33.0
+     - 88.6 / 86.0
+     - 34.8 / 33.0
+   * - ``u_regs.copy_q[54]``
+     - 77.4 / 77.4
+     - 28.0 / 27.9
+     - 77.4 / 77.4
+     - 28.0 / 27.9
+   * - ``u_regs.copy_q[56]``
+     - 84.3 / 84.6
+     - 32.1 / 32.2
+     - 84.3 / 84.6
+     - 30.7 / 29.4
+   * - ``u_regs.copy_q[61]``
+     - 121.8 / 121.8
+     - 52.0 / 52.1
+     - 88.5 / 86.2
+     - 27.2 / 25.9
+   * - ``u_regs.copy_q[62]``
+     - 72.9 / 72.9
+     - 25.5 / 25.4
+     - 72.9 / 72.9
+     - 25.5 / 25.4
+   * - ``spare_46_11`` (new)
+     - 91.3
+     - 36.0
+     - 91.3
+     - 36.0
+   * - ``spare_41_11`` (new)
+     - 102.1
+     - 41.4
+     - 102.1
+     - 41.4
+
+The sign-off's worst hold stays on crb1k's endpoint, ``ahb_hwdata[0]`` into ``u_regs.window_base_q[0]`` in the shift mode at FF, and went from +2.7 to +1.6 ps.
+The data path is the same to the picosecond (311.3 ps of arrival), and the capture clock at ``clknet_leaf_11__018379_`` arrives 1.2 ps later (298.5 against 297.3 ps).
+That leaf was not loaded and its wires were not changed, so the shift is taken to come from the coupling of the new wires nearby, which was not traced further.
+
+New paths
+---------
+
+Worst slack into each new endpoint and out of each changed output, by ``flow/metal1_hold.tcl`` with ``REPORT_TO`` (ps).
+The first flop's hold in shift at FF is +58.4 ps, against the need of about 47 ps that the plan derives; its data path from ``ahb_haddr[6]`` passes the input buffer, the AND3 or OR5 of crb1k, the NAND2 and NOR2 in group 49, 54 um of wire and the two spare buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 16 16 17 17
+
+   * - Endpoint
+     - Check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - ``spare_46_11/D``
+     - setup
+     - +761.6
+     - +980.2
+     - +3,386.1
+     - +3,637.2
+   * - ``spare_46_11/D``
+     - hold
+     - +184.5
+     - +80.2
+     - +166.0
+     - +58.4
+   * - ``spare_41_11/D``
+     - hold
+     - +182.7
+     - +75.4
+     - +183.1
+     - +75.4
+   * - ``spare_46_11/SI``, ``spare_41_11/SI``
+     - hold
+     - +91.3, +102.1
+     - +36.0, +41.4
+     - +91.3, +102.1
+     - +36.0, +41.4
+   * - ``u_regs.snapshot_ack_q/SI`` (after the second spare)
+     - hold
+     - +101.3
+     - +42.6
+     - +101.3
+     - +42.6
+   * - ``ahb_hreadyout``
+     - setup
+     - +776.0
+     - +978.3
+     - +3,453.2
+     - +3,653.6
+   * - ``ahb_hreadyout``
+     - hold
+     - +290.5
+     - +127.6
+     - +233.3
+     - +104.6
+   * - ``ahb_hresp``
+     - setup
+     - +818.3
+     - +997.2
+     - +3,502.0
+     - +3,676.0
+   * - ``ahb_hresp``
+     - hold
+     - +243.2
+     - +109.3
+     - +195.0
+     - +90.1
+   * - ``ahb_hrdata[0]``
+     - setup, hold
+     - +475.4, +323.1
+     - +840.8, +148.2
+     - +3,129.5, +265.8
+     - +3,491.8, +125.3
+   * - ``ahb_hrdata[1]``
+     - setup, hold
+     - +566.6, +282.7
+     - +895.6, +132.4
+     - +3,220.8, +225.5
+     - +3,546.6, +109.5
+
+Routing and masks
+-----------------
+
+33 nets were routed again, and the sign-off's frozen check counts the same 33 rerouted nets: the 14 new nets, 13 nets of crb1k whose pins changed (the transfer, unmapped, reset and not-reading nets, the three ``read_index_q`` QN nets, the two read-data nets in front of the ``ID`` gates, the scan data of ``u_regs.copy_q[4]``, the scan enable ``net7126`` and the two clock leaves), the two port nets and the tie nets of the four groups.
+The router moved no other net.
+``flow/changed_layers.py`` compares the routing of both DEFs layer by layer::
+
+    changed_layers: 33 nets with changed wiring
+    M5	25	...
+    V6	5	_011134_ _011135_ metal1_ready metal1_response net7126
+    M7	5	_011134_ _011135_ metal1_ready metal1_response net7126
+    V7	0
+    changed_layers: masks to recut: M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+M1 and V1 change only by the pin access of the spare cells' pins.
+M8, M9 and the supply grid are untouched, and every base layer is as crb1k's, as the frozen check's ``base_layers`` item finds.
+A fab would recut the 13 masks from M1 to M7.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - crb1k
+     - crb1k-metal1
+   * - setup at SS, functional
+     - +29.8 ps
+     - +28.7 ps
+   * - hold: SS, FF functional, FF shift
+     - +30.0, +11.0, +2.7 ps
+     - +30.0, +11.0, +1.6 ps
+   * - cells added, removed, moved, resized
+     - 
+     - 0, 1, 0, 0 (the removed one is the unloaded tie cell, see below)
+   * - registers
+     - 16,175
+     - 16,177
+   * - wire length
+     - 1,220,493 um
+     - 1,221,415 um
+   * - vias
+     - 991,929
+     - 992,156
+   * - ``clk_fab`` mean arrival at SS
+     - 164.3 ps
+     - 164.6 ps
+   * - equivalence with the patched copy's synthesis
+     - 
+     - pass
+   * - DRC, LVS
+     - pass
+     - pass
+
+What failed on the way
+----------------------
+
+- The first run took the nearest leaf among all ``u_regs`` flops, and two of those are ``clk_core`` leaves (the core side of the register crossings). The flops then sat on ``clk_core``, and the crossing's ``set_max_delay`` gave -885 ps. The leaves are now those whose tree starts at ``read_q``'s clock gate.
+- The next two runs avoided every leaf of the 40 worst endpoints, which left 3 of 13 ``clk_fab`` leaves and put the second flop in ``spare_0``, 200 um south. The ECO now avoids only endpoints under 16 ps and weighs a flop's distance to the fabric registers with twice its distance to the leaf.
+- With the ID select's NOR2 in group 49, the not-reading net carried a 54 um branch, and the shift model's hold of ``ahb_hrdata[0]`` read 4.7 ps below flat timing at SS against the read-back's 2 ps. Tying the AO22 gates' B2 pins high in place of a second data pin made it 7.1 ps at SS and 2.9 ps at FF. Moving the error decode's NOR2 into group 49 beside its NAND2, which leaves group 46's NOR2 to the ID select beside the read data gates, brought both modes within the read-back's bounds; this is the build above.
+- The sign-off's frozen check counts cells with no connection as removed: 2 while both tie cells were unloaded, and 1 since the tie-high cell ties the AO22 gates. The goal of 0 removed cells fails on the tie-low cell, which stays in the DEF and the netlist at its place; it stands in ``signoff/pending`` with a reason that starts with 'tool:', and the ECO's own check of every cell's master, place and orientation stands in for it.
+
+Not run here
+------------
+
+- The bench, coverage and mutants of the patched copy are recorded in *Bench of the bus error responses*.
+- Power, IR drop and the record come with the whole sign-off of ``make signoff``.
