@@ -30,7 +30,9 @@ TAG_WINDOW ?= rtl
 SYNTH_DIR := $(BUILD)/synth
 ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/asap7/crb/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+# The stock flow's stages read each other's files without make prerequisites, so it runs one target at a time
+# even under make -j.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(PROJECT_ROOT)/$(ORFS_HOME) PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_DIR=$(PROJECT_ROOT)/$(SYNTH_DIR) \
 	NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) $(BLOCK_FLOW_ARGS) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*'

@@ -53,7 +53,9 @@ Layout rules and views
 ----------------------
 
 ``make check-layout`` runs the CI's floorplan and scan rules (``scripts/check_floorplan``) on the routed DEF, because the chains are ordered again along the clock tree after placement, which CI does not reach.
-The floorplan check also holds the die area to the ``die_area_um2`` goal of the block's sign-off configuration (``SIGNOFF_CONFIG``, ``signoff/crb.toml`` or ``signoff/crb1k.toml``), and requires every spare flop to be off the chains with all its inputs on a tie cell.
+The floorplan check also holds the die area to the ``die_area_um2`` goal of the block's sign-off configuration (``SIGNOFF_CONFIG``, ``signoff/crb.toml`` or ``signoff/crb1k.toml``), and requires every spare flop to be off the chains with all its inputs on a tie cell, unless a metal-only ECO has taken it into a chain.
+``make crb1k-metal1-checks`` runs the checks on crb1k-metal1's database in ``build/metal1/checks``, and ``make crb1k-metal1-readback`` reads its views back in both modes.
+``make crb1k-metal1-layout-cases`` ties the scan input of each spare flop in use back to its tie net, which the floorplan check must refuse, and ``make crb1k-metal1-cases`` moves a used spare and removes a tie cell after the ECO's edit, which the ECO's own check of unchanged cells must refuse.
 The same targets run on crb1k as ``make crb1k-checks``, in ``build/crb1k/checks``, with the reset check on crb1k's copy of the RTL.
 ``make views-readback`` reads the hand-off views as the top level does and fails on any disagreement (``runs/views_readback.rst``); ``make views-readback-cases`` runs its bad inputs.
 
@@ -136,6 +138,7 @@ Idle power
 ----------
 
 ``scripts/check_power`` runs the testbench's ``+test=idle`` and ``+test=workload`` runs on the netlist of the stage, with the kit's cell models.
+The bench is the one that ``CHECK_DESIGN`` names, with its defines: ``design.json`` by default, and crb1k-metal1's own, whose ``ID`` differs.
 A first run of each must pass and gives its window from its FIGURE lines (``idle_start_ns`` to ``idle_end_ns``, and ``workload_start_ns`` to ``workload_end_ns``).
 A second run writes the switching activity of every net over that window.
 The timer takes activity by pin, so each pin is given its net's, and at least 95% of the pins must have some.
