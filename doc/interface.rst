@@ -338,7 +338,9 @@ From release 1.1 on, the release pauses while an error or poisoned completion is
 Registers
 ---------
 
-The AHB-Lite slave is on ``clk_fab`` with zero wait states (``ahb_hreadyout`` = 1) and always answers OKAY (``ahb_hresp`` = 0).
+The AHB-Lite slave is on ``clk_fab``.
+In crb, crb-eco1 and crb1k it has zero wait states (``ahb_hreadyout`` = 1) and always answers OKAY (``ahb_hresp`` = 0).
+crb1k-metal1 answers ERROR at unmapped addresses, as Bus errors in crb1k-metal1 describes.
 An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1.
 Registers are 32 bits wide at word addresses.
 A write with ``ahb_hsize`` other than 2 is ignored, a read of any size returns the whole word, and unmapped addresses read 0 and ignore writes.
@@ -445,6 +447,50 @@ Timeouts reported while a drain is still under way are counted but leave no furt
 With timeouts that come one drain apart, the 16th since a core reset therefore leaves crb1k with no window.
 ``STATUS.WINDOWS_EXHAUSTED`` is then 1 and ``req_ready`` stays 0 until the next core reset.
 crb, with 32 windows, gets there at the 32nd.
+
+Bus errors in crb1k-metal1
+--------------------------
+
+Release 1.3 adds ``crb1k-metal1``, crb1k changed in metal only, whose AHB-Lite slave answers ERROR at unmapped addresses.
+Nothing else changes at the ports, on ``clk_core`` or in the crossings.
+
+A transfer is taken at a rising edge of ``clk_fab`` where ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are all 1.
+A taken transfer with ``ahb_haddr[11:5]`` other than 0 gets the two-cycle ERROR response of AHB-Lite, a read or a write of any size alike.
+
+.. list-table:: ERROR response
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Data-phase cycle
+     - ``ahb_hreadyout``
+     - ``ahb_hresp``
+     - ``ahb_hrdata``
+   * - first
+     - 0
+     - 1
+     - 0
+   * - second
+     - 1
+     - 1
+     - 0
+
+Such a write has no effect.
+Every mapped access keeps zero wait states and OKAY, as in crb1k, and that includes a write of a size other than a word and a write to a read-only register, which are still ignored.
+IDLE and BUSY transfers (``ahb_htrans`` = 00 and 01) are not taken, so they get OKAY with no wait state at unmapped addresses too.
+
+The next address phase is taken only with ``ahb_hready`` at 1, as before.
+While this slave owns the data phase, the fabric's multiplexer drives ``ahb_hready`` from its ``ahb_hreadyout``.
+A transfer whose address phase overlaps the first ERROR cycle is therefore taken at the end of the second.
+The master may instead change ``ahb_htrans`` to IDLE in the second cycle, as AHB-Lite allows after an ERROR, and the held transfer is then not taken.
+Unmapped transfers back to back each get their own two cycles.
+
+A fabric reset ends a response in either cycle.
+While ``rst_fab_n`` is asserted, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, from the moment it asserts, and the response does not resume after the release.
+The reset's minimum length and the first transfer served after it are as in Resets, so an unmapped transfer at one of the first two edges after the release gets OKAY, and one at the third gets ERROR.
+A core reset does not disturb a response, which runs on ``clk_fab`` alone.
+
+``ID`` reads 0x4352_4202 on crb1k-metal1 alone, so that software can tell the revision that answers ERROR.
+The other levels read 0x4352_4201.
 
 Where requests meet
 -------------------
