@@ -73,7 +73,7 @@
       "+test=latency,short_read,short_unaligned",
       "+test=split",
       "+test=settings",
-      "+test=registers",
+      "+test=registers,bus_errors",
       "+test=resets"
     ]
   },
