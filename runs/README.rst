@@ -261,3 +261,48 @@ Runs that decided something have a record beside this table.
      - 0 (router), deck passes
      - 12,365
      - ``crb1k_layout.rst``
+   * - crb1k-metal1, first ECO run: spare flops on the nearest ``u_regs`` leaf
+     - ECO and finish, sign-off of slack
+     - -885 (the register crossing's maximum delay, spare flops on ``clk_core``)
+     - 
+     - 
+     - none
+     - 0 (router)
+     - 12,365
+     - ``crb1k_metal1.rst``
+   * - crb1k-metal1, second and third ECO runs: every leaf of the 40 worst hold endpoints avoided
+     - ECO and finish, views read back in both modes
+     - 
+     - 
+     - 
+     - none
+     - 0 (router)
+     - 12,365
+     - ``crb1k_metal1.rst``
+   * - crb1k-metal1, fourth ECO run at ``dcf2e9f``: decode NOR2 beside its NAND2, tie-high cell on the ID gates
+     - GDS, views read back in both modes, sign-off of every check but bench, power and IR
+     - +28.7 (sign-off)
+     - 0
+     - +30.0 (SS), +11.0 (func, FF), +1.6 (shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 12,365
+     - ``crb1k_metal1.rst``
+   * - crb1k-metal1 rebuilt at ``3da346f`` on a new machine, same layout as ``dcf2e9f``; whole sign-off of ``crb1k-metal1`` beside the bench's mutant runs
+     - GDS, views read back, project checks pass; sign-off FAIL on ``rtl`` (its synthesis was killed when memory ran out) and on the missing record, OPEN on ``cells_removed``, every other check passes
+     - +28.7 (sign-off)
+     - 0
+     - +30.0 (SS), +11.0 (func, FF), +1.6 (shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 12,365
+     - ``crb1k_metal1.rst``
+   * - Release 1.3: clean rebuild of ``8ab6ca1`` in a fresh checkout by ``make signoff``, all four levels, recorded in ``signoff.csv``
+     - GDS, views, sign-off: PASS for ``crb``, ``crb-eco1`` and ``crb1k``, OPEN for ``crb1k-metal1`` on ``cells_removed`` only; project checks pass on all four
+     - +28.7 (``crb1k-metal1``, sign-off)
+     - 0
+     - +30.0 (SS), +11.0 (func, FF), +1.6 (shift, FF)
+     - none
+     - 0 (router), deck passes
+     - 12,365
+     - ``crb1k_metal1.rst``

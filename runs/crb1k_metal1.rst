@@ -296,8 +296,16 @@ What failed on the way
 - With the ID select's NOR2 in group 49, the not-reading net carried a 54 um branch, and the shift model's hold of ``ahb_hrdata[0]`` read 4.7 ps below flat timing at SS against the read-back's 2 ps. Tying the AO22 gates' B2 pins high in place of a second data pin made it 7.1 ps at SS and 2.9 ps at FF. Moving the error decode's NOR2 into group 49 beside its NAND2, which leaves group 46's NOR2 to the ID select beside the read data gates, brought both modes within the read-back's bounds; this is the build above.
 - The sign-off's frozen check counts cells with no connection as removed: 2 while both tie cells were unloaded, and 1 since the tie-high cell ties the AO22 gates. The goal of 0 removed cells fails on the tie-low cell, which stays in the DEF and the netlist at its place; it stands in ``signoff/pending`` with a reason that starts with 'tool:', and the ECO's own check of every cell's master, place and orientation stands in for it.
 
-Not run here
-------------
+Whole sign-off
+--------------
 
-- The bench, coverage and mutants of the patched copy are recorded in *Bench of the bus error responses*.
-- Power, IR drop and the record come with the whole sign-off of ``make signoff``.
+``make signoff SIGNOFF_ARGS=--record`` at commit ``8ab6ca1``, in a fresh clone with an empty build folder, rebuilt crb1k and this ECO from the sources, byte for byte the layout above, and ran every check on it (``runs/signoff.csv``)::
+
+    OPEN  goals        8 of 9 items passed, 0 s
+            fail cells_removed: 1 (at most 0) [open: tool: the frozen check counts a cell with no connection as removed, ...]
+    SIGNOFF OPEN crb1k-metal1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed but one goal.
+The frozen check reads the final netlist, in which the unloaded tie-low cell ``_124290_`` is written with no connection (``TIELOx1_ASAP7_75t_L _124290_ ();``), and counts it as removed, while the same cell stands at (199.53, 317.79) in the placement that its ``base_layers`` item compares.
+The goal ``cells_removed`` therefore reads 1 against 0 and stays open as a fault of the command.
+The bench, its break runs, coverage and mutants of the patched copy are recorded in *Bench of the bus error responses*.

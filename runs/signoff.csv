@@ -60,3 +60,24 @@ crb1k,setup_slack_ns,0.029773
 crb1k,synth_cells,69533
 crb1k,timed_endpoints,70995
 crb1k,wire_length_um,1.22049e+06
+crb1k-metal1,bench_idle_end_ns,2377
+crb1k-metal1,bench_idle_start_ns,495
+crb1k-metal1,bench_latency_cycles,11
+crb1k-metal1,bench_link_mbps,68013
+crb1k-metal1,bench_short_read_mbps,45342
+crb1k-metal1,bench_short_unaligned_mbps,32173
+crb1k-metal1,bench_workload_end_ns,3650
+crb1k-metal1,bench_workload_start_ns,827
+crb1k-metal1,cell_area_um2,12365.2
+crb1k-metal1,core_area_um2,66995.6
+crb1k-metal1,die_area_um2,68141.5
+crb1k-metal1,excepted_endpoints,176
+crb1k-metal1,exceptions,12
+crb1k-metal1,hold_slack_ns,0.001602
+crb1k-metal1,max_delays_ns,0.941
+crb1k-metal1,period_ns,0.941
+crb1k-metal1,power_mw,130.878
+crb1k-metal1,setup_slack_ns,0.028664
+crb1k-metal1,synth_cells,69249
+crb1k-metal1,timed_endpoints,71007
+crb1k-metal1,wire_length_um,1.22141e+06
