@@ -226,3 +226,75 @@ The covering runs stand as follows, with the bench figures from ``signoff run --
      - pass, chain 15 of 95 ``clk_fab`` flops and 15 ``clk_core`` chains of 1,071 or 1,072, the 84 spare flops off the chains with their inputs tied
 
 The error run of the bench takes the window from a bench define, checks it against ``CONFIG``, and leaves windows until ``WINDOWS_EXHAUSTED`` reads 1, then checks that no request is taken before a core reset, on both sizes.
+
+Bus error responses
+-------------------
+
+The plan of release 1.3, the ERROR response at unmapped addresses made as a metal-only ECO on ``crb1k`` (``crb1k-metal1``), was reviewed against the requirements, and findings M-1 to M-4 changed it as the table says.
+The AHB sequences, the fabric reset in each cycle of the response, the scan links and the spare count were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The north inputs are timed in shift against the mean ``clk_scan`` arrival with a minimum delay of 0, and the fabric flops capture about 36 ps after it at FF, so a new input path needs about 47 ps of data delay. A decode of the input buffer, one NAND2 and the last gate gives 30 to 40 ps, which meets the functional mode and misses shift hold by 10 to 17 ps.
+     - high
+     - The need is taken from the shift mode, and two spare buffers go on the first-cycle flop's D net after the last gate, where every input meets.
+     - sign-off's hold in shift at FF on crb1k-metal1, and the new paths of the ECO record in both modes
+   * - M-2
+     - Sign-off wants a buffer at every digital port. ``ahb_hreadyout`` and ``ahb_hresp`` were constant in crb1k and had none, so driven straight from the output gates both fail the electrical check.
+     - high
+     - A spare buffer behind each output gate is its port buffer.
+     - sign-off's electrical check on crb1k-metal1
+   * - M-3
+     - Gates near the fabric registers sit about 100 um below the north pins. In crb1k a port buffer 82 um from its pin read 6.5 ps worse in the shift model than in flat timing, against 2 ps allowed, and cells cannot move in a metal-only change.
+     - medium
+     - The port buffers come from the spare group nearest the pins (about 45 um away), the port nets run on M5 to M7, and make reads the views back in both modes before sign-off.
+     - the views read-back of crb1k-metal1 in both modes
+   * - M-4
+     - A spare flop's clock pin loads its ``clk_fab`` leaf and delays the leaf's other flops. If crb1k's worst shift-hold endpoint (+2.7 ps at FF) is on that leaf, it can go negative.
+     - low
+     - The leaf is chosen after the worst hold endpoints of both modes at FF are listed, and none with an endpoint under 16 ps is taken.
+     - sign-off's hold in both modes at FF, and the ECO record's leaf table
+
+The covering runs stand as follows.
+The sign-off figures come from ``make signoff`` at commit ``8ab6ca1`` in a fresh clone (``runs/signoff.csv``), and the read-back and the ECO record from the same layout, which every build since ``dcf2e9f`` has given byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 20 30
+
+   * - Item
+     - Run
+     - State
+     - Result
+   * - M-1
+     - sign-off ``slack`` of crb1k-metal1, hold in both modes at SS and FF
+     - run
+     - pass, worst +1.6 ps in shift at FF, on crb1k's endpoint ``u_regs.window_base_q[0]`` (+2.7 ps on crb1k)
+   * - M-1
+     - new paths of the ECO record (*Metal-only ECO of crb1k-metal1*, section New paths)
+     - run
+     - the first-cycle flop's D holds +58.4 ps in shift at FF and +80.2 ps in the functional mode at FF, against the need of about 47 ps
+   * - M-2
+     - sign-off ``electrical`` of crb1k-metal1
+     - run
+     - pass, 13 of 13 items, ``ahb_hreadyout`` and ``ahb_hresp`` each behind a spare ``BUFx2`` 45 um from its pin
+   * - M-3
+     - views read-back of crb1k-metal1 in both modes (``make crb1k-metal1-readback``)
+     - run
+     - pass, the north outputs within 2.9 ps of flat timing with their port buffers and within 1.7 ps without, at SS and FF in both modes
+   * - M-4
+     - sign-off ``slack`` of crb1k-metal1, hold at FF in both modes
+     - run
+     - pass, +11.0 ps in the functional mode and +1.6 ps in shift
+   * - M-4
+     - leaf table of the ECO record (section Clock leaves and hold)
+     - run
+     - the spare flops on ``clk_fab`` leaves 3 and 1, whose flops lost at most 2.6 ps of hold and keep +25.4 ps or more at FF
