@@ -60,6 +60,7 @@ The routed block has 76,516 standard cells (11,370 um2) besides its macros, taps
 
 Every ASAP7 scan flop has only an inverted output, and synthesis keeps each register's true value so that the equivalence check and sign-off pair registers by name, so each flop read through its true value drives an inverter.
 Most of these inverters feed AO32 cells used as two-input multiplexers, and no cell of the allowed set takes one inverted input, so synthesis cannot absorb them; a trial of a register policy that may store complements took off 48 of them and gave a larger routed block.
+Revision B0 of crb1k sets the polarity in the RTL instead (section Revision B0 of crb1k).
 
 The ring is 64 KB (1,024 lines) at any ``TAG_WINDOW``.
 At the sustained workload (512-byte reads, 0.5 µs round trip) about 32 KB are in flight, half the ring.
@@ -662,3 +663,88 @@ Both spare flops join chain 15, the ``clk_fab`` chain, between two neighbouring 
 The first spare takes the scan data that reached the second neighbour, and the second neighbour then takes the second spare's QN.
 Two more inversions leave the chain's polarity as it was.
 The scan shift simulation, the CI scan rules and the views' chain table follow from the netlist, and the CI rules accept a spare flop that is in a chain.
+
+Revision B0 of crb1k
+--------------------
+
+``crb1k-metal1`` is stepping A1 of the 1,024-tag block, the ERROR response made in spare cells with every base layer as it was.
+Release 1.4, ``crb1k-b0``, is the next all-layer tape-out of that block.
+It takes the ERROR response into the RTL, where it is synthesized, placed and timed with the rest of the logic, and it is the first new base since release 1.0 in which the area that the library's flops cost can be won back.
+Releases 1.0 to 1.3 are not changed and still rebuild byte for byte.
+
+Every flop that the flow may use (``DFFHQN*``, ``SDFH*``) has only the inverted output QN, and synthesis keeps each register true-valued under its own name, so an inverter stands behind nearly every flop.
+crb has 14,594 of them after synthesis (*Inverters behind the QN-only flops*), and crb1k about as many, some 18% of its cells and 5% of its standard-cell area.
+Most of them drive the data inputs of the ``AO32x1`` cells, with A2 and A3 joined, that serve as 2:1 multiplexers in the 512-bit pipelines.
+The free register policy of synthesis stored no register complemented, so B0 chooses the stored polarity of each data register in the RTL.
+The rule, and which registers it changes, are given in *Units of the completion reorder buffer*, section Register polarity of crb1k-b0.
+
+Level and sources
+~~~~~~~~~~~~~~~~~
+
+- The level is ``crb1k-b0``, signed off from ``signoff/crb1k_b0.toml``, which includes crb1k's locked limits.
+- Its top module, GDS top cell, LEF macro and Liberty cell are ``crb1k``, so that a chip can hold views of both blocks.
+- The RTL is crb1k-metal1's patched copy (release 1.1's RTL at ``TAG_WINDOW`` = 1,024 with the ERROR response) with one more patch, ``crb1k/b0.patch``, which make applies to a copy in a build folder of its own.
+- The patch changes RTL only, and in the bench only the line that names the module under test. The bench's reference model does not change.
+- ``ID`` stays 0x4352_4202, because B0 is register-compatible with crb1k-metal1, and software that tells crb1k-metal1 from crb1k needs nothing more.
+- The bench is locked before the RTL work starts. ``tb/`` and the three released patches (``eco/eco1.patch``, ``crb1k/crb1k.patch`` and ``eco/metal1.patch``) are in the lock, so B0 is checked by crb1k-metal1's bench, runs and figures.
+
+Size and goals
+~~~~~~~~~~~~~~
+
+We expect about 12,500 flop inverters to go and about 1,000 to stay, for the registers kept true-valued and for one inverter a bit where a data path reaches a port in the wrong polarity.
+An inverter is 0.044 um2 (639.7 um2 for crb's 14,594), so B0 saves about 550 um2, 4.4% of crb1k's 12,365.2 um2 of standard cells, and some 12,500 cells, about 15% of crb1k's 82,546.
+Each inverter that goes takes a stage off a clock-to-Q path, and the min paths at FF become about 8 ps shorter.
+Some hold buffers will therefore come back on the other 512-bit buses, and the first placement and a trial route at FF show how many before the layout is taken further.
+crb1k has 2.12% SLVT cells, 1.81% of its area in hold buffers and an idle ratio of 6.6%, and a block about 15% smaller in cells and 4% in area stays well inside those limits.
+
+The goals of ``signoff/crb1k_b0.toml`` are measured at sign-off against crb1k's figures of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Goal
+     - Bound
+     - crb1k, release 1.2
+   * - flop inverters, the inverters on a flop's QN net by the census
+     - at most 25% of crb1k's count
+     - crb1k's census
+   * - ``cell_area_um2``, spare cells included
+     - at most 11,994 um2 (97%)
+     - 12,365.2 um2
+   * - standard-cell power of the workload (``check power``)
+     - at most 37.166 mW
+     - 37.166 mW
+   * - idle over full-load standard-cell power
+     - 15%
+     - 6.6%
+   * - every other limit and goal of crb1k, the short-read goal included
+     - as for crb1k
+     - as in its sign-off
+
+Setup at SS and hold at FF are not traded for area.
+A slack below crb1k's is explained in the record by the path that sets it.
+
+Floorplan and hand-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+B0 takes the place of crb1k-metal1 at the top level, with the same outline, pins, pin order and ports as crb1k.
+A ``[frozen]`` table on crb1k's routed database holds them, and it checks only ``ports``, ``pins``, ``pin_order`` and ``outline``.
+
+crb1k's scripts derive the outline from the synthesized area (section Floorplan of crb1k), and with 550 um2 less they would give B0 an outline about 1.5 um narrower and 2 um shorter.
+B0 therefore takes its outline and pin placement from crb1k's routed database, and make builds it after crb1k's routing.
+Its utilization falls by about 0.8 points (550 um2 of the 66,995.6 um2 core), inside the floorplan check's band.
+
+Macros, grid, clock schedule, scan (16 chains, one domain each) and spare cells (about 1% of the cell area, in the same groups) are laid out from crb1k's scripts, so the figures of the two levels compare one for one.
+The views, the schedule table, the hold-buffer share and the idle ratio are delivered as for crb1k.
+
+Run time
+~~~~~~~~
+
+Five levels signed off one after another would outlast a working session, since the four of release 1.3 took 4 h 33 min in its ``make signoff``.
+``make signoff`` therefore builds the independent chains side by side:
+
+- ``crb``, then ``crb-eco1``;
+- ``crb1k``, then ``crb1k-metal1`` and ``crb1k-b0`` beside each other.
+
+Thread counts are pinned so that the runs together fit the machine's cores and memory, and the record gives each level's build and sign-off time.
