@@ -337,6 +337,42 @@ Both have the synchronous fabric reset on D, as the other fabric registers do.
 In the layout the change is made in spare cells, on ``crb1k``'s routed database (*Metal-only ECO of crb1k-metal1*).
 The transfer and unmapped terms are the nets that ``crb1k`` already forms for ``read_q``, and the ``ID`` bits are changed in front of the existing read-data gates.
 
+Register polarity of crb1k-b0
+-----------------------------
+
+``crb1k-b0`` has the RTL of crb1k-metal1, and it stores some data registers complemented so that the QN pin of their flop gives the readers the true value and the inverter behind it goes.
+The RTL uses one wrapper for this, a register that stores the complement of its input and gives the true value at its output, so the logic around it reads as before.
+Synthesis then cancels the inverter pairs across the multiplexers.
+Registers keep their names, so the register-by-register proofs pair them with the RTL as before.
+
+A register can be stored complemented when it is read only at these pins:
+
+- the data inputs of multiplexers;
+- the D pins of other registers;
+- SRAM data pins;
+- output ports.
+
+A 2:1 multiplexer passes either polarity as long as both its data inputs share it.
+Along a pipeline of data stages joined by multiplexers the stored polarity can therefore alternate from stage to stage, with no inverter at either end.
+Where the parity of a path leaves a stage in the wrong polarity for a port, an SRAM pin, an adder or a comparator, one inverter a bit stays, at the narrowest point of the path.
+
+The done, error and written bits (3,072 flops at 1,024 tags) are stored complemented too.
+Their lookups are multiplexer trees, which pass either polarity, and their set and clear logic can take the complement in an inverting gate.
+
+These registers stay true-valued:
+
+- state machines, counters and pointers;
+- registers read by an adder or a comparator;
+- the registers of the clock-domain crossings and every synchronizer;
+- the reset synchronizers;
+- the registers of clock gate enables.
+
+A register whose path into an SRAM data or address pin is hold-critical at FF keeps its inverter too.
+The macros need 50 ps of input hold, and the early SRAM clock gives only about 17 to 33 ps of it at FF, so a stage taken off such a path would come back as a hold buffer, which is larger than the inverter.
+
+The registers to change are chosen from a census of the flop inverters by unit and reader class, taken by ``scripts/flop_inverters.py`` on crb1k's synthesized netlist.
+The census is taken again after B0's synthesis and at sign-off.
+
 Size
 ----
 
