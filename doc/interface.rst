@@ -340,7 +340,7 @@ Registers
 
 The AHB-Lite slave is on ``clk_fab``.
 In crb, crb-eco1 and crb1k it has zero wait states (``ahb_hreadyout`` = 1) and always answers OKAY (``ahb_hresp`` = 0).
-crb1k-metal1 answers ERROR at unmapped addresses, as Bus errors in crb1k-metal1 describes.
+crb1k-metal1 and crb1k-b0 answer ERROR at unmapped addresses, as Bus errors in crb1k-metal1 describes.
 An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1.
 Registers are 32 bits wide at word addresses.
 A write with ``ahb_hsize`` other than 2 is ignored, a read of any size returns the whole word, and unmapped addresses read 0 and ignore writes.
@@ -489,8 +489,15 @@ While ``rst_fab_n`` is asserted, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and 
 The reset's minimum length and the first transfer served after it are as in Resets, so an unmapped transfer at one of the first two edges after the release gets OKAY, and one at the third gets ERROR.
 A core reset does not disturb a response, which runs on ``clk_fab`` alone.
 
-``ID`` reads 0x4352_4202 on crb1k-metal1 alone, so that software can tell the revision that answers ERROR.
-The other levels read 0x4352_4201.
+``ID`` reads 0x4352_4202 on crb1k-metal1 and crb1k-b0, so that software can tell the revisions that answer ERROR.
+crb, crb-eco1 and crb1k read 0x4352_4201.
+
+Revision B0
+-----------
+
+Release 1.4 adds ``crb1k-b0``, crb1k-metal1 built again on all layers.
+Its ports and registers are those of crb1k-metal1, the ERROR response included, and ``ID`` stays 0x4352_4202.
+Its top module is named ``crb1k``.
 
 Where requests meet
 -------------------
