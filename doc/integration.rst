@@ -7,7 +7,7 @@ What the ports and registers do is specified in *Interface of the completion reo
 
 The figures below come from the read-back of the views of the release build (commit ``3dac30e``, rebuilt by ``make signoff``), recorded in *Read-back of the hand-off views*.
 ``make views-readback`` renews them on another build and fails on any disagreement between the views.
-The section Release 1.1 gives what changed with the ECO for poisoned completions, Release 1.2 what differs in the derivative ``crb1k``, and Release 1.3 what its metal-only ECO changes at the ports.
+The section Release 1.1 gives what changed with the ECO for poisoned completions, Release 1.2 what differs in the derivative ``crb1k``, Release 1.3 what its metal-only ECO changes at the ports, and Release 1.4 what its all-layer revision B0 changes at the top level.
 
 Release 1.1
 -----------
@@ -102,6 +102,20 @@ What the top level must change:
 
 The LEF abstract is the same file as ``crb1k``'s, and pins, pin order and outline are unchanged, as the sign-off's frozen check finds.
 A chip laid out with ``crb1k`` therefore takes ``crb1k-metal1`` in the same place, and only the two outputs' connections at the top level change.
+
+Release 1.4
+-----------
+
+Release 1.4 is ``crb1k-b0``, crb1k-metal1 built again on all layers with the ERROR response in the RTL (*Plan of the completion reorder buffer*, section Revision B0 of crb1k).
+Its ports and registers are those of crb1k-metal1 (*Interface of the completion reorder buffer*, section Revision B0), so the top level's changes for release 1.3 stand.
+
+B0 replaces crb1k-metal1 in the same place, with the same pins and outline.
+Its outline, pins, pin order and ports are taken from crb1k's routed database, and the sign-off's frozen check holds them to crb1k's.
+At the top level only the master of the instance changes, from ``crb`` to ``crb1k``.
+
+The top module, GDS top cell, LEF macro and Liberty cell of B0 are named ``crb1k``, so a chip can hold views of both ``crb`` and ``crb1k-b0``.
+Its views are delivered as for crb1k, with the shift-mode models.
+B0 is not yet built, so this section gives no figures of its own.
 
 Views
 -----
