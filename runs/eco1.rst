@@ -6,6 +6,10 @@ The RTL change is ``eco/eco1.patch``, applied by make to a copy of the sources i
 ``flow/eco1.tcl`` makes the same change in gates on the routed database of release 1.0 and hands it to the flow's finish, GDS and views.
 The figures below come from ``make signoff SIGNOFF_ARGS=--record`` at commit ``db89a92`` in a fresh clone with an empty build folder, which rebuilt release 1.0 and then the ECO.
 
+.. image:: crb_eco1_route.png
+   :width: 240
+   :alt: routed layout of release 1.1
+
 The change in gates
 -------------------
 
