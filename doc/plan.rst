@@ -616,7 +616,7 @@ crb1k is signed off as its own level from ``signoff/crb1k.toml``, with locked li
 Bus error responses on crb1k
 ----------------------------
 
-Release 1.3, ``crb1k-metal1``, answers a transfer at an unmapped address with the two-cycle AHB-Lite ERROR response, so that the fabric's error logging sees a driver's stray access (*Interface of the completion reorder buffer*, section Error responses of crb1k-metal1).
+Release 1.3, ``crb1k-metal1``, answers a transfer at an unmapped address with the two-cycle AHB-Lite ERROR response, so that the fabric's error logging sees a driver's stray access (*Interface of the completion reorder buffer*, section Bus errors in crb1k-metal1).
 It is made on ``crb1k``'s routed database as a metal-only ECO, since crb1k was laid out with spare cells for such fixes.
 No cell is added, removed, moved or resized, fill included, and ``crb1k`` of release 1.2 stays as it is.
 
