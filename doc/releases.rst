@@ -1,0 +1,159 @@
+Releases
+========
+
+The reorder buffer is delivered as one level a release, and each level has a sign-off configuration of its own in ``signoff/``.
+A new level leaves the earlier ones as they were, and every release build rebuilds them all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 52 20
+
+   * - Release
+     - Level
+     - Change
+     - Configuration
+   * - 1.0
+     - ``crb``
+     - the block at 512 tags
+     - ``signoff/crb.toml``
+   * - 1.1
+     - ``crb-eco1``
+     - poisoned completions, a functional ECO on the routed database of release 1.0
+     - ``signoff/crb_eco1.toml``
+   * - 1.2
+     - ``crb1k``
+     - a block of its own at 1,024 tags, laid out from release 1.1's RTL with spare cells
+     - ``signoff/crb1k.toml``
+   * - 1.3
+     - ``crb1k-metal1``
+     - the ERROR response at unmapped addresses, a metal-only ECO in crb1k's spare cells
+     - ``signoff/crb1k_metal1.toml``
+   * - 1.4
+     - ``crb1k-b0``
+     - the ERROR response in the RTL and the register polarity of the QN-only flops, all layers (in progress)
+     - ``signoff/crb1k_b0.toml``
+
+A release's figures come from one ``make signoff`` in a fresh clone with an empty build folder, which rebuilds every level to GDS and views.
+Its release run, ``signoff run CONFIG --release`` on that build, allows nothing open.
+The landed history holds commits only, and no tag marks a release.
+The recorded sign-off figures are in ``runs/signoff.csv``, and *Runs* lists every run with its record.
+
+Release 1.0
+-----------
+
+``crb`` was signed off on the clean rebuild of commit ``3dac30e`` in a fresh checkout by ``make signoff``, with SIGNOFF PASS and every project check passing, and its release run at ``82c9957`` passed with nothing open.
+The routed database is ``build/flow/orfs/results/asap7/crb/base``.
+
+The RTL is frozen at commit ``ad69942`` (*Plan of the completion reorder buffer*, section RTL freeze).
+``TAG_WINDOW`` is 512, the accepted size nearest 50,000 placed cells, since synthesis gave 62,362 cells at 512 and 66,229 at 1,024 (*First synthesis and the tag window*).
+The routed block has 76,516 placed standard cells, and the plan takes that size: 15,146 scan flops, 14,535 inverters behind them (the ASAP7 scan flops have only an inverted output), 3,658 hold buffers, 8,438 port and repair buffers and resized gates, 1,147 clock tree cells and gates, and 33,592 other logic cells (*Inverters behind the QN-only flops*).
+
+Delivered figures of that build:
+
+- Schedule: the plan's schedule table (*Plan of the completion reorder buffer*, section Clock tree and schedule) lists the twelve SRAM clock pins by instance and bank and the groups held at nominal, each with its reason, its target and its achieved arrival at SS and FF, written by ``scripts/check_clock`` from this build.
+- Hold-buffer share: 3,658 hold buffers, 308.7 um2, 2.72% of the 11,369.9 um2 of standard cells (taps, fill and macros left out), by ``check cells`` on the routed database.
+  *Hold buffers and the hold margin* gives them by class.
+- Idle-to-full power ratio: 6.1%, by ``check power``.
+  The bench runs on the routed netlist, and its windows are the runs' own: ``test=idle`` from 495 to 2,377 ns with ``clk_core`` running and nothing outstanding, and ``test=workload`` from 827 to 3,650 ns.
+  Power is computed at TT on the routed database's extracted parasitics, with 100% of pins annotated, and counts the clock tree in both (1.382 mW idle, 4.774 mW at full load).
+- Throughput: ``FIGURE link_mbps 68013`` from ``test=workload`` (512-byte reads at 64-byte alignment, completions split at random 64 or 128-byte boundaries, 0.5 us round trip), the accepted beats times 64 bytes over the window.
+- Latency: 11 cycles from ``test=latency``, from the edge that takes a completion's last beat to the release of the beat that carries its last byte.
+
+Release 1.1
+-----------
+
+``crb-eco1`` is release 1.0's routed block with the ECO for poisoned completions (*ECO of release 1.1 on the routed database of release 1.0*).
+Its change to the RTL, bench and models is ``eco/eco1.patch``, which make applies to a copy in ``build/eco1/source``.
+The ECO adds 661 cells to the routed block (77,177 placed cells): 515 gates copied from the resynthesized netlist, 17 registers, 16 gates that join them to the logic of release 1.0, and 115 repair buffers.
+
+Its figures come from ``make signoff`` at ``db89a92``, and its release run at ``630cee4`` passed with nothing open.
+That ``make signoff`` ended with an error, because a sign-off run of an earlier, stopped attempt still held the folder of ``crb`` (*Sign-off folders held by a live run*).
+``signoff run signoff/crb.toml --record`` on the same build then passed.
+The routed database is ``build/flow/orfs/results/asap7/crb/eco1``.
+
+Release 1.2
+-----------
+
+``crb1k`` is a second block, laid out from release 1.1's RTL at 1,024 tags with spare cells, and ``crb`` of releases 1.0 and 1.1 stays as it was (*Plan of the completion reorder buffer*, section Derivative crb1k).
+``make signoff SIGNOFF_ARGS=--record`` at commit ``2e3201c``, in a fresh clone with an empty build folder, rebuilt release 1.0, release 1.1 and crb1k to GDS and views in one invocation.
+The sign-off command ended with SIGNOFF PASS for ``crb``, ``crb-eco1`` and ``crb1k`` in both modes, and every project check passed on the three databases (*crb1k from placement to GDS*).
+The run renewed the record of ``crb-eco1`` with its new bench, and the figures of ``crb`` came out as release 1.0's.
+``signoff run signoff/crb1k.toml --release`` on the same build at commit ``2edf7df`` then passed with nothing open, 29 passed and the record 23 of 23 (*crb1k from placement to GDS*).
+The routed database is ``build/crb1k/flow/orfs/results/asap7/crb/base``.
+
+crb1k synthesizes to 69,533 cells with 16,175 registers, and its routed block has 82,546 placed cells, 1,092 of them spare cells in 84 groups (*crb1k from placement to GDS*, and *Plan of the completion reorder buffer*, section Derivative crb1k).
+
+Delivered figures of that build, in ``build/crb1k/``:
+
+- Hold-buffer share: 1.81% of the standard-cell area, by ``check cells``.
+- Idle-to-full power ratio: 6.6% (2.443 of 37.166 mW), by ``check power`` from crb1k's own ``test=idle`` and ``test=workload`` runs.
+- Views: GDS, LEF, Liberty at SS and FF for both modes, netlist, SPEF and constraints in ``build/crb1k/flow/views/``, read back without a disagreement (``make crb1k-checks crb1k-views-readback-shift``).
+- Short reads: ``FIGURE short_read_mbps`` 45,342 and ``short_unaligned_mbps`` 32,173 (*Short reads at a 1 us round trip, release 1.1 and crb1k*).
+- Schedule: the table below, written by ``scripts/check_clock`` from that build, lists the twelve SRAM clock pins with their targets and arrivals at SS and FF.
+
+.. include:: schedule_table_crb1k.rst
+
+Release 1.3
+-----------
+
+``crb1k-metal1`` adds the ERROR response of the AHB-Lite slave at unmapped addresses, written into spare cells of crb1k's routed database as a metal-only ECO (*Metal-only ECO of crb1k-metal1*).
+``make signoff SIGNOFF_ARGS=--record`` at commit ``8ab6ca1``, in a fresh clone with an empty build folder, rebuilt all four levels to GDS and views in one invocation.
+The sign-off command ended with SIGNOFF PASS for ``crb``, ``crb-eco1`` and ``crb1k``, and with SIGNOFF OPEN for ``crb1k-metal1``, whose only open item is the goal of 0 removed cells, because the command counts the unloaded tie-low cell as removed (see Open items).
+Every project check passed on the four databases.
+crb1k-metal1 is therefore not signed off, and its release run, which allows nothing open, was not made.
+The routed database is ``build/crb1k/flow/orfs/results/asap7/crb/metal1``.
+
+Release 1.4
+-----------
+
+``crb1k-b0`` is the next all-layer revision of crb1k.
+It takes the ERROR response of crb1k-metal1 into the RTL and stores data registers in the polarity that saves the inverters behind the QN-only flops (*Plan of the completion reorder buffer*, section Revision B0 of crb1k).
+Its top module and cell are named ``crb1k``, so a chip can hold views of both blocks (*Integration notes*, section Release 1.4).
+Releases 1.0 to 1.3 stay as they are.
+The level is in progress and has not yet been built, so it has no figures yet.
+
+Open items
+----------
+
+For crb, crb-eco1 and crb1k nothing is open in ``signoff/pending`` or ``tb/pending``.
+crb1k-metal1 has one row there, listed below.
+These weaknesses are known and stay as they are:
+
+- The block is about 53% larger in cells than the planned 50,000, mainly from the 14,535 flop inverters, which synthesis cannot fold into the multiplexers that read the flops (*Inverters behind the QN-only flops*).
+- 888 hold buffers sit on two functional groups whose gated clock branches differ by about 32 ps at FF; most were added on the global route's estimate and leave +44 ps at sign-off (*Hold buffers and the hold margin*).
+- The DRC deck runs on 141 of the die's 704 windows, as sign-off samples them.
+- The SRAM macros have a typical timing view only, so the setup and hold at the macros, the SRAM schedule, the power and the IR drop are estimates.
+- ASAP7 has no antenna rules, and the project lists no faults for the sign-off's fault check.
+- Release 1.0's timing models cover the functional mode only, and release 1.1 adds the shift mode. On the scan inputs the models differ from flat timing by up to 9.9 ps (*Read-back of the hand-off views*, *Shift-mode timing models*).
+- Of the four status counters, only ``DROP_TAG_COUNT`` is driven to saturation by the bench, and one mutant survives, for a reason given in *Mutants*.
+- The power grid has sparse M7 bridge straps between M6 and M8 (*Power grid: M6 to the M8 and M9 mesh*), in crb1k too, whose drop is 2.05%.
+
+From release 1.1 on:
+
+- The 17 registers of release 1.1 are plain flops outside the scan chains, so scan does not test them.
+- Control mutant 90 of release 1.1 (the drain's count never counting a landed write), which survived release 1.1's sign-off, is now caught by ``test=drain`` in the errors run (*Short reads at a 1 us round trip, release 1.1 and crb1k*).
+- ``test=poison_drop`` passes on the release 1.0 RTL too, since release 1.0 drops poisoned completions as it should. Its checks were seen to fail on planted breaks instead.
+- The assertion that a poisoned part's error bit is set before its last line is read runs in ``tb/run`` on the RTL only, since the sign-off's bench also runs on netlists.
+- While an error or poisoned completion is on its way to its error bit, the release pauses for a few cycles, and a part that ended in error waits for earlier writes to land before it skips its missing lines.
+
+crb1k:
+
+- Its worst hold slack is +2.7 ps, in the shift mode at FF. The functional mode keeps +11.0 ps.
+- 521 hold buffers (0.31% of its cell area) sit on the depth-two write queues of data banks 1 and 3 and on the parser's skid, whose gated clock branches differ at FF. The flow has no step that balances a pair of gated branches, so the cause stays (*crb1k from placement to GDS*).
+- The 84 spare scan flops are on no chain, and no spare cell is tested by scan.
+- At 1,024 tags the ring fills before a part can wait for its index, so the bench's timeout over parts waiting for an index, and the case of review finding E-1 (an index reused while a completion is owed on it), check instead that the request port stops on the lines. E-1 itself cannot be reached on crb1k (*Short reads at a 1 us round trip, release 1.1 and crb1k*).
+- The reference model accepts headers in an old window until the timed-out request is released, so the limit of two such headers is checked by the test itself.
+- Its module and cell are still named ``crb``, so a chip takes one of the two blocks.
+- Only crb1k moves its output buffers to their pins. crb keeps its placement, in which the shift-mode models still pass.
+
+crb1k-metal1:
+
+- The goal of 0 removed cells stays open in ``signoff/pending`` with a reason that starts with 'tool:'.
+  The tie-low cell that held ``ahb_hresp`` stays at its place, unloaded as the plan has it, and the sign-off's frozen check, which reads the netlist, counts a cell with no connection as removed (1 against 0), while its ``base_layers`` item finds every cell of crb1k in its place.
+  The ECO's own check of every cell's master, place and orientation stands in (``make crb1k-metal1-cases`` shows it refusing a moved spare and a removed tie cell).
+  crb1k-metal1 is therefore not signed off, and its release run is OPEN on this one item.
+- Its worst hold slack is +1.6 ps, in the shift mode at FF, on crb1k's own endpoint ``u_regs.window_base_q[0]``. Its capture clock arrives 1.2 ps later than on crb1k although the leaf was not loaded, which we take to come from the coupling of the new wires nearby, not traced further (*Metal-only ECO of crb1k-metal1*).
+- The plan leaves both freed tie cells unloaded. The tie-high cell that held ``ahb_hreadyout`` now ties one input of each ``ID`` gate, because a second data input on an existing net put a long branch on the not-reading net and the shift-mode models of ``ahb_hrdata[0]`` then disagreed with flat timing (*Metal-only ECO of crb1k-metal1*).
+- The bench's break runs and mutants ran at seed 1 with one draw of mutants (*Bench of the bus error responses*).
+
+crb1k-b0 is not yet built, so nothing of it is signed off or checked.
