@@ -123,6 +123,29 @@ metal1-readback:
 metal1-checks:
 	$(MAKE) check-scan check-reset check-clock check-cells check-power check-layout $(METAL1_CHECK_VARIABLES)
 
+# COUPLING
+# The worst shift-mode hold path at FF on crb1k and on the ECO, each on sign-off's own extracted wires, arc by
+# arc, and the parasitics of the nets on it. It reads a finished build and both sign-off runs and builds
+# neither, so it has no prerequisites.
+METAL1_SIGNOFF := build/signoff
+METAL1_COUPLING = $(METAL1)/coupling
+METAL1_PATH = PATH_FROM='ahb_hwdata[0]' PATH_TO='u_regs.window_base_q[0]$$_DFFE_PP_/D'
+
+.PHONY: metal1-coupling
+
+metal1-coupling:
+	@mkdir -p $(METAL1_COUPLING)
+	PROJECT_ROOT=$(PROJECT_ROOT) CORNER=FF DATABASE=$(RESULTS)/6_final.odb SPEF=$(METAL1_SIGNOFF)/crb1k/parasitics/FF.spef \
+		SDC=constraints/crb_shift.sdc $(METAL1_PATH) $(LAYOUT_RUN) flow/hold_path.tcl > $(METAL1_COUPLING)/crb1k.log 2>&1
+	PROJECT_ROOT=$(PROJECT_ROOT) CORNER=FF DATABASE=$(METAL1_RESULTS)/6_final.odb \
+		SPEF=$(METAL1_SIGNOFF)/crb1k-metal1/parasitics/FF.spef SDC=constraints/crb_shift.sdc $(METAL1_PATH) \
+		$(LAYOUT_RUN) flow/hold_path.tcl > $(METAL1_COUPLING)/metal1.log 2>&1
+	$(PYTHON_EXE) flow/compare_path.py $(METAL1_COUPLING)/crb1k.log $(METAL1_COUPLING)/metal1.log > $(METAL1_COUPLING)/path.txt
+	$(PYTHON_EXE) flow/compare_spef.py $(METAL1_SIGNOFF)/crb1k/parasitics/FF.spef \
+		$(METAL1_SIGNOFF)/crb1k-metal1/parasitics/FF.spef --path $(METAL1_COUPLING)/crb1k.log \
+		--path $(METAL1_COUPLING)/metal1.log --routed $(METAL1_RESULTS)/metal1_nets.txt > $(METAL1_COUPLING)/parasitics.txt
+	@cat $(METAL1_COUPLING)/path.txt $(METAL1_COUPLING)/parasitics.txt
+
 # CI
 # The patched copy's sources and bench, with mutants.
 .PHONY: metal1-test
