@@ -147,7 +147,170 @@ The worst hold slack of each flop on the two leaves, before (crb1k) and after, b
 
 The sign-off's worst hold stays on crb1k's endpoint, ``ahb_hwdata[0]`` into ``u_regs.window_base_q[0]`` in the shift mode at FF, and went from +2.7 to +1.6 ps.
 The data path is the same to the picosecond (311.3 ps of arrival), and the capture clock at ``clknet_leaf_11__018379_`` arrives 1.2 ps later (298.5 against 297.3 ps).
-That leaf was not loaded and its wires were not changed, so the shift is taken to come from the coupling of the new wires nearby, which was not traced further.
+That leaf was not loaded and its wires were not changed.
+The shift comes from the scan clock's branch to the fabric clock mux, beside which the ECO routed ``metal1_response`` (see Coupling on the scan clock).
+
+Coupling on the scan clock
+--------------------------
+
+The ECO routed ``metal1_response``, the net from the AOI21 in ``spare_46_6`` to the port buffer of ``ahb_hresp``, on M7 at x = 192.016 um from y = 224.3 to 273.8 um.
+Two M7 tracks east of it, at x = 192.144 um from y = 220.0 to 281.6 um, runs the clk_scan net ``clknet_6_0__f_clk_scan``, which drives ``clkbuf_leaf_1_clk_scan`` and through it input B1 of ``u_fab_clock_mux``.
+The track between them is empty, and in crb1k nothing ran on the two M7 tracks west of the clock wire.
+The clock net's wires are the same in both DEFs, and the ECO's DEF has the two runs as::
+
+    clknet_6_0__f_clk_scan   NEW M7 ( 192144 220048 ) ( * 281616 )
+    metal1_response          NEW M7 ( 192016 224272 ) ( * 273808 )
+
+Sign-off's extraction puts 2.206 fF of coupling between the two nets over their 49.5 um side by side, which is 29% of the 7.53 fF of ``metal1_response``.
+The new wire took over part of the clock wire's fringe, so the clock net's grounded capacitance fell by 1.565 fF and its total rose by only 0.664 fF.
+Its resistance stayed at 1002.0 ohm.
+The extractor lumps the whole coupling at the leaf-buffer end of the net's 770.6 ohm M7 segment, where the node's capacitance rose from 3.740 to 5.173 fF, while the node at the driver end fell from 3.786 to 3.003 fF.
+Sign-off's timing counts a coupling capacitance as grounded, so this moves load behind the M7 resistance.
+The wire delay to ``clkbuf_leaf_1_clk_scan/A`` grew by 0.90 ps, the slower edge added 0.27 ps in the leaf buffer, and the driver gained 0.14 ps.
+
+In the shift mode every clk_fab register is clocked through ``u_fab_clock_mux`` from this net, so the whole fabric tree arrives about 1.0 ps later.
+A register-to-register path moves at both ends, but a port's input budget is taken at the clk_scan register nearest the tree's mean arrival, which lies in the core tree and moved by 0.1 ps or less in sign-off.
+So the ports into the fabric registers lose the full amount, and each of the five worst shift-mode hold paths at FF in sign-off's report (``ahb_hwdata[0]``, ``[3]`` and ``[2]`` into ``window_base_q``, ``ahb_haddr[3]`` and ``[2]`` into ``read_index_q``) lost 1.1 or 1.2 ps.
+In the functional mode the mux selects ``clk_fab``, and the hold at FF stayed +11.0 ps.
+
+The rest of the path hardly moved.
+The data nets changed by 0.002 fF or less.
+The capture leaf ``clknet_leaf_11__018379_`` lost 0.013 fF, because the rerouted fabric reset net ``_043077_`` no longer couples to it.
+The two branch nets above that leaf gained 0.092 and 0.159 fF in all, from coupling to rerouted nets of the ECO (the ``read_index_q`` QN nets ``_011135_`` and ``_011134_``, the loaded leaf ``clknet_leaf_3__018379_`` and the not-reading net ``_047584_``), worth about 0.1 ps at the capture pin.
+The extraction itself did not change. Sign-off ran the same rules and via resistances on both databases, and one extraction serves FF, SS and TT.
+Of the 84,460 nets outside the ECO's 33 rerouted and 14 new nets, none changed resistance, 992 changed capacitance by 0.001 fF or more, and ``clknet_6_0__f_clk_scan`` has the largest change of them all.
+
+The sign-off figures below come from the shift-mode FF hold reports of the release 1.3 sign-off run (``make signoff`` at ``8ab6ca1``), which give 0.1 ps.
+The layout tool's figures come from ``make BLOCK=crb1k metal1-coupling`` at ``510e1b3`` (what ``make crb1k-metal1-coupling`` runs after the source copy), with ``THREADS=4`` and with ``ORFS_HOME`` and ``METAL1_SIGNOFF`` pointed at the build and output of that sign-off run, whose DEF hashes match the run's report.
+It reads the routed databases of crb1k and crb1k-metal1 through ``scripts/read_corner.tcl`` with sign-off's own FF SPEF of each and ``constraints/crb_shift.sdc``, and compares the path arc by arc and the SPEF net by net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Hold path ``ahb_hwdata[0]`` to ``u_regs.window_base_q[0]/D``, shift mode at FF (ps)
+     - sign-off, crb1k
+     - sign-off, crb1k-metal1
+     - layout tool, crb1k
+     - layout tool, crb1k-metal1
+   * - clock at the budget's register
+     - 254.2
+     - 254.3
+     - 254.31
+     - 254.50
+   * - data arrival at D
+     - 311.3
+     - 311.3
+     - 311.33
+     - 311.53
+   * - ``clkbuf_6_0__f_clk_scan``
+     - 17.6 with its input wire
+     - 17.4
+     - 13.07
+     - 12.93
+   * - wire of ``clknet_6_0__f_clk_scan``
+     - in the next row
+     - in the next row
+     - 5.83
+     - 6.73
+   * - ``clkbuf_leaf_1_clk_scan``
+     - 19.0 with its input wire
+     - 20.1
+     - 13.14
+     - 13.41
+   * - capture clock at CLK
+     - 297.3
+     - 298.5
+     - 296.99
+     - 298.17
+   * - library hold time
+     - 1.2
+     - 1.2
+     - 1.23
+     - 1.23
+   * - slack
+     - +2.7
+     - +1.6
+     - +3.12
+     - +2.13
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 16 12 12
+
+   * - Net (sign-off FF SPEF)
+     - total (fF)
+     - grounded (fF)
+     - coupled (fF)
+     - resistance (ohm)
+     - largest new neighbour
+   * - ``clknet_6_0__f_clk_scan``
+     - 8.222 / 8.886
+     - 8.010 / 6.445
+     - 0.212 / 2.441
+     - 1002.0 / 1002.0
+     - ``metal1_response``, 2.206 fF
+   * - ``clknet_2_0_0__018379_``
+     - 13.575 / 13.667
+     - 13.354 / 13.213
+     - 0.221 / 0.454
+     - 1657.3 / 1657.3
+     - ``_011135_``, 0.221 fF
+   * - ``clknet_3_1__f__018379_``
+     - 5.419 / 5.578
+     - 4.228 / 4.053
+     - 1.191 / 1.526
+     - 1671.9 / 1671.9
+     - ``_011134_``, 0.194 fF
+   * - ``clknet_leaf_11__018379_`` (capture leaf)
+     - 0.947 / 0.934
+     - 0.865 / 0.896
+     - 0.082 / 0.038
+     - 678.3 / 678.3
+     - none
+   * - ``ahb_hwdata[0]``
+     - 6.393 / 6.394
+     - 6.393 / 6.394
+     - 0 / 0
+     - 1515.5 / 1515.5
+     - none
+
+The lines of sign-off's reports that changed, crb1k first::
+
+     1   10.9328    0.0091    0.0176    0.1656 ^ clkbuf_6_0__f_clk_scan/Y (BUFx12f_ASAP7_75t_L)
+     1    5.7492    0.0070    0.0190    0.1846 ^ clkbuf_leaf_1_clk_scan/Y (BUFx12f_ASAP7_75t_L)
+                    0.0074    0.0003    0.2973 ^ u_regs.window_base_q[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                        0.0027   slack (MET)
+
+     1   11.5971    0.0089    0.0174    0.1655 ^ clkbuf_6_0__f_clk_scan/Y (BUFx12f_ASAP7_75t_L)
+     1    5.7492    0.0070    0.0201    0.1856 ^ clkbuf_leaf_1_clk_scan/Y (BUFx12f_ASAP7_75t_L)
+                    0.0074    0.0003    0.2985 ^ u_regs.window_base_q[0]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                        0.0016   slack (MET)
+
+and of ``make crb1k-metal1-coupling``::
+
+    capture clock  clkbuf_6_0__f_clk_scan/Y (BUFx12f_ASAP7_75t_L)             13.07     12.93    -0.14
+    capture clock  wire clknet_6_0__f_clk_scan to clkbuf_leaf_1_clk_scan/A     5.83      6.73    +0.90
+    capture clock  clkbuf_leaf_1_clk_scan/Y (BUFx12f_ASAP7_75t_L)             13.14     13.41    +0.27
+    capture clock  wire clknet_2_0_0__018379_ to clkbuf_3_1__f__018379_/A      6.29      6.36    +0.07
+    compare_path: capture clock 296.99 -> 298.17 ps (+1.18)
+    compare_path: slack 3.12 -> 2.13 ps (-0.98)
+    clknet_6_0__f_clk_scan                  8.222    8.886    8.010    6.445    0.212    2.441  1002.0  1002.0
+        to metal1_response new                               0.000    2.206   +2.206
+    compare_spef: 14 new nets, 33 listed as routed again, 84460 others, of which 0 changed resistance and 992 capacitance by 0.001 fF or more
+
+The layout tool's timing reads 0.4 ps more slack than sign-off's on crb1k, mostly because it gives the clock mux a faster output edge (10.5 against 12.3 ps).
+Its copy of the port-budget procedure also picks other registers, whose clock moved by 0.19 ps against 0.1 ps in sign-off, so it shows a loss of 0.98 ps where sign-off shows 1.1 ps.
+Both see the capture clock 1.18 ps later.
+OpenROAD's timing on sign-off's own exported databases, with sign-off's Liberty list and the same SDC, run once by hand outside the repository, gave +2.75 and +1.60 ps and the same capture arcs as the layout tool (-0.14, +0.90 and +0.27 ps).
+
+Not checked:
+
+- Crosstalk. Sign-off's timing runs no noise analysis, and neither the delta delay nor a glitch that ``metal1_response`` could put on the scan clock was estimated.
+- The SS corner and the functional mode of this path, beyond sign-off's own figures, and any shift-mode path outside the five in sign-off's hold report.
+- The ECO's own extraction (``metal1.spef``), which was not compared with sign-off's.
+- The timing of the paths through the other 991 nets whose capacitance changed, such as ``_016136_`` (+0.638 fF).
+- A fix. Keeping ``metal1_response`` off the tracks beside the clock wire, for example on the port nets' M5, would need another ECO run and sign-off, and crb1k-metal1 is left as it is.
 
 New paths
 ---------
