@@ -152,7 +152,7 @@ crb1k-metal1:
   The tie-low cell that held ``ahb_hresp`` stays at its place, unloaded as the plan has it, and the sign-off's frozen check, which reads the netlist, counts a cell with no connection as removed (1 against 0), while its ``base_layers`` item finds every cell of crb1k in its place.
   The ECO's own check of every cell's master, place and orientation stands in (``make crb1k-metal1-cases`` shows it refusing a moved spare and a removed tie cell).
   crb1k-metal1 is therefore not signed off, and its release run is OPEN on this one item.
-- Its worst hold slack is +1.6 ps, in the shift mode at FF, on crb1k's own endpoint ``u_regs.window_base_q[0]``. Its capture clock arrives 1.2 ps later than on crb1k although the leaf was not loaded, which we take to come from the coupling of the new wires nearby, not traced further (*Metal-only ECO of crb1k-metal1*).
+- Its worst hold slack is +1.6 ps, in the shift mode at FF, on crb1k's own endpoint ``u_regs.window_base_q[0]``. Its capture clock arrives 1.2 ps later than on crb1k because the new net ``metal1_response`` runs on M7 for 49.5 um two tracks from the scan clock's branch to the fabric clock mux, and its 2.2 fF of coupling loads the far end of that branch's wire. Crosstalk on that net was not analysed (*Metal-only ECO of crb1k-metal1*, section Coupling on the scan clock).
 - The plan leaves both freed tie cells unloaded. The tie-high cell that held ``ahb_hreadyout`` now ties one input of each ``ID`` gate, because a second data input on an existing net put a long branch on the not-reading net and the shift-mode models of ``ahb_hrdata[0]`` then disagreed with flat timing (*Metal-only ECO of crb1k-metal1*).
 - The bench's break runs and mutants ran at seed 1 with one draw of mutants (*Bench of the bus error responses*).
 
