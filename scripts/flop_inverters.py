@@ -15,6 +15,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 MACRO = re.compile(r"^fakeram")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TOP = "crb"
 FAMILIES = [
     ("XOR, XNOR", re.compile(r"^XN?OR")),
     ("AND, NAND, OR, NOR", re.compile(r"^(N?AND|N?OR)\d")),
@@ -137,7 +138,7 @@ def count(value):
 
 
 def synth_tables(labels, paths, areas):
-    netlists = [Netlist(path, "crb") for path in paths]
+    netlists = [Netlist(path, TOP) for path in paths]
     results = [classify(netlist) for netlist in netlists]
 
     def cell(classes, test):
@@ -196,8 +197,8 @@ def group_of(netlist, name, master, connections, qn_nets, synth_inverters):
 
 
 def placed_table(verilog, definition, synth_path, areas):
-    netlist = Netlist(verilog, "crb")
-    _, synth_inverters = classify(Netlist(synth_path, "crb"))
+    netlist = Netlist(verilog, TOP)
+    _, synth_inverters = classify(Netlist(synth_path, TOP))
     qn_nets = set(flop_outputs(netlist).values())
     groups = {group: [0, 0.0] for group in GROUPS}
     macros = [0, 0.0]
@@ -236,8 +237,52 @@ def placed_table(verilog, definition, synth_path, areas):
     print(list_table(["Cell group", "Cells", "Share (%)", "Area (um2)", "Share of area (%)"], rows))
 
 
+# UNITS
+# Flops and flop inverters by the unit that holds the flop, the first level of its name.
+def unit_of(name):
+    return name.split(".")[0] if "." in name else "top level"
+
+
+def units_table(labels, paths):
+    netlists = [Netlist(path, TOP) for path in paths]
+    tables = []
+    for netlist in netlists:
+        _, classes = classify(netlist)
+        inverted = {netlist.net(netlist.instances[name][1]["A"]) for name in classes}
+        rows = {}
+        for flop, net in flop_outputs(netlist).items():
+            entry = rows.setdefault(unit_of(flop), [0, 0])
+            entry[0] += 1
+            entry[1] += sum(1 for reader, _ in netlist.loads.get(net, []) if reader in classes)
+        tables.append(rows)
+    units = sorted({unit for rows in tables for unit in rows})
+    header = ["Unit"] + [f"{label}: {what}" for label in labels for what in ("flops", "flop inverters")]
+    body = [[unit] + [count(rows.get(unit, [0, 0])[index]) for rows in tables for index in (0, 1)] for unit in units]
+    body.append(["all units"] + [count(sum(entry[index] for entry in rows.values())) for rows in tables
+                                 for index in (0, 1)])
+    print(list_table(header, body))
+
+
+# LIMIT
+# The census of a placed or routed block against a largest count: inverters on QN nets, and those that
+# stood on QN nets in synthesis and now sit behind a repair buffer.
+def limit_check(verilog, synth_path, largest):
+    netlist = Netlist(verilog, TOP)
+    _, synth_inverters = classify(Netlist(synth_path, TOP))
+    qn_nets = set(flop_outputs(netlist).values())
+    found = 0
+    for name, (master, connections) in netlist.instances.items():
+        group = group_of(netlist, name, master, connections, qn_nets, synth_inverters)
+        found += group in ("flop inverters", "flop inverters behind a repair buffer")
+    passed = found <= largest
+    print(f"flop_inverters: {'pass' if passed else 'FAIL'} {found:,} flop inverters in {verilog}, at most {largest:,}")
+    print(f"figure flop_inverters {found}")
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Inverters on flop QN pins, as reStructuredText tables.")
+    parser.add_argument("--top", default="crb", help="the netlist's top module")
     commands = parser.add_subparsers(dest="command", required=True)
     synth = commands.add_parser("synth", help="classes of flop inverters in synthesized netlists")
     synth.add_argument("netlists", nargs="+", metavar="LABEL=NETLIST")
@@ -245,14 +290,27 @@ def main():
     placed.add_argument("verilog", help="the stage's netlist")
     placed.add_argument("definition", help="the stage's DEF")
     placed.add_argument("synth", help="the synthesized netlist it was built from")
+    units = commands.add_parser("units", help="flops and flop inverters by unit in synthesized netlists")
+    units.add_argument("netlists", nargs="+", metavar="LABEL=NETLIST")
+    limit = commands.add_parser("limit", help="fail when a block has more flop inverters than given")
+    limit.add_argument("verilog", help="the stage's netlist")
+    limit.add_argument("synth", help="the synthesized netlist it was built from")
+    limit.add_argument("--max", type=int, required=True, help="the largest count that passes")
     arguments = parser.parse_args()
 
+    global TOP
+    TOP = arguments.top
+    if arguments.command == "limit":
+        sys.exit(0 if limit_check(arguments.verilog, arguments.synth, arguments.max) else 1)
     areas = read_areas()
-    if arguments.command == "synth":
+    if arguments.command in ("synth", "units"):
         if not all("=" in item for item in arguments.netlists):
             parser.error("each netlist is given as LABEL=NETLIST")
         labels, paths = zip(*(item.split("=", 1) for item in arguments.netlists))
-        synth_tables(labels, paths, areas)
+        if arguments.command == "synth":
+            synth_tables(labels, paths, areas)
+        else:
+            units_table(labels, paths)
     else:
         placed_table(arguments.verilog, arguments.definition, arguments.synth, areas)
 
