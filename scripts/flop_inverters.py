@@ -15,7 +15,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 MACRO = re.compile(r"^fakeram")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-TOP = "crb"
+TOP = None
 FAMILIES = [
     ("XOR, XNOR", re.compile(r"^XN?OR")),
     ("AND, NAND, OR, NOR", re.compile(r"^(N?AND|N?OR)\d")),
@@ -26,6 +26,17 @@ FAMILIES = [
 CLASSES = ["logic", "flop D", "macro pin", "output port", "clock gate enable", "flop clock or reset", "several",
            "unread"]
 USAGE = ["through an inverter only", "directly only", "both ways", "unread"]
+
+
+def read_netlist(path):
+    """The netlist's top module, as named by --top or else the file's only module."""
+    top = TOP
+    if top is None:
+        modules = re.findall(r"^module\s+(\S+?)\s*\(", open(path).read(), re.M)
+        if len(modules) != 1:
+            sys.exit(f"flop_inverters: {path} holds {len(modules)} modules, name the top with --top")
+        top = modules[0]
+    return Netlist(path, top)
 
 
 def base(master):
@@ -138,7 +149,7 @@ def count(value):
 
 
 def synth_tables(labels, paths, areas):
-    netlists = [Netlist(path, TOP) for path in paths]
+    netlists = [read_netlist(path) for path in paths]
     results = [classify(netlist) for netlist in netlists]
 
     def cell(classes, test):
@@ -197,8 +208,8 @@ def group_of(netlist, name, master, connections, qn_nets, synth_inverters):
 
 
 def placed_table(verilog, definition, synth_path, areas):
-    netlist = Netlist(verilog, TOP)
-    _, synth_inverters = classify(Netlist(synth_path, TOP))
+    netlist = read_netlist(verilog)
+    _, synth_inverters = classify(read_netlist(synth_path))
     qn_nets = set(flop_outputs(netlist).values())
     groups = {group: [0, 0.0] for group in GROUPS}
     macros = [0, 0.0]
@@ -244,7 +255,7 @@ def unit_of(name):
 
 
 def units_table(labels, paths):
-    netlists = [Netlist(path, TOP) for path in paths]
+    netlists = [read_netlist(path) for path in paths]
     tables = []
     for netlist in netlists:
         _, classes = classify(netlist)
@@ -267,8 +278,8 @@ def units_table(labels, paths):
 # The census of a placed or routed block against a largest count: inverters on QN nets, and those that
 # stood on QN nets in synthesis and now sit behind a repair buffer.
 def limit_check(verilog, synth_path, largest):
-    netlist = Netlist(verilog, TOP)
-    _, synth_inverters = classify(Netlist(synth_path, TOP))
+    netlist = read_netlist(verilog)
+    _, synth_inverters = classify(read_netlist(synth_path))
     qn_nets = set(flop_outputs(netlist).values())
     found = 0
     for name, (master, connections) in netlist.instances.items():
@@ -282,7 +293,7 @@ def limit_check(verilog, synth_path, largest):
 
 def main():
     parser = argparse.ArgumentParser(description="Inverters on flop QN pins, as reStructuredText tables.")
-    parser.add_argument("--top", default="crb", help="the netlist's top module")
+    parser.add_argument("--top", help="the netlist's top module, when the file holds more than one")
     commands = parser.add_subparsers(dest="command", required=True)
     synth = commands.add_parser("synth", help="classes of flop inverters in synthesized netlists")
     synth.add_argument("netlists", nargs="+", metavar="LABEL=NETLIST")
