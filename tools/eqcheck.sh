@@ -5,6 +5,7 @@ netlist=$2
 stages=$3
 tag_window=$4
 shift 4
+top=${DESIGN_TOP:-crb}
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real work folder
 # with its inputs one folder below.
 rm -rf "$work"
@@ -16,7 +17,7 @@ cp -r "$stages" "$work/in/stages"
 # TAG_WINDOW 'rtl' keeps the RTL's own value.
 parameters=()
 if [ "$tag_window" != rtl ]; then parameters=(-G "TAG_WINDOW=$tag_window"); fi
-gatesyn ref --top crb "${parameters[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
+gatesyn ref --top "$top" "${parameters[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
     $(printf -- '--lib %s ' $SYNTH_LIBS) -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1
 
 libs=$(printf "'%s', " $SYNTH_LIBS)
@@ -24,8 +25,8 @@ cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'crb'
-verilog_design2_top: 'crb'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${libs%, }]
 mode: replace
 golden_x: free

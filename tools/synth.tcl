@@ -14,9 +14,10 @@ set_tie_cells -per_port -z_outputs
 set_port_buffer -none
 
 # SOURCES
-# TAG_WINDOW 'rtl' keeps the RTL's own value.
+# TAG_WINDOW 'rtl' keeps the RTL's own value. DESIGN_TOP names the top module of a level other than crb.
+set top [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "crb"}]
 set parameters [expr {$tag_window eq "rtl" ? {} : [list -parameter TAG_WINDOW=$tag_window]}]
-read_rtl -top crb {*}$parameters -unit_per_file -ignore_assertions {*}$sources
+read_rtl -top $top {*}$parameters -unit_per_file -ignore_assertions {*}$sources
 
 # REGISTERS
 # Registers stay as written, never complemented, so that sign-off's register checks and the equivalence
@@ -31,7 +32,7 @@ read_sdc -read_dir /opt/signoff $sdc
 synthesize -stages $out_dir/stages
 
 # RESULTS
-write_netlist $out_dir/crb.v
+write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
