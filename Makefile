@@ -2,8 +2,10 @@ PROJECT_ROOT := $(CURDIR)
 
 # BLOCK
 # The derivative crb1k goes through the same flow from its own copy of the sources, in a build folder of its
-# own, as BLOCK=crb1k.
+# own, as BLOCK=crb1k. DESIGN_TOP names the top module, which is also the name of the netlist, the layout's
+# top cell and the hand-off views.
 BLOCK ?= crb
+export DESIGN_TOP := crb
 ifeq ($(BLOCK),crb)
 BUILD := build/flow
 BLOCK_SOURCE :=
@@ -28,6 +30,7 @@ endif
 TAG_WINDOW ?= rtl
 
 SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/asap7/crb/base
 # The stock flow's stages read each other's files without make prerequisites, so it runs one target at a time
@@ -69,7 +72,7 @@ synth:
 
 floorplan: synth
 	$(call stage,$(FLOORPLAN_INPUTS),$(ORFS_HOME)/floorplan.stamp,floorplan,\
-		mkdir -p $(RESULTS) && cp $(SYNTH_DIR)/crb.v $(RESULTS)/1_2_yosys.v && \
+		mkdir -p $(RESULTS) && cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && \
 		echo "source $(PROJECT_ROOT)/constraints/crb_flow.sdc" > $(RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth do-floorplan)
 
@@ -101,11 +104,11 @@ finish: eco
 # GDS, LEF abstract, netlist, a Liberty model and a SPEF file for each corner, and the constraints by mode.
 views: finish
 	$(call stage,$(VIEWS_INPUTS),$(VIEWS)/stamp,views,\
-		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(VIEWS)/crb_model.sdc && \
+		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(VIEWS)/$(DESIGN_TOP)_model.sdc && \
 		for view in slow fast func shift; do \
 			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(VIEWS) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
 				> $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; done && \
-		cp $(RESULTS)/6_final.gds $(VIEWS)/crb.gds)
+		cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_TOP).gds)
 
 # SHIFT-MODE TIMING MODELS
 # A Liberty model of the shift mode at SS and FF, for a top level that times the scan ports in shift. Only this
@@ -115,7 +118,7 @@ SHIFT_VIEWS_INPUTS = $(RESULTS)/6_final.odb flow/views.tcl constraints/crb_shift
 
 views-shift: finish
 	$(call stage,$(SHIFT_VIEWS_INPUTS),$(VIEWS)/shift.stamp,views-shift,\
-		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(VIEWS)/crb_shift_model.sdc && \
+		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(VIEWS)/$(DESIGN_TOP)_shift_model.sdc && \
 		for view in shift_slow shift_fast; do \
 			VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) RESULTS_DIR=$(abspath $(RESULTS)) run \
 				RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl > $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; \

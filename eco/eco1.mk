@@ -42,7 +42,7 @@ eco1: finish eco1-synth
 	$(call stage,$(ECO1_INPUTS),$(ECO1)/eco.stamp,eco1,\
 		mkdir -p $(ECO1_RESULTS) && cp $(RESULTS)/5_route.odb $(ECO1_RESULTS)/start.odb && \
 		cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/start.sdc && \
-		python3 scripts/eco_patch.py $(RESULTS)/6_final.v $(SYNTH_DIR)/crb.v $(ECO1_SYNTH)/crb.v \
+		python3 scripts/eco_patch.py $(RESULTS)/6_final.v $(SYNTH_NETLIST) $(ECO1_SYNTH)/$(DESIGN_TOP).v \
 			--clock $(ECO1_CLOCKS) --tcl $(ECO1)/patch.tcl > $(ECO1)/patch.log && cat $(ECO1)/patch.log && \
 		$(ECO1_ORFS) START_SPEF=$(PROJECT_ROOT)/$(RESULTS)/6_final.spef ECO_PATCH=$(PROJECT_ROOT)/$(ECO1)/patch.tcl \
 			run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco1.tcl > $(ECO1)/eco.log 2>&1 && grep '^eco1:' $(ECO1)/eco.log)
@@ -57,12 +57,12 @@ eco1-finish: eco1
 # Those of release 1.0, and the shift-mode timing models at SS and FF.
 eco1-views: eco1-finish
 	$(call stage,$(ECO1_VIEWS_INPUTS),$(ECO1_VIEWS)/stamp,eco1-views,\
-		mkdir -p $(ECO1_VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(ECO1_VIEWS)/crb_model.sdc && \
-		sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(ECO1_VIEWS)/crb_shift_model.sdc && \
+		mkdir -p $(ECO1_VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(ECO1_VIEWS)/$(DESIGN_TOP)_model.sdc && \
+		sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(ECO1_VIEWS)/$(DESIGN_TOP)_shift_model.sdc && \
 		for view in slow fast func shift shift_slow shift_fast; do \
 			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(ECO1_VIEWS) $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
 				> $(ECO1_VIEWS)/$$view.log 2>&1 && grep '^views:' $(ECO1_VIEWS)/$$view.log || exit 1; done && \
-		cp $(ECO1_RESULTS)/6_final.gds $(ECO1_VIEWS)/crb.gds)
+		cp $(ECO1_RESULTS)/6_final.gds $(ECO1_VIEWS)/$(DESIGN_TOP).gds)
 
 # PROJECT CHECKS
 # The checks of release 1.0 on the ECO's database, reference netlist and views, with the shift models read back.

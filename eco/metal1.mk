@@ -65,12 +65,12 @@ metal1-finish: metal1
 # Those of crb1k, with the shift-mode timing models at SS and FF.
 metal1-views: metal1-finish
 	$(call stage,$(METAL1_VIEWS_INPUTS),$(METAL1_VIEWS)/stamp,metal1-views,\
-		mkdir -p $(METAL1_VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(METAL1_VIEWS)/crb_model.sdc && \
-		sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(METAL1_VIEWS)/crb_shift_model.sdc && \
+		mkdir -p $(METAL1_VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(METAL1_VIEWS)/$(DESIGN_TOP)_model.sdc && \
+		sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(METAL1_VIEWS)/$(DESIGN_TOP)_shift_model.sdc && \
 		for view in slow fast func shift shift_slow shift_fast; do \
 			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(METAL1_VIEWS) $(METAL1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
 				> $(METAL1_VIEWS)/$$view.log 2>&1 && grep '^views:' $(METAL1_VIEWS)/$$view.log || exit 1; done && \
-		cp $(METAL1_RESULTS)/6_final.gds $(METAL1_VIEWS)/crb.gds)
+		cp $(METAL1_RESULTS)/6_final.gds $(METAL1_VIEWS)/$(DESIGN_TOP).gds)
 
 # Each case in tests/cases/metal1 damages the database after the edit, and the ECO must stop at its check of
 # unchanged cells. The cases run in a flow variant of their own.

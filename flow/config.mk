@@ -1,10 +1,12 @@
 # DESIGN
-export DESIGN_NAME = crb
+# The Makefile names the top module of each level. Every level keeps its results under results/asap7/crb.
+DESIGN_TOP ?= crb
+export DESIGN_NAME = $(DESIGN_TOP)
 export DESIGN_NICKNAME = crb
 export PLATFORM = asap7
 export FLOW_VARIANT ?= base
 
-export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/crb.v
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_flow.sdc
 
 # LIBRARIES

@@ -36,7 +36,7 @@ proc open_supply_layers {bloated abstract} {
     close $input
     set full {\n    LAYER (M8|M9) ;\n     RECT  [^\n]* ;}
     if {[regsub -all $full $text "" text] != 2} { error "$bloated does not block M8 and M9 over the die" }
-    set end [string last "\n  END\nEND crb" $text]
+    set end [string last "\n  END\nEND [[ord::get_db_block] getName]" $text]
     if {$end < 0} { error "$bloated has no OBS at the end of the macro" }
     set text [string replace $text $end $end "\n    LAYER M8 ;\n[join $straps \n]\n"]
     set output [open $abstract w]
@@ -46,6 +46,7 @@ proc open_supply_layers {bloated abstract} {
 
 set view $::env(VIEW)
 set views $::env(VIEWS_DIR)
+set top $::env(DESIGN_NAME)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set libraries [expr {$view in {fast shift_fast} ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES)}]
 foreach library $libraries {
@@ -58,8 +59,8 @@ source $::env(LAYER_PARASITICS_FILE)
 # The kit has one set of extraction rules, so both corners' files hold the same wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/crb_$view.spef
-read_spef $views/crb_$view.spef
+write_spef $views/${top}_$view.spef
+read_spef $views/${top}_$view.spef
 set ::clock_tree_built 1
 
 switch $view {
@@ -67,34 +68,34 @@ switch $view {
         # TIMING MODEL
         # The functional constraints without their driving cells, which write_timing_model would count into
         # every arc.
-        read_sdc $views/crb_model.sdc
+        read_sdc $views/${top}_model.sdc
         set_propagated_clock [all_clocks]
         set_clock_latency -source 0 [all_clocks]
-        write_timing_model -library_name crb_$view $views/crb_$view.lib
+        write_timing_model -library_name ${top}_$view $views/${top}_$view.lib
 
         if {$view eq "slow"} {
-            write_abstract_lef -bloat_occupied_layers $views/crb_bloated.lef
-            write_verilog -remove_cells [physical_only_masters] $views/crb.v
-            open_supply_layers $views/crb_bloated.lef $views/crb.lef
-            file delete $views/crb_bloated.lef
+            write_abstract_lef -bloat_occupied_layers $views/${top}_bloated.lef
+            write_verilog -remove_cells [physical_only_masters] $views/$top.v
+            open_supply_layers $views/${top}_bloated.lef $views/$top.lef
+            file delete $views/${top}_bloated.lef
         }
     }
     shift_slow - shift_fast {
         # SHIFT-MODE TIMING MODEL
         # The shift constraints without their driving cells, for a top level that times the scan ports in shift.
-        read_sdc $views/crb_shift_model.sdc
+        read_sdc $views/${top}_shift_model.sdc
         set_propagated_clock [all_clocks]
         set_clock_latency -source 0 [all_clocks]
-        write_timing_model -library_name crb_$view $views/crb_$view.lib
-        file delete $views/crb_$view.spef
+        write_timing_model -library_name ${top}_$view $views/${top}_$view.lib
+        file delete $views/${top}_$view.spef
     }
     func - shift {
         # CONSTRAINTS BY MODE
         # Port delays are written against the registers' mean arrival on this tree.
         read_sdc $::env(PROJECT_ROOT)/constraints/crb_$view.sdc
         set_propagated_clock [all_clocks]
-        write_sdc $views/crb_$view.sdc
-        file delete $views/crb_$view.spef
+        write_sdc $views/${top}_$view.sdc
+        file delete $views/${top}_$view.spef
     }
     default {
         error "unknown view $view"

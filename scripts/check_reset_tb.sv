@@ -1,3 +1,7 @@
+`ifndef DESIGN_TOP
+`define DESIGN_TOP crb
+`endif
+
 module crb_reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -48,7 +52,7 @@ module crb_reset_tb;
   wire          ahb_hresp;
   wire  [15:0]  scan_out;
 
-  crb dut (
+  `DESIGN_TOP dut (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .cpl_tdata     (cpl_tdata),

@@ -42,7 +42,7 @@ check-scan:
 	$(call run_check,scan,scripts/check_scan $(CHECK_NETLIST) $(CHECK_BUILD)/scan,^check\|^figure)
 
 check-reset:
-	$(call run_check,reset,scripts/check_reset $(CHECK_BUILD)/reset --root $(RESET_ROOT) --netlist $(SYNTH_DIR)/crb.v,^check\|^figure)
+	$(call run_check,reset,scripts/check_reset $(CHECK_BUILD)/reset --root $(RESET_ROOT) --netlist $(SYNTH_NETLIST),^check\|^figure)
 
 # SCHEDULE_RUN names the run in the schedule table, which goes to doc/schedule_table.rst with
 # SCHEDULE_TABLE=doc/schedule_table.rst.
@@ -162,8 +162,8 @@ worst-paths:
 .PHONY: views-readback views-readback-cases views-readback-shift views-readback-shift-cases
 views-readback views-readback-cases views-readback-shift views-readback-shift-cases: THREADS = 4
 
-VIEW_FILES = $(addprefix $(VIEWS)/,crb.gds crb.lef crb.v crb_slow.lib crb_fast.lib crb_slow.spef crb_fast.spef \
-	crb_func.sdc crb_shift.sdc)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc \
+	_shift.sdc)
 
 views-readback:
 	$(call need,$(VIEW_FILES))
@@ -186,7 +186,7 @@ views-readback-cases:
 # The read-back above, and the shift models of make views-shift against flat timing in shift at both corners.
 # Its output goes to build/checks/views_shift.txt and its tables to build/checks/views_shift/tables.rst. Each
 # case in tests/cases/scripts/shift_views_*.sh damages a linked copy of the views and must make it fail.
-SHIFT_VIEW_FILES = $(VIEW_FILES) $(addprefix $(VIEWS)/,crb_shift_slow.lib crb_shift_fast.lib)
+SHIFT_VIEW_FILES = $(VIEW_FILES) $(addprefix $(VIEWS)/$(DESIGN_TOP),_shift_slow.lib _shift_fast.lib)
 
 views-readback-shift:
 	$(call need,$(SHIFT_VIEW_FILES))

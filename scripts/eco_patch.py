@@ -55,9 +55,9 @@ def main():
     args = parser.parse_args()
 
     try:
-        old = Netlist(args.old, "crb")
-        base_netlist = Netlist(args.base, "crb")
-        new = Netlist(args.new, "crb")
+        old = Netlist(args.old)
+        base_netlist = Netlist(args.base)
+        new = Netlist(args.new)
     except NetlistError as error:
         sys.exit(f"eco_patch: {error}")
     old_registers = registers(old)

@@ -137,7 +137,7 @@ def count(value):
 
 
 def synth_tables(labels, paths, areas):
-    netlists = [Netlist(path, "crb") for path in paths]
+    netlists = [Netlist(path) for path in paths]
     results = [classify(netlist) for netlist in netlists]
 
     def cell(classes, test):
@@ -196,8 +196,8 @@ def group_of(netlist, name, master, connections, qn_nets, synth_inverters):
 
 
 def placed_table(verilog, definition, synth_path, areas):
-    netlist = Netlist(verilog, "crb")
-    _, synth_inverters = classify(Netlist(synth_path, "crb"))
+    netlist = Netlist(verilog)
+    _, synth_inverters = classify(Netlist(synth_path))
     qn_nets = set(flop_outputs(netlist).values())
     groups = {group: [0, 0.0] for group in GROUPS}
     macros = [0, 0.0]

@@ -1,7 +1,10 @@
+import os
 import re
 
 import cell_models
 
+# The top module of the level, as the Makefile names it.
+TOP = os.environ.get("DESIGN_TOP", "crb")
 MACRO_OUTPUTS = {"fakeram7_256x256": ["rd_out"], "fakeram7_256x32": ["rd_out"]}
 STATEMENT = re.compile(r"(\\\S+|[\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -21,7 +24,7 @@ def bare(name):
 class Netlist:
     """One flat module of a layout tool's Verilog: ports, cells and their connections."""
 
-    def __init__(self, path, top):
+    def __init__(self, path, top=TOP):
         self.ports = {}
         self.instances = {}
         self.alias = {}

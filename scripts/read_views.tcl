@@ -26,7 +26,7 @@ proc loads {net} {
 switch $::env(SESSION) {
     flat {
         read_verilog $::env(NETLIST)
-        link_design crb
+        link_design $::env(DESIGN_TOP)
         read_spef $::env(SPEF)
         puts "read_views: sdc begin"
         read_sdc $::env(SDC)
@@ -88,7 +88,7 @@ switch $::env(SESSION) {
     model {
         read_liberty $::env(MODEL)
         read_verilog $::env(WRAPPER)
-        link_design crb_top
+        link_design $::env(DESIGN_TOP)_top
         puts "read_views: sdc begin"
         read_sdc $::env(SDC)
         puts "read_views: sdc end"
