@@ -22,6 +22,13 @@ export CORE_UTILIZATION_TARGET = 0.52
 export CORE_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+# A level built on another layout's outline names that layout's die, core and signal pins in FROZEN_OUTLINE,
+# a table of flow/frozen_read.tcl, and takes them in place of its own.
+export FROZEN_OUTLINE ?=
+ifneq ($(FROZEN_OUTLINE),)
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/frozen_outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/frozen_pins.tcl
+endif
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
