@@ -2,8 +2,8 @@ PROJECT_ROOT := $(CURDIR)
 
 # BLOCK
 # The derivative crb1k goes through the same flow from its own copy of the sources, in a build folder of its
-# own, as BLOCK=crb1k. DESIGN_TOP names the top module, which is also the name of the netlist, the layout's
-# top cell and the hand-off views.
+# own, as BLOCK=crb1k, and so does release 1.4 as BLOCK=crb1k-b0. DESIGN_TOP names the top module, which is
+# also the name of the netlist, the layout's top cell and the hand-off views.
 BLOCK ?= crb
 export DESIGN_TOP := crb
 ifeq ($(BLOCK),crb)
@@ -14,7 +14,10 @@ BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
 BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40
 endif
-export SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+ifeq ($(BLOCK),crb1k-b0)
+DESIGN_TOP := crb1k
+endif
+export SIGNOFF_CONFIG := signoff/$(subst -,_,$(BLOCK)).toml
 THREADS := 8
 PYTHON_EXE ?= python3
 SHELL := /bin/bash
@@ -22,7 +25,13 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # DESIGN
+# crb1k-b0's copy renames the top module's file, so its sources come from its own design file, which names
+# them by their place in the build folder.
+ifeq ($(BLOCK),crb1k-b0)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("crb1k/b0_design.json"))["files"]))')
+else
 RTL_FILES := $(addprefix $(BLOCK_SOURCE),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+endif
 ifeq ($(RTL_FILES),)
 $(error design.json lists no RTL files)
 endif
@@ -259,6 +268,9 @@ include crb1k/crb1k.mk
 
 # RELEASE 1.3
 include eco/metal1.mk
+
+# RELEASE 1.4
+include crb1k/b0.mk
 
 # PROTOCOL MODELS
 # Outside CI: they need the Debian package rumur and take about six minutes.

@@ -1,0 +1,91 @@
+# RELEASE 1.4
+# crb1k-b0, the next all-layer base of the 1,024-tag block. Its patch is applied to a copy of crb1k-metal1's
+# sources and renames the top module to crb1k. Every target of the flow and its checks runs on it as
+# crb1k-b0-TARGET, with BLOCK=crb1k-b0, in build/crb1k-b0. Make takes the pattern with the shorter stem, so
+# crb1k-b0-TARGET never falls to crb1k-%.
+B0 := build/crb1k-b0
+B0_SOURCE := $(B0)/source
+B0_SOURCE_INPUTS = $(METAL1_SOURCE)/stamp crb1k/b0.patch crb1k/b0_design.json scripts/check_design_copy
+
+.PHONY: crb1k-b0-source
+
+# The Makefile reads the sources from crb1k/b0_design.json, which must stay the copy's design.json with
+# its paths in the build folder.
+crb1k-b0-source: metal1-source
+	$(call stage,$(B0_SOURCE_INPUTS),$(B0_SOURCE)/stamp,crb1k-b0-source,\
+		rm -rf $(B0_SOURCE) && mkdir -p $(B0_SOURCE) && \
+		cp -r $(METAL1_SOURCE)/rtl $(METAL1_SOURCE)/tb $(METAL1_SOURCE)/model $(METAL1_SOURCE)/design.json $(B0_SOURCE)/ && \
+		patch -s -p1 -d $(B0_SOURCE) < crb1k/b0.patch && \
+		scripts/check_design_copy crb1k/b0_design.json $(B0_SOURCE))
+
+crb1k-b0-%: crb1k-b0-source
+	$(MAKE) --no-print-directory BLOCK=crb1k-b0 $*
+
+ifeq ($(BLOCK),crb1k-b0)
+# FROZEN OUTLINE
+# The die, the core and every signal pin come from crb1k's routed database, since crb1k's outline script
+# would size a smaller die from the new netlist's area and move every pin. They are read once crb1k is
+# finished, and the floorplan places them in place of its own outline and pins. Macros, grid, tree, scan and
+# spares come from crb1k's scripts.
+B0_REFERENCE := $(CRB1K)/flow/orfs/results/asap7/crb/base
+B0_FROZEN := $(BUILD)/frozen
+B0_FROZEN_INPUTS = $(CRB1K)/flow/orfs/finish.stamp flow/frozen_read.tcl
+FLOORPLAN_INPUTS += $(B0_FROZEN)/stamp flow/frozen_outline.tcl flow/frozen_pins.tcl
+BLOCK_FLOW_ARGS += FROZEN_OUTLINE=$(PROJECT_ROOT)/$(B0_FROZEN)/outline.tsv
+
+.PHONY: reference-finish frozen-outline check-frozen check-frozen-cases
+
+# crb1k through its finish. The copy of crb1k's sources was made by crb1k-b0-source, ahead of this make.
+reference-finish:
+	$(MAKE) --no-print-directory BLOCK=crb1k finish
+
+frozen-outline: reference-finish
+	$(call stage,$(B0_FROZEN_INPUTS),$(B0_FROZEN)/stamp,frozen-outline,\
+		DATABASE=$(B0_REFERENCE)/6_final.odb OUTPUT=$(B0_FROZEN)/outline.tsv $(LAYOUT_RUN) flow/frozen_read.tcl \
+			> $(B0_FROZEN)/read.log 2>&1 && grep '^frozen_read:' $(B0_FROZEN)/read.log)
+
+floorplan: frozen-outline
+
+# Die, rows and pins of a stage's DEF against crb1k's routed DEF, FROZEN_STAGE=6_final once routed. Each
+# case in tests/cases/frozen edits the DEF and must make the comparison fail.
+FROZEN_STAGE ?= 3_place
+
+check-frozen: place
+	@scripts/check_frozen $(B0_REFERENCE)/6_final.def $(RESULTS)/$(FROZEN_STAGE).def \
+		> $(BUILD)/check_frozen.txt 2>&1; status=$$?; cat $(BUILD)/check_frozen.txt; exit $$status
+
+check-frozen-cases: place
+	@for case in tests/cases/frozen/*.sed; do \
+		sed -f $$case $(RESULTS)/$(FROZEN_STAGE).def > $(BUILD)/frozen_case.def; \
+		if scripts/check_frozen $(B0_REFERENCE)/6_final.def $(BUILD)/frozen_case.def > $(BUILD)/case.txt 2>&1; then \
+			echo "$$case: passed, but should fail"; exit 1; fi; \
+		grep -q '^check frozen: FAIL' $(BUILD)/case.txt || { echo "$$case: no verdict"; exit 1; }; \
+		echo "$$case: fails as it should ($$(grep '^FAIL' $(BUILD)/case.txt | head -1 | cut -c1-110))"; done; \
+		rm -f $(BUILD)/frozen_case.def
+
+# PROJECT CHECKS
+# The power runs take the bench of crb1k-b0's design file. Once the block is routed, the schedule table goes
+# to the plan with SCHEDULE_TABLE=doc/schedule_table_crb1k_b0.rst.
+CHECK_DESIGN := crb1k/b0_design.json
+SCHEDULE_RUN := the release 1.4 build in $(B0)
+endif
+
+# PROJECT CHECKS
+# Those of crb1k on crb1k-b0's database, netlist and views, and the views read back in both modes.
+.PHONY: crb1k-b0-checks crb1k-b0-readback
+
+crb1k-b0-checks: crb1k-b0-source
+	$(MAKE) --no-print-directory BLOCK=crb1k-b0 check-scan check-reset check-clock check-cells check-power check-layout
+
+crb1k-b0-readback: crb1k-b0-source
+	$(MAKE) --no-print-directory BLOCK=crb1k-b0 views-readback views-readback-shift
+
+# CI
+# Not part of make test, since its floorplan needs crb1k's routed database. The copy's sources, bench and
+# mutants, then the flow through placement with the CI checks, the floorplan rules, the frozen outline and
+# the equivalence proof, and the early sign-off.
+.PHONY: crb1k-b0-test
+
+crb1k-b0-test: crb1k-b0-source
+	signoff run signoff/crb1k_b0.toml --only lock,design,bench,mutants --out build/signoff/ci-crb1k-b0
+	$(MAKE) --no-print-directory BLOCK=crb1k-b0 ci-checks check-floorplan check-frozen equivalence early
