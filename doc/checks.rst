@@ -57,6 +57,12 @@ The floorplan check also holds the die area to the ``die_area_um2`` goal of the 
 ``make crb1k-metal1-checks`` runs the checks on crb1k-metal1's database in ``build/metal1/checks``, and ``make crb1k-metal1-readback`` reads its views back in both modes.
 ``make crb1k-metal1-layout-cases`` ties the scan input of each spare flop in use back to its tie net, which the floorplan check must refuse, and ``make crb1k-metal1-cases`` moves a used spare and removes a tie cell after the ECO's edit, which the ECO's own check of unchanged cells must refuse.
 The same targets run on crb1k as ``make crb1k-checks``, in ``build/crb1k/checks``, with the reset check on crb1k's copy of the RTL.
+``make crb1k-b0-checks`` runs them on crb1k-b0's database in ``build/crb1k-b0/checks``, on its top module ``crb1k``, and ``make crb1k-b0-readback`` reads its ``crb1k.*`` views back in both modes.
+
+crb1k-b0 keeps crb1k's die, core and pins, so that it can take crb1k's place at the top level.
+Its floorplan stops when the die, the core or a pin comes out other than in the table read from crb1k's routed database (``flow/frozen_pins.tcl``).
+``make crb1k-b0-check-frozen`` then compares its placed DEF (``FROZEN_STAGE=6_final`` once it is routed) with crb1k's routed DEF: the die, the extent of the rows, every pin's direction, layer, shape, place and status, and the order of the signal pins along each edge (``scripts/check_frozen``).
+``make crb1k-b0-check-frozen-cases`` widens the die, swaps the places of two address pins and draws ``scan_en`` on M3, and the comparison must refuse each.
 ``make views-readback`` reads the hand-off views as the top level does and fails on any disagreement (``runs/views_readback.rst``); ``make views-readback-cases`` runs its bad inputs.
 
 ``make hold-classes`` and ``make worst-paths`` are reports, not checks: the hold buffers by the path they serve, and the worst paths of a sign-off output (``runs/hold_buffers.rst``, ``runs/worst_paths.rst``).
@@ -138,7 +144,7 @@ Idle power
 ----------
 
 ``scripts/check_power`` runs the testbench's ``+test=idle`` and ``+test=workload`` runs on the netlist of the stage, with the kit's cell models.
-The bench is the one that ``CHECK_DESIGN`` names, with its defines: ``design.json`` by default, and crb1k-metal1's own, whose ``ID`` differs.
+The bench is the one that ``CHECK_DESIGN`` names, with its defines: ``design.json`` by default, crb1k-metal1's own, whose ``ID`` differs, and crb1k-b0's, whose bench instantiates ``crb1k``.
 A first run of each must pass and gives its window from its FIGURE lines (``idle_start_ns`` to ``idle_end_ns``, and ``workload_start_ns`` to ``workload_end_ns``).
 A second run writes the switching activity of every net over that window.
 The timer takes activity by pin, so each pin is given its net's, and at least 95% of the pins must have some.
