@@ -2,8 +2,10 @@ PROJECT_ROOT := $(CURDIR)
 
 # BLOCK
 # The derivative crb1k goes through the same flow from its own copy of the sources, in a build folder of its
-# own, as BLOCK=crb1k.
+# own, as BLOCK=crb1k, and so does release 1.4 as BLOCK=crb1k-b0. DESIGN_TOP names the top module, which is
+# also the name of the netlist, the layout's top cell and the hand-off views.
 BLOCK ?= crb
+export DESIGN_TOP := crb
 ifeq ($(BLOCK),crb)
 BUILD := build/flow
 BLOCK_SOURCE :=
@@ -12,7 +14,10 @@ BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
 BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40
 endif
-export SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+ifeq ($(BLOCK),crb1k-b0)
+DESIGN_TOP := crb1k
+endif
+export SIGNOFF_CONFIG := signoff/$(subst -,_,$(BLOCK)).toml
 THREADS := 8
 PYTHON_EXE ?= python3
 SHELL := /bin/bash
@@ -20,7 +25,13 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # DESIGN
+# crb1k-b0's copy renames the top module's file, so its sources come from its own design file, which names
+# them by their place in the build folder.
+ifeq ($(BLOCK),crb1k-b0)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("crb1k/b0_design.json"))["files"]))')
+else
 RTL_FILES := $(addprefix $(BLOCK_SOURCE),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+endif
 ifeq ($(RTL_FILES),)
 $(error design.json lists no RTL files)
 endif
@@ -28,6 +39,7 @@ endif
 TAG_WINDOW ?= rtl
 
 SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 ORFS_HOME := $(BUILD)/orfs
 RESULTS := $(ORFS_HOME)/results/asap7/crb/base
 # The stock flow's stages read each other's files without make prerequisites, so it runs one target at a time
@@ -69,7 +81,7 @@ synth:
 
 floorplan: synth
 	$(call stage,$(FLOORPLAN_INPUTS),$(ORFS_HOME)/floorplan.stamp,floorplan,\
-		mkdir -p $(RESULTS) && cp $(SYNTH_DIR)/crb.v $(RESULTS)/1_2_yosys.v && \
+		mkdir -p $(RESULTS) && cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v && \
 		echo "source $(PROJECT_ROOT)/constraints/crb_flow.sdc" > $(RESULTS)/1_2_yosys.sdc && \
 		$(ORFS) do-1_synth do-floorplan)
 
@@ -101,11 +113,11 @@ finish: eco
 # GDS, LEF abstract, netlist, a Liberty model and a SPEF file for each corner, and the constraints by mode.
 views: finish
 	$(call stage,$(VIEWS_INPUTS),$(VIEWS)/stamp,views,\
-		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(VIEWS)/crb_model.sdc && \
+		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(VIEWS)/$(DESIGN_TOP)_model.sdc && \
 		for view in slow fast func shift; do \
 			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(VIEWS) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
 				> $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; done && \
-		cp $(RESULTS)/6_final.gds $(VIEWS)/crb.gds)
+		cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_TOP).gds)
 
 # SHIFT-MODE TIMING MODELS
 # A Liberty model of the shift mode at SS and FF, for a top level that times the scan ports in shift. Only this
@@ -115,7 +127,7 @@ SHIFT_VIEWS_INPUTS = $(RESULTS)/6_final.odb flow/views.tcl constraints/crb_shift
 
 views-shift: finish
 	$(call stage,$(SHIFT_VIEWS_INPUTS),$(VIEWS)/shift.stamp,views-shift,\
-		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(VIEWS)/crb_shift_model.sdc && \
+		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(VIEWS)/$(DESIGN_TOP)_shift_model.sdc && \
 		for view in shift_slow shift_fast; do \
 			VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) RESULTS_DIR=$(abspath $(RESULTS)) run \
 				RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl > $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; \
@@ -256,6 +268,9 @@ include crb1k/crb1k.mk
 
 # RELEASE 1.3
 include eco/metal1.mk
+
+# RELEASE 1.4
+include crb1k/b0.mk
 
 # PROTOCOL MODELS
 # Outside CI: they need the Debian package rumur and take about six minutes.

@@ -1,10 +1,12 @@
 # DESIGN
-export DESIGN_NAME = crb
+# The Makefile names the top module of each level. Every level keeps its results under results/asap7/crb.
+DESIGN_TOP ?= crb
+export DESIGN_NAME = $(DESIGN_TOP)
 export DESIGN_NICKNAME = crb
 export PLATFORM = asap7
 export FLOW_VARIANT ?= base
 
-export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/crb.v
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/$(DESIGN_TOP).v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_flow.sdc
 
 # LIBRARIES
@@ -20,6 +22,13 @@ export CORE_UTILIZATION_TARGET = 0.52
 export CORE_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+# A level built on another layout's outline names that layout's die, core and signal pins in FROZEN_OUTLINE,
+# a table of flow/frozen_read.tcl, and takes them in place of its own.
+export FROZEN_OUTLINE ?=
+ifneq ($(FROZEN_OUTLINE),)
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/frozen_outline.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/frozen_pins.tcl
+endif
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
