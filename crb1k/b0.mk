@@ -68,6 +68,12 @@ check-frozen-cases: place
 # to the plan with SCHEDULE_TABLE=doc/schedule_table_crb1k_b0.rst.
 CHECK_DESIGN := crb1k/b0_design.json
 SCHEDULE_RUN := the release 1.4 build in $(B0)
+
+# GOALS OF THE PROJECT'S CHECKS
+# A quarter of crb1k's 14,436 flop inverters in its routed netlist (14,334 on QN nets, 102 behind a repair
+# buffer), and crb1k's 37.166 mW of standard-cell power in the workload, both of release 1.2.
+FLOP_INVERTERS_MAX := 3609
+POWER_MAX_MW := 37.166
 endif
 
 # PROJECT CHECKS
@@ -75,7 +81,17 @@ endif
 .PHONY: crb1k-b0-checks crb1k-b0-readback
 
 crb1k-b0-checks: crb1k-b0-source
-	$(MAKE) --no-print-directory BLOCK=crb1k-b0 check-scan check-reset check-clock check-cells check-power check-layout
+	$(MAKE) --no-print-directory BLOCK=crb1k-b0 check-scan check-reset check-clock check-cells check-power check-layout \
+		check-flop-inverters
+
+# The census goal must fail on crb1k's own routed netlist.
+.PHONY: crb1k-b0-flop-inverters-case
+
+crb1k-b0-flop-inverters-case: crb1k-b0-source
+	@if $(PYTHON_EXE) scripts/flop_inverters.py limit $(CRB1K)/flow/orfs/results/asap7/crb/base/6_final.v \
+		$(CRB1K)/flow/synth/crb.v --max 3609 > $(B0)/flop_inverters_case.txt 2>&1; then \
+		echo "crb1k's netlist: passed, but should fail"; exit 1; fi; \
+		grep '^check flop_inverters: FAIL' $(B0)/flop_inverters_case.txt
 
 crb1k-b0-readback: crb1k-b0-source
 	$(MAKE) --no-print-directory BLOCK=crb1k-b0 views-readback views-readback-shift

@@ -16,7 +16,7 @@ CLOCK_ARGS = $(RESULTS)/$(CLOCK_STAGE).odb $(if $(filter 6_final,$(CLOCK_STAGE))
 CHECK_DESIGN ?= design.json
 CHECK_ENV = SIMULATE="$(SIMULATE_RUN)" SIM_THREADS=$(THREADS) LAYOUT="$(LAYOUT_RUN)"
 
-.PHONY: checks checks-cases check-scan check-reset check-clock check-cells check-power check-layout
+.PHONY: checks checks-cases check-scan check-reset check-clock check-cells check-power check-layout check-flop-inverters
 .NOTPARALLEL: checks checks-cases
 
 # Four threads at most for every check.
@@ -55,9 +55,15 @@ check-clock:
 check-cells:
 	$(call run_check,cells,scripts/check_cells $(CHECK_DATABASE) $(CHECK_BUILD)/cells,^check\|^figure)
 
+# POWER_MAX_MW bounds the workload's standard-cell power where a level has a goal for it.
 check-power:
 	$(call run_check,power,scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CHECK_BUILD)/power $(CHECK_SPEF) \
-		--design $(CHECK_DESIGN),^check\|^figure\|parasitics)
+		--design $(CHECK_DESIGN) $(if $(POWER_MAX_MW),--max-workload-mw $(POWER_MAX_MW)),^check\|^figure\|parasitics)
+
+# The census of flop inverters against FLOP_INVERTERS_MAX, where a level has a goal for it.
+check-flop-inverters:
+	$(call run_check,flop_inverters,$(PYTHON_EXE) scripts/flop_inverters.py limit $(CHECK_NETLIST) $(SYNTH_NETLIST) \
+		--max $(FLOP_INVERTERS_MAX),^check\|^figure)
 
 # BAD INPUTS
 # Each case in tests/cases/scripts must make its check fail: netlist edits (.sed) for the scan check,

@@ -286,7 +286,7 @@ def limit_check(verilog, synth_path, largest):
         group = group_of(netlist, name, master, connections, qn_nets, synth_inverters)
         found += group in ("flop inverters", "flop inverters behind a repair buffer")
     passed = found <= largest
-    print(f"flop_inverters: {'pass' if passed else 'FAIL'} {found:,} flop inverters in {verilog}, at most {largest:,}")
+    print(f"check flop_inverters: {'pass' if passed else 'FAIL'} {found:,} flop inverters in {verilog}, at most {largest:,}")
     print(f"figure flop_inverters {found}")
     return passed
 
