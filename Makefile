@@ -134,24 +134,65 @@ views-shift: finish
 		done)
 
 # SIGN-OFF
-# Everything again from a clean build: release 1.0, its ECO to release 1.1, the derivative crb1k and its
-# metal-only ECO, the sign-off command on each with every check, then the project's own checks on each
-# database. The metal-only ECO's views are read back in both modes ahead of its sign-off.
+# Everything again from a clean build: release 1.0, its ECO to release 1.1, the derivative crb1k, its
+# metal-only ECO and its revision B0, the sign-off command on each with every check, then the project's own
+# checks on each database. The ECO's and B0's views are read back in both modes ahead of their sign-off.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := crb crb-eco1 crb1k crb1k-metal1
+#
+# The sources are copied first, one level after the other. Then two chains go side by side: crb and then
+# crb-eco1, and crb1k and then crb1k-metal1 and crb1k-b0 beside each other. A whole sign-off run of ASAP7 at
+# 90,000 cells took 36 GB on all cores, so at most SIGNOFF_SLOTS runs go at once, each on SIGNOFF_CORES
+# cores, and each layout takes 4 threads. A run waits for a free slot, a lock file under build/. Each step
+# prints its start and end as signoff-time lines.
+SIGNOFF_LEVELS := crb crb-eco1 crb1k crb1k-metal1 crb1k-b0
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_CORES ?= 7
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+in_slot = while true; do for slot in $$(seq $(SIGNOFF_SLOTS)); do flock -n -E 75 build/.signoff-slot-$$slot $(1); \
+	code=$$?; [ $$code -ne 75 ] && break 2; done; sleep 20; done; exit $$code
+timed = echo "signoff-time: $$(date -u +%H:%M:%S) start $(1)"; ( $(2) ); code=$$?; \
+	echo "signoff-time: $$(date -u +%H:%M:%S) end $(1), exit $$code"; [ $$code -eq 0 ]
+signed = $(call timed,$(1) sign-off,$(call in_slot,$(SIGNOFF_RUN) $(2)))
+
+.PHONY: signoff-sources signoff-crb-chain signoff-crb1k-chain signoff-metal1-chain signoff-b0-chain
 
 signoff: signoff-folders
 	$(MAKE) clean
-	$(MAKE) views eco1-views crb1k-views crb1k-views-shift crb1k-metal1-views
-	status=0; signoff run signoff/crb.toml $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) checks || status=1; \
-		signoff run signoff/crb_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) eco1-checks || status=1; \
-		signoff run signoff/crb1k.toml $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) crb1k-checks crb1k-views-readback-shift || status=1; \
-		$(MAKE) crb1k-metal1-readback || status=1; \
-		signoff run signoff/crb1k_metal1.toml $(SIGNOFF_ARGS) || status=1; \
-		$(MAKE) crb1k-metal1-checks || status=1; exit $$status
+	$(MAKE) signoff-sources
+	$(MAKE) -j2 signoff-crb-chain signoff-crb1k-chain
+
+signoff-sources:
+	$(MAKE) eco1-source crb1k-source metal1-source crb1k-b0-source
+
+signoff-crb-chain:
+	@status=0; \
+		$(call timed,crb build,$(MAKE) THREADS=4 views) || exit 1; \
+		$(call signed,crb,signoff/crb.toml) || status=1; \
+		$(call timed,crb checks,$(MAKE) checks) || status=1; \
+		$(call timed,crb-eco1 build,$(MAKE) THREADS=4 eco1-views) || exit 1; \
+		$(call signed,crb-eco1,signoff/crb_eco1.toml) || status=1; \
+		$(call timed,crb-eco1 checks,$(MAKE) eco1-checks) || status=1; exit $$status
+
+signoff-crb1k-chain:
+	@status=0; \
+		$(call timed,crb1k build,$(MAKE) THREADS=4 crb1k-views crb1k-views-shift) || exit 1; \
+		$(call signed,crb1k,signoff/crb1k.toml) || status=1; \
+		$(call timed,crb1k checks,$(MAKE) crb1k-checks crb1k-views-readback-shift) || status=1; \
+		$(MAKE) -j2 signoff-metal1-chain signoff-b0-chain || status=1; exit $$status
+
+signoff-metal1-chain:
+	@status=0; \
+		$(call timed,crb1k-metal1 build,$(MAKE) THREADS=4 crb1k-metal1-views) || exit 1; \
+		$(call timed,crb1k-metal1 read-back,$(MAKE) crb1k-metal1-readback) || status=1; \
+		$(call signed,crb1k-metal1,signoff/crb1k_metal1.toml) || status=1; \
+		$(call timed,crb1k-metal1 checks,$(MAKE) crb1k-metal1-checks) || status=1; exit $$status
+
+signoff-b0-chain:
+	@status=0; \
+		$(call timed,crb1k-b0 build,$(MAKE) THREADS=4 crb1k-b0-views crb1k-b0-views-shift) || exit 1; \
+		$(call timed,crb1k-b0 read-back,$(MAKE) crb1k-b0-readback) || status=1; \
+		$(call signed,crb1k-b0,signoff/crb1k_b0.toml) || status=1; \
+		$(call timed,crb1k-b0 checks,$(MAKE) crb1k-b0-checks) || status=1; exit $$status
 
 # A sign-off run holds a lock on its folder's mark for as long as its process lives, and refuses a folder
 # whose mark another live run holds. A run of an earlier attempt that is still going would make a level
@@ -240,7 +281,7 @@ equivalence: place
 	@tail -1 $(BUILD)/equivalence/run.log
 
 clean:
-	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) $(if $(BLOCK_SOURCE),build/$(BLOCK),build/eco1 build/crb1k build/metal1)
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) $(if $(BLOCK_SOURCE),build/$(BLOCK),build/eco1 build/crb1k build/metal1 build/crb1k-b0)
 
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the
