@@ -293,7 +293,7 @@ clean:
 test:
 	$(MAKE) -j3 test-parts
 
-test-parts: test-bench eco1-test ci early crb1k-test metal1-test
+test-parts: test-bench eco1-test ci early crb1k-test metal1-test crb1k-b0-ci
 
 test-bench:
 	signoff run signoff/crb.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci

@@ -97,7 +97,16 @@ crb1k-b0-readback: crb1k-b0-source
 	$(MAKE) --no-print-directory BLOCK=crb1k-b0 views-readback views-readback-shift
 
 # CI
-# Not part of make test, since its floorplan needs crb1k's routed database. The copy's sources, bench and
+# In make test: the copy's sources and bench, and the early sign-off on its synthesized netlist, since its
+# floorplan needs crb1k's routed database.
+.PHONY: crb1k-b0-ci
+
+crb1k-b0-ci: crb1k-b0-source
+	signoff run signoff/crb1k_b0.toml --only lock,design,bench --out build/signoff/ci-crb1k-b0
+	$(MAKE) --no-print-directory BLOCK=crb1k-b0 synth
+	signoff run signoff/crb1k_b0.toml --early build/crb1k-b0/flow/synth/crb1k.v --out build/signoff/ci-crb1k-b0-early
+
+# Outside make test, since its floorplan needs crb1k's routed database. The copy's sources, bench and
 # mutants, then the flow through placement with the CI checks, the floorplan rules, the frozen outline and
 # the equivalence proof, and the early sign-off.
 .PHONY: crb1k-b0-test
