@@ -1,0 +1,258 @@
+crb1k-b0: register polarity and change 2 in the RTL
+===================================================
+
+crb1k-b0 is crb1k-metal1's RTL with ``crb1k/b0.patch`` on top: the top module is renamed ``crb1k``, and some data registers are stored complemented through the wrapper ``crb_inverted_reg``, so that a flop with only a QN pin gives the true value without an inverter behind it.
+This record gives the census that chose the registers, the trial syntheses that tested the choice, and the layout and sign-off of the chosen patch.
+
+Census of crb1k
+---------------
+
+``scripts/flop_inverters.py`` on crb1k's synthesized netlist of the release 1.2 build (``build/crb1k/flow/synth/crb.v``) counts 14,504 inverters on QN nets behind 14,502 of 16,175 flops.
+Its routed netlist has 14,334 on QN nets and 102 more that now sit behind a repair buffer, 14,436 in all, which is the count that the goal of 25% refers to (at most 3,609).
+Nine in ten drive AO32 cells used as two-input multiplexers.
+By unit (``flop_inverters.py units``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Flop inverters
+     - Registers that hold most of them
+   * - ``u_data_buf``
+     - 4,170
+     - 4,167
+     - the two write-queue entries of each bank (4,096), whose paths end at the SRAM data pins
+   * - ``u_dw_align``
+     - 3,168
+     - 3,162
+     - ``rotated_q``, ``accumulated_q`` and the stage C ``data_q`` of both lanes (3,071)
+   * - ``u_out_align``
+     - 2,696
+     - 2,683
+     - the three line-queue entries (1,585), ``previous`` (511), ``rel_tdata`` and ``rel_tkeep`` (575)
+   * - ``u_release``
+     - 3,383
+     - 1,927
+     - the written, error and done flags (1,003, 447 and 176)
+   * - ``u_cpl_parse``
+     - 1,922
+     - 1,803
+     - the completion skid (1,038) and ``beat_data`` (512)
+   * - ``u_req_alloc``
+     - 576
+     - 527
+     - the header output queue (231) and the request skid (151)
+   * - ``u_regs``
+     - 249
+     - 228
+     - the crossing registers (140) and the status counters (64)
+   * - other
+     - 11
+     - 7
+     - reset synchronizers and the tag-context bank bits
+
+Registers chosen
+----------------
+
+The patch stores these registers complemented:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers stored complemented
+     - Why these
+   * - ``u_out_align``
+     - ``rel_tdata``, ``rel_tkeep``, ``rel_tlast``, ``rel_tuser``
+     - They drive their ports from QN.
+   * - ``u_cpl_parse``
+     - completion skid entry 0 (the head)
+     - The head takes entry 1 or the port, and entry 1 stays true.
+   * - ``u_req_alloc``
+     - header output entry 0
+     - It drives ``hdr_data``, and entry 1 stays true.
+   * - ``u_release``
+     - every written, error and done flag (3,072 bits)
+     - A lookup is a multiplexer tree and passes either polarity.
+
+Everything else keeps its polarity: state, counters and pointers, registers read by adders or comparators, the crossings and synchronizers.
+The data-buffer write queues stay as they are because their paths end at the SRAM data pins, which are hold-critical at FF.
+The output realigner's line queue stays as it is too, because a complemented entry puts an inversion on the SRAM read path, which sets setup (trial layouts below).
+The realigner's ``rotated_q``, ``accumulated_q`` and stage C ``data_q`` also stay true: the trials below show that synthesis keeps an inverter on those QN nets as the buffer of their wide fanout whatever their polarity.
+
+Trial syntheses
+---------------
+
+Each row is one synthesis of the whole copy with the project's synthesis script (top ``crb1k``, 20 s each), on variants of the patch made while choosing.
+Only variant G2 is committed.
+"Flop inverters" is the census on QN nets, "before D" counts inverters, not on a QN net, whose output drives a flop's D pin.
+Area includes the macros (23,748.5 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Stored complemented
+     - Flop inverters
+     - Before D
+     - All inverters
+     - Cells
+     - Area (um2)
+     - Estimated clock slack
+   * - crb1k-metal1 (reference netlist)
+     - none
+     - 14,314
+     - 269
+     - 15,731
+     - 69,261
+     - 33,305.3
+     - -17 ps
+   * - A: the rule as planned
+     - as G, with ``rotated_q``, ``accumulated_q`` and bank entry 1
+     - 7,233
+     - 7,572
+     - 15,721
+     - 70,240
+     - 33,413.4
+     - +3 ps
+   * - B: bank entry 0 instead of 1
+     - as A, bank entry 0
+     - 6,441
+     - 7,006
+     - 14,489
+     - 68,184
+     - 33,300.4
+     - -3 ps
+   * - D: parity flipped through the realigner
+     - as B, with ``beat_data``, stage C ``data_q`` and skid entry 1 in place of ``rotated_q``, ``accumulated_q`` and the skid head
+     - 2,825
+     - 7,191
+     - 11,525
+     - 67,608
+     - 33,432.1
+     - 0 ps
+   * - H: D with the write queues as they were
+     - as D, without bank entries
+     - 5,156
+     - 6,895
+     - 14,869
+     - 68,918
+     - 33,397.3
+     - +3 ps
+   * - E: only the short-fanout stages
+     - as G, with bank entry 0
+     - 7,321
+     - 5,570
+     - 13,681
+     - 67,116
+     - 33,221.8
+     - -8 ps
+   * - G: E with the write queues as they were
+     - G2, with line-queue entries 0 and 2
+     - 9,459
+     - 3,599
+     - 13,831
+     - 67,235
+     - 33,214.7
+     - 0 ps
+   * - G2: G with the line queue as it was
+     - the registers above
+     - 11,360
+     - 2,693
+     - 14,871
+     - 68,114
+     - 33,262.7
+     - -11 ps
+   * - G3: G2 with the skid and header queues as they were
+     - output registers and flags
+     - 12,116
+     - 2,278
+     - 15,196
+     - 68,464
+     - 33,271.4
+     - -2 ps
+
+What the trials show:
+
+- Synthesis does cancel an inverter pair across a multiplexer where the complemented register reads another register's QN pin directly (a 64-bit trial of a rotation between two registers came out with no data inverter).
+  Where a QN pin drives a wide fanout, as ``beat_data`` and ``rotated_q`` do (32 multiplexer inputs a bit), it keeps an inverter there as the buffer and, for a complemented register behind it, puts a second inverter before D.
+  So variant A moved 7,053 inverters from QN nets to D pins and saved nothing, and D, which meets the census, is the largest netlist of all.
+- The flags of the written and error banks get an inverter before D (2,013 in all), because the library's inverting gates of the allowed drives are no smaller than a non-inverting gate and an inverter; they are still smaller as a whole than with the flags true (variant F, not listed, 33,248.5 um2).
+- A two-entry queue whose head also takes the source directly needs its source in both polarities, so each such queue keeps one inverter per bit at the source or at the entry.
+- G is the smallest netlist (99.7 um2 below crb1k's own synthesis, 33,314.4 um2) and keeps the SRAM-side queues as the plan asks, but its census is 9,459, 65% of crb1k's synthesized count, far above the goal of 25%. G2, the committed patch, gives up the line queue for setup (below) and is 51.7 um2 below crb1k's synthesis.
+  The variants that come nearer the census goal do it by moving inverters before D, which is not what the goal stands for, and make the block larger.
+
+Trial layouts
+-------------
+
+Four variants went through the whole flow to GDS (``make crb1k-b0-finish`` at 8 threads, 4 for D), on crb1k's frozen outline and pins, and two through sign-off's ``slack`` and ``electrical`` checks.
+Cell area and counts are those of ``flop_inverters.py placed`` on the routed netlist, which gives crb1k's 12,365.2 um2 exactly as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crb1k (release 1.2)
+     - G
+     - D
+     - G2
+     - G3
+   * - placed standard cells
+     - 82,546
+     - 80,790
+     - 81,529
+     - 82,448
+     - 82,234
+   * - cell area (um2)
+     - 12,365.2
+     - 12,319.4
+     - 12,534.6
+     - 12,415.8
+     - 12,383.1
+   * - flop inverters (census)
+     - 14,436
+     - 9,295
+     - 2,774
+     - 11,273
+     - 11,992
+   * - hold buffers (um2)
+     - 2,423 (223.6)
+     - 2,766 (246.3)
+     - 4,225 (343.8)
+     - 3,546 (289.8)
+     - 3,451 (298.8)
+   * - setup at SS, flow's final report
+     - +47.7 ps
+     - +18.9 ps
+     - +21.8 ps
+     - +41.0 ps
+     - +34.3 ps
+   * - hold at FF, flow's final report
+     - +10.7 ps
+     - +6.7 ps
+     - +9.5 ps
+     - +13.2 ps
+     - +11.9 ps
+   * - setup and hold, sign-off ``slack``
+     - +29.8 ps, +2.7 ps
+     - +18.5 ps, +7.2 ps
+     - not run
+     - +47.3 ps, +10.6 ps
+     - not run
+
+G2 is G with the output realigner's line queue left as it was, and G3 is G2 with the skid and header queues left as they were too. G and G2 were built in ``build/crb1k-b0``, D and G3 in a scratch build folder of the same commit with their own patch.
+Sign-off outputs: ``build/signoff/b0-try1`` (G) and ``build/signoff/b0-try2`` (G2).
+
+- G loses 11 ps of setup on one path, from an SRAM's read data through the coarse rotation into line-queue entry 0, which G stores complemented::
+
+      u_data_buf.u_bank0.u_high.u_macro/rd_out[34] -> AO32x2 -> INVx2 -> INVx2 -> AO221x1 -> AO32x1 x3
+          -> INVx2 -> OR2x2 -> OA21x2 -> u_out_align.g_entry[0].g_inverted.entry_q.stored_n[290]/D   slack +18.5 ps
+
+  Every entry of the queue takes the read data, so whichever entry is stored complemented puts an inversion on that path.
+  Setup is not traded for area, so the queue stays as it was (G2).
+- D meets the census at 2,774 but is 169 um2 larger than crb1k. Its write-queue entry 0 is stored complemented, and the hold buffers on the SRAM data pins grow by 120 um2, as the review expected.
+- The hold buffers follow the stages whose inverter went. Against crb1k, G2 has 299 hold buffers on ``beat_data`` (32 on crb1k), behind the complemented skid head, and 145 on the header queue (32). The parser's skid and the header queue are among the depth-two queues whose gated clock branches differ at FF (release 1.2's record), so a stage taken off their paths comes back as hold buffers, which are larger than the inverter.
+- G3 takes back the skid and header queues and still has 3,451 hold buffers, so about 60 um2 of the hold-buffer area moves from one layout to the next without a change that explains it. The four layouts lie within 170 um2 of crb1k's cell area, and none comes near the goal of 11,994 um2.
+
+We build on G2, which is the only variant whose setup and hold at sign-off are both above crb1k's.
