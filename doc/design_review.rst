@@ -298,3 +298,43 @@ The sign-off figures come from ``make signoff`` at commit ``8ab6ca1`` in a fresh
      - leaf table of the ECO record (section Clock leaves and hold)
      - run
      - the spare flops on ``clk_fab`` leaves 3 and 1, whose flops lost at most 2.6 ps of hold and keep +25.4 ps or more at FF
+
+Revision B0
+-----------
+
+The plan of release 1.4, ``crb1k-b0`` with change 2 in the RTL and each data register's stored polarity chosen in the RTL, was reviewed against the requirements, and findings B-1 to B-5 changed it as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - With the done, error and written bits true (3,072 flops with their inverters), one inverter a bit where the data path's parity comes out wrong at ``rel_tdata`` and some hundreds of control registers, about 27% of crb1k's 14,500 flop inverters stay, against a goal of 25%.
+     - high
+     - Those bits are stored complemented too.
+     - the census after B0's synthesis and at sign-off
+   * - B-2
+     - crb1k's floorplan derives the outline from the synthesized area, so B0's smaller netlist would get a die about 1.5 um narrower and 2 um shorter and every pin would move, failing the frozen outline, pins and pin order. Built as a chain of its own, B0's sign-off could also start before crb1k's routed database exists.
+     - high
+     - B0 takes its die, core and pins from crb1k's routed database, and make builds it after crb1k's finish.
+     - the frozen check of crb1k-b0 in ``make signoff``
+   * - B-3
+     - Paths into the SRAM data pins are among the shortest at FF. Taking an inverter off them brings a hold buffer back, about 90 to 120 um2 over the write-data pins against a margin of about 110 um2 to the area goal.
+     - medium
+     - A register whose path into an SRAM pin is hold-critical at FF keeps its inverter.
+     - the hold buffers and cell area at B0's trial layouts and sign-off
+   * - B-4
+     - B0's cell is ``crb1k`` and A1's is ``crb``, so with B0's views the top level's instance does not link until its master changes.
+     - low
+     - The integration notes say that only the instance's master changes.
+     - the integration notes and the views read-back of crb1k-b0
+   * - B-5
+     - With about 12,500 fewer cells and 4% less area, the SLVT share, the hold-buffer share and the idle ratio rise with no path changed.
+     - low
+     - The plan gives crb1k's figures (2.12% SLVT, 1.81% hold buffers, 6.6% idle), far inside their limits at B0's size.
+     - the project's cell and power checks on crb1k-b0

@@ -697,6 +697,12 @@ Each inverter that goes takes a stage off a clock-to-Q path, and the min paths a
 Some hold buffers will therefore come back on the other 512-bit buses, and the first placement and a trial route at FF show how many before the layout is taken further.
 crb1k has 2.12% SLVT cells, 1.81% of its area in hold buffers and an idle ratio of 6.6%, and a block about 15% smaller in cells and 4% in area stays well inside those limits.
 
+These estimates did not hold.
+Synthesis keeps an inverter on every QN net with a wide fanout as its buffer, and where the register behind it is complemented it adds one before D, so the inverters of the realigner's 512-bit stages stay whatever their polarity.
+Two-entry queues whose head also takes the source directly need the source in both polarities.
+The registers taken off the hold-critical queues brought hold buffers back, and a complemented entry of the output line queue cost setup on the SRAM read path.
+The committed revision saves 3,163 flop inverters and is 50.6 um2 larger than crb1k in its routed layout, with better setup and hold (*crb1k-b0: register polarity and change 2 in the RTL*, in the runs).
+
 The goals of ``signoff/crb1k_b0.toml`` are measured at sign-off against crb1k's figures of release 1.2.
 
 .. list-table::

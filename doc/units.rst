@@ -341,8 +341,9 @@ Register polarity of crb1k-b0
 -----------------------------
 
 ``crb1k-b0`` has the RTL of crb1k-metal1, and it stores some data registers complemented so that the QN pin of their flop gives the readers the true value and the inverter behind it goes.
-The RTL uses one wrapper for this, a register that stores the complement of its input and gives the true value at its output, so the logic around it reads as before.
-Synthesis then cancels the inverter pairs across the multiplexers.
+The RTL uses one wrapper for this, ``crb_inverted_reg``, a register that stores the complement of its input and gives the true value at its output, so the logic around it reads as before.
+Synthesis cancels the inverter pair where the complemented register reads another register's QN pin through multiplexers.
+Where a QN pin drives a wide fanout, synthesis keeps an inverter there as its buffer whatever the polarity, and puts a second one before the D pin of a complemented register behind it.
 Registers keep their names, so the register-by-register proofs pair them with the RTL as before.
 
 A register can be stored complemented when it is read only at these pins:
@@ -370,8 +371,28 @@ These registers stay true-valued:
 A register whose path into an SRAM data or address pin is hold-critical at FF keeps its inverter too.
 The macros need 50 ps of input hold, and the early SRAM clock gives only about 17 to 33 ps of it at FF, so a stage taken off such a path would come back as a hold buffer, which is larger than the inverter.
 
+Two more kinds of register stay true-valued, as the trial layouts of B0 showed:
+
+- the entries of the output realigner's line queue, since every entry takes the SRAM read data and a complemented entry puts an inversion on that path, which sets setup;
+- the realigner's ``rotated_q``, ``accumulated_q`` and stage C data, whose QN pins drive wide fanouts.
+
 The registers to change are chosen from a census of the flop inverters by unit and reader class, taken by ``scripts/flop_inverters.py`` on crb1k's synthesized netlist.
 The census is taken again after B0's synthesis and at sign-off.
+In crb1k-b0 these registers are stored complemented:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - ``u_out_align``
+     - ``rel_tdata``, ``rel_tkeep``, ``rel_tlast`` and ``rel_tuser``
+   * - ``u_cpl_parse``
+     - entry 0 of the completion skid
+   * - ``u_req_alloc``
+     - entry 0 of the header output queue
+   * - ``u_release``
+     - the written, error and done flags
 
 Size
 ----
