@@ -30,7 +30,7 @@ A new level leaves the earlier ones as they were, and every release build rebuil
      - ``signoff/crb1k_metal1.toml``
    * - 1.4
      - ``crb1k-b0``
-     - the ERROR response in the RTL and the register polarity of the QN-only flops, all layers (in progress)
+     - the ERROR response in the RTL and the register polarity of the QN-only flops, all layers
      - ``signoff/crb1k_b0.toml``
 
 A release's figures come from one ``make signoff`` in a fresh clone with an empty build folder, which rebuilds every level to GDS and views.
@@ -110,7 +110,12 @@ Release 1.4
 It takes the ERROR response of crb1k-metal1 into the RTL and stores data registers in the polarity that saves the inverters behind the QN-only flops (*Plan of the completion reorder buffer*, section Revision B0 of crb1k).
 Its top module and cell are named ``crb1k``, so a chip can hold views of both blocks (*Integration notes*, section Release 1.4).
 Releases 1.0 to 1.3 stay as they are.
-The level is in progress and has not yet been built, so it has no figures yet.
+Its RTL is crb1k-metal1's copy of the sources with ``crb1k/b0.patch``, in ``build/crb1k-b0/source``, and its die, core and pins are crb1k's.
+The routed database is ``build/crb1k-b0/flow/orfs/results/asap7/crb/base``.
+
+The layout of ``8eaf905`` has 82,448 placed standard cells and 12,415.8 um2 of cell area, 50.6 um2 more than crb1k, and 11,273 flop inverters against crb1k's 14,436.
+Its sign-off ``slack`` gives +47.3 ps of setup at SS and +10.6 ps of hold at FF (shift mode), both above crb1k's (*crb1k-b0: register polarity and change 2 in the RTL*).
+Two goals are missed and stand in ``signoff/pending``, so the level is not signed off: the cell area of at most 11,994 um2, and the census of at most 3,609 flop inverters.
 
 Open items
 ----------

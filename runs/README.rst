@@ -306,3 +306,48 @@ Runs that decided something have a record beside this table.
      - 0 (router), deck passes
      - 12,365
      - ``crb1k_metal1.rst``
+   * - crb1k-b0, seven trial syntheses of the register choice (variants A to G3)
+     - synthesis
+     - -17 to +3 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 9,466 to 9,684 (synthesis)
+     - ``crb1k_b0.rst``
+   * - crb1k-b0, variant G at ``ded3e2d``: line-queue entries 0 and 2 complemented
+     - GDS, sign-off ``slack`` and ``electrical`` (``build/signoff/b0-try1``)
+     - +18.5 (sign-off)
+     - 0
+     - +7.2 (FF)
+     - not read
+     - not read
+     - 12,319
+     - ``crb1k_b0.rst``
+   * - crb1k-b0, variant D in a scratch build: parity turned through the realigner, bank entry 0 complemented
+     - GDS
+     - +21.8 (flow)
+     - 0
+     - +9.5 (FF, flow)
+     - not read
+     - not read
+     - 12,535
+     - ``crb1k_b0.rst``
+   * - crb1k-b0, variant G2 at ``8eaf905``: the line queue kept true
+     - GDS, sign-off ``slack`` and ``electrical`` (``build/signoff/b0-try2``)
+     - +47.3 (sign-off)
+     - 0
+     - +38.7 (SS), +12.4 (func, FF), +10.6 (shift, FF)
+     - not read
+     - not read
+     - 12,416
+     - ``crb1k_b0.rst``
+   * - crb1k-b0, variant G3 in a scratch build: G2 with the skid and header queues kept true
+     - GDS
+     - +34.3 (flow)
+     - 0
+     - +11.9 (FF, flow)
+     - not read
+     - not read
+     - 12,383
+     - ``crb1k_b0.rst``
