@@ -117,6 +117,10 @@ The layout of ``8eaf905`` has 82,448 placed standard cells and 12,415.8 um2 of c
 Its sign-off ``slack`` gives +47.3 ps of setup at SS and +10.6 ps of hold at FF (shift mode), both above crb1k's (*crb1k-b0: register polarity and change 2 in the RTL*).
 Two goals are missed and stand in ``signoff/pending``, so the level is not signed off: the cell area of at most 11,994 um2, and the census of at most 3,609 flop inverters.
 
+The schedule below was written by ``scripts/check_clock`` from that layout (``make crb1k-b0-check-clock``).
+
+.. include:: schedule_table_crb1k_b0.rst
+
 Open items
 ----------
 
