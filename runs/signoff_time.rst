@@ -26,5 +26,5 @@ Second setting: one run at a time
 ---------------------------------
 
 The Makefile now runs one sign-off at a time on all cores (``SIGNOFF_SLOTS = 1``), while the layouts of the other chain go on beside it.
-Five runs of about 55 minutes each then take about 4 h 35 min with the builds beside them, over the 4 hours asked for; the time goes to the five sign-off runs, each of whose longest checks (``sdc``, ``constrained``, ``clocks`` and ``exceptions``, 56 minutes on crb1k at release 1.3) runs on one core.
+Five runs of about 55 minutes each then take about 4 h 35 min with the builds beside them, over the 4 hours asked for; the time goes to the five sign-off runs, whose longest checks (``sdc``, ``constrained``, ``clocks`` and ``exceptions``) ended 56 minutes into crb1k's run of release 1.3, by its report.
 This setting has not yet been run for the five levels.
