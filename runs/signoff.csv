@@ -60,6 +60,27 @@ crb1k,setup_slack_ns,0.029773
 crb1k,synth_cells,69533
 crb1k,timed_endpoints,70995
 crb1k,wire_length_um,1.22049e+06
+crb1k-b0,bench_idle_end_ns,2377
+crb1k-b0,bench_idle_start_ns,495
+crb1k-b0,bench_latency_cycles,11
+crb1k-b0,bench_link_mbps,68013
+crb1k-b0,bench_short_read_mbps,45342
+crb1k-b0,bench_short_unaligned_mbps,32173
+crb1k-b0,bench_workload_end_ns,3650
+crb1k-b0,bench_workload_start_ns,827
+crb1k-b0,cell_area_um2,12415.8
+crb1k-b0,core_area_um2,66995.6
+crb1k-b0,die_area_um2,68141.5
+crb1k-b0,excepted_endpoints,176
+crb1k-b0,exceptions,12
+crb1k-b0,hold_slack_ns,0.010592
+crb1k-b0,max_delays_ns,0.941
+crb1k-b0,period_ns,0.941
+crb1k-b0,power_mw,131.594
+crb1k-b0,setup_slack_ns,0.047254
+crb1k-b0,synth_cells,68102
+crb1k-b0,timed_endpoints,71007
+crb1k-b0,wire_length_um,1.22133e+06
 crb1k-metal1,bench_idle_end_ns,2377
 crb1k-metal1,bench_idle_start_ns,495
 crb1k-metal1,bench_latency_cycles,11
