@@ -256,3 +256,93 @@ Sign-off outputs: ``build/signoff/b0-try1`` (G) and ``build/signoff/b0-try2`` (G
 - G3 takes back the skid and header queues and still has 3,451 hold buffers, so about 60 um2 of the hold-buffer area moves from one layout to the next without a change that explains it. The four layouts lie within 170 um2 of crb1k's cell area, and none comes near the goal of 11,994 um2.
 
 We build on G2, which is the only variant whose setup and hold at sign-off are both above crb1k's.
+
+Release layout against crb1k
+----------------------------
+
+The committed patch (G2) was built at ``8eaf905`` in ``build/crb1k-b0``, with its views written and read back in both modes, the project's checks run (``make crb1k-b0-checks``, ``make crb1k-b0-readback``) and the whole sign-off run (``signoff run signoff/crb1k_b0.toml --record``, output ``build/signoff/crb1k-b0``, 63 minutes at 12 cores).
+crb1k's figures are those of release 1.2.
+
+.. image:: crb1k-b0_route.png
+   :width: 240
+   :alt: routed layout of crb1k-b0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - crb1k
+     - crb1k-b0
+     - Source
+   * - placed standard cells
+     - 82,546
+     - 82,448
+     - sign-off
+   * - flop inverters (census)
+     - 14,436
+     - 11,273
+     - ``check-flop-inverters``
+   * - cell area
+     - 12,365.2 um2
+     - 12,415.8 um2
+     - sign-off ``goals``
+   * - hold buffers, share of cell area
+     - 2,423, 1.81%
+     - 3,546, 2.33%
+     - ``check cells``
+   * - SLVT share of cells
+     - 2.12%
+     - 0.93%
+     - ``check cells``
+   * - setup at SS
+     - +29.8 ps
+     - +47.3 ps
+     - sign-off ``slack``
+   * - hold at SS; at FF in the functional and shift modes
+     - +30.0; +11.0, +2.7 ps
+     - +38.7; +12.4, +10.6 ps
+     - sign-off ``slack``
+   * - clk_core insertion at SS; skew at SS and FF
+     - 328.6 ps; 30.5, 20.3 ps
+     - 323.4 ps; 26.9, 19.8 ps
+     - ``check clock``
+   * - SRAM clock pins at SS; at FF (target -35 ps)
+     - -47.3 to -38.9; -32.8 to -20.7 ps
+     - -46.3 to -39.6; -30.0 to -24.2 ps
+     - ``check clock``
+   * - static IR drop, worst rail
+     - 2.05%
+     - 2.06%
+     - sign-off ``ir``
+   * - standard-cell power, workload and idle
+     - 37.166, 2.443 mW (6.6%)
+     - 37.670, 2.428 mW (6.4%)
+     - ``check power``
+   * - power, sign-off
+     - 130.876 mW
+     - 131.59 mW
+     - sign-off ``goals``
+   * - coverage, lines and branches; mutants, all and control
+     - 99.8%, 99.7%; 100%, 100%
+     - 99.76%, 99.71%; 100%, 100%
+     - sign-off
+   * - short reads, workload
+     - 45,342, 68,013 MB/s
+     - 45,342, 68,013 MB/s
+     - sign-off ``bench``
+
+Setup and hold are both above crb1k's.
+The worst setup path runs from the input port ``rel_tready`` to the clock gate of line-queue entry 1 (+47.3 ps), and the worst hold paths are ``u_dw_align.g_slot[1].data_q[115]`` into ``u_dw_align.g_rotated[0].rotated_q[117]`` in the functional mode at FF (+12.4 ps) and the port ``ahb_hwrite`` into ``u_regs.read_q`` in the shift mode at FF (+10.6 ps).
+The hold-buffer sinks are listed above; most of the 1,123 hold buffers beyond crb1k's sit on the parser's skid and ``beat_data``, on the header queue and on the request skid.
+
+What failed
+-----------
+
+- The cell-area goal (at most 11,994 um2) is missed by 421.8 um2, and the block is 50.6 um2 larger than crb1k.
+- The census goal (at most 3,609) is missed with 11,273. Variant D met it at 2,774 and was 169 um2 larger.
+- The power goal (at most 130.876 mW) is missed with 131.59 mW, and the project's workload power (at most 37.166 mW) with 37.670 mW. The extra hold buffers are the likely cause; the power was not split by cell group.
+- Sign-off's frozen check cannot read crb1k's routed DEF as the start of a level whose top module is ``crb1k`` (``ERROR: Module `crb1k' not found!``). ``make crb1k-b0-check-frozen FROZEN_STAGE=6_final`` stands in and finds the die, the rows and all 1,446 pins in the same order as crb1k's.
+- A first ``make signoff`` of all five levels ran two sign-off runs at once and ran out of memory (*Time and memory of make signoff with five levels*); the five-level run has not been made again.
+
+The first four stand in ``signoff/pending``, the power as two rows and the frozen check as a row whose reason starts with ``tool:``.
+The release run (``--release``) was not made, since it allows nothing open.
