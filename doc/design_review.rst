@@ -338,3 +338,36 @@ The plan of release 1.4, ``crb1k-b0`` with change 2 in the RTL and each data reg
      - low
      - The plan gives crb1k's figures (2.12% SLVT, 1.81% hold buffers, 6.6% idle), far inside their limits at B0's size.
      - the project's cell and power checks on crb1k-b0
+
+The covering runs stand as follows.
+The sign-off figures come from ``signoff run signoff/crb1k_b0.toml`` on the layout of ``8eaf905`` (``runs/signoff.csv``), and the census, trial layouts and project checks from the record *crb1k-b0: register polarity and change 2 in the RTL*.
+``make signoff`` of all five levels has not passed, so B-2 is covered by the level's own runs only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 43 20 30
+
+   * - Item
+     - Run
+     - State
+     - Result
+   * - B-1
+     - census after B0's synthesis and on its routed netlist (``make crb1k-b0-checks``)
+     - run
+     - fail: 11,360 after synthesis and 11,273 routed, against at most 3,609; the flags went from 1,626 inverters on QN nets to 28, though 1,912 inverters now stand before their D pins, and the 512-bit realigner stages keep theirs as fanout buffers
+   * - B-2
+     - the floorplan's own check of die, core and pins, ``make crb1k-b0-check-frozen FROZEN_STAGE=6_final``, and sign-off's frozen check
+     - run
+     - pass for the project's check (die, rows and 1,446 pins as crb1k's); sign-off's frozen check cannot read crb1k's DEF under the top ``crb1k`` (``tool:`` row)
+   * - B-3
+     - trial layout D, with write-queue entry 0 complemented, against G2, with the queues as they were
+     - run
+     - D had 120 um2 more hold buffers than crb1k, as the finding estimated; G2 keeps the queues and still has 66 um2 more, mostly on the parser's skid, ``beat_data`` and the header queue
+   * - B-4
+     - views read-back of crb1k-b0 in both modes (``make crb1k-b0-readback``), and the integration notes
+     - run
+     - pass, the views name the cell ``crb1k``; the notes say that only the instance's master changes
+   * - B-5
+     - ``check cells`` and ``check power`` on crb1k-b0
+     - run
+     - pass for the shares (hold buffers 2.33%, SLVT 0.93%, idle ratio 6.4%); the block did not shrink, so the shares did not rise as feared
