@@ -351,3 +351,21 @@ Runs that decided something have a record beside this table.
      - not read
      - 12,383
      - ``crb1k_b0.rst``
+   * - Five levels by ``make signoff`` at ``7af481d`` in a fresh clone, two sign-off runs at once on 7 cores each
+     - builds of crb and crb1k to views; stopped after the out-of-memory killer ended crb's rtl synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_time.rst``
+   * - crb1k-b0 at ``8eaf905``, whole sign-off, views read back and project checks in ``build/crb1k-b0``
+     - GDS, views, sign-off FAIL on the power goal (131.59 mW) and the frozen check, with the cell-area goal open; project checks pass but power and census
+     - +47.3 (sign-off)
+     - 0
+     - +38.7 (SS), +12.4 (func, FF), +10.6 (shift, FF)
+     - none
+     - 0 (sign-off), deck passes
+     - 12,416
+     - ``crb1k_b0.rst``
