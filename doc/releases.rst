@@ -115,7 +115,7 @@ The routed database is ``build/crb1k-b0/flow/orfs/results/asap7/crb/base``.
 
 The layout of ``8eaf905`` has 82,448 placed standard cells and 12,415.8 um2 of cell area, 50.6 um2 more than crb1k, and 11,273 flop inverters against crb1k's 14,436.
 Its sign-off ``slack`` gives +47.3 ps of setup at SS and +10.6 ps of hold at FF (shift mode), both above crb1k's (*crb1k-b0: register polarity and change 2 in the RTL*).
-Its whole sign-off (``signoff run signoff/crb1k_b0.toml --record``) passed 27 checks, among them the bench, coverage (99.76% of lines, 99.71% of branches), mutants (100%), equivalence, DRC, LVS, routing and IR drop (2.06%).
+Its whole sign-off (``signoff run signoff/crb1k_b0.toml --record`` at ``ecd3b55``, 63 minutes) ended SIGNOFF OPEN: it passed 27 checks, among them the bench, coverage (99.76% of lines, 99.71% of branches), mutants (100%), equivalence, DRC, LVS, routing and IR drop (2.06%).
 Its project checks passed for scan, reset, clock, cells (hold buffers 2.33%, SLVT 0.93%), layout and both read-backs of the views.
 Four goals are missed and stand in ``signoff/pending``, so the level is not signed off: the cell area of at most 11,994 um2, the census of at most 3,609 flop inverters, the power of at most 130.876 mW (131.59 mW), and the workload's standard-cell power of at most 37.166 mW (37.670 mW, idle ratio 6.4%).
 The sign-off's frozen check cannot read crb1k's routed DEF as the start of this level, whose top module is ``crb1k``, and stays open as a ``tool:`` row; the project's comparison of die, rows and pins with crb1k's routed DEF stands in and passes.

@@ -345,4 +345,10 @@ What failed
 - A first ``make signoff`` of all five levels ran two sign-off runs at once and ran out of memory (*Time and memory of make signoff with five levels*); the five-level run has not been made again.
 
 The first four stand in ``signoff/pending``, the power as two rows and the frozen check as a row whose reason starts with ``tool:``.
+The whole sign-off, run again at ``ecd3b55`` with these rows in place, ended::
+
+    OPEN  frozen       0 of 1 items passed, 537 s
+    OPEN  goals        5 of 7 items passed, 0 s
+    SIGNOFF OPEN crb1k-b0 (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+
 The release run (``--release``) was not made, since it allows nothing open.
