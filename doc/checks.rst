@@ -37,9 +37,9 @@ Each check first runs on the clean input, and a case whose verdict is the same a
      - placed or routed database
      - added hold buffers, half the RVT cells on SLVT
    * - ``power``
-     - idle power within 15% of full load
+     - idle power within 15% of full load; the power split by cell group
      - routed netlist and database
-     - 20 pF on the ``clk_core`` mux output
+     - 20 pF on the ``clk_core`` mux output; a flop inverter renamed
    * - ``layout``
      - the CI floorplan and scan rules on the routed block
      - routed DEF
@@ -154,4 +154,7 @@ The standard cells' power (total less macros and pads) counts the clock tree, an
 Before routing the check runs on the placed database with parasitics estimated from the placement and with no clock tree, and says so in its output.
 Its ratio is then an estimate.
 
-The bad input hangs 20 pF on the ``clk_core`` mux output, a load that switches in both windows.
+The standard cells' power of each window is also split by cell group, each with its count and area: flops; the clock tree's buffers, its clock gates and every other cell that drives a clock net; hold buffers (``hold<N>``); the flop inverters that the census of ``scripts/flop_inverters.py`` names in the routed netlist, with the synthesized netlist (``SYNTH_NETLIST``) as its reference; other logic; and taps, end caps, fill and decap.
+The split is a report with no limit, but the check fails when the power session prints no line for a group, when a flop inverter of the census is not in the database, or when the groups add up to more than 0.1% away from the standard cells' power.
+
+The bad inputs hang 20 pF on the ``clk_core`` mux output, a load that switches in both windows, and rename the first inverter on a flop's QN net in the database, which the census then cannot find.

@@ -55,10 +55,12 @@ check-clock:
 check-cells:
 	$(call run_check,cells,scripts/check_cells $(CHECK_DATABASE) $(CHECK_BUILD)/cells,^check\|^figure)
 
-# POWER_MAX_MW bounds the workload's standard-cell power where a level has a goal for it.
+# POWER_MAX_MW bounds the workload's standard-cell power where a level has a goal for it. The power is also
+# split by cell group, with the flop inverters of the census (a report: its groups must add up, it has no limit).
 check-power:
 	$(call run_check,power,scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CHECK_BUILD)/power $(CHECK_SPEF) \
-		--design $(CHECK_DESIGN) $(if $(POWER_MAX_MW),--max-workload-mw $(POWER_MAX_MW)),^check\|^figure\|parasitics)
+		--design $(CHECK_DESIGN) --census-synth $(SYNTH_NETLIST) \
+		$(if $(POWER_MAX_MW),--max-workload-mw $(POWER_MAX_MW)),^check\|^figure\|parasitics\|group)
 
 # The census of flop inverters against FLOP_INVERTERS_MAX, where a level has a goal for it.
 check-flop-inverters:
@@ -108,11 +110,11 @@ checks-cases:
 		$(CHECK_ENV) scripts/check_cells $(CHECK_DATABASE) $(CASE_BUILD)/$$name $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,cells,$(CASE_BUILD)/$$name.txt); done
 	@$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/clean_power $(CHECK_SPEF) \
-		> $(CASE_BUILD)/clean_power.txt 2>&1; \
+		--census-synth $(SYNTH_NETLIST) > $(CASE_BUILD)/clean_power.txt 2>&1; \
 	for case in tests/cases/scripts/power_*.tcl; do \
 		name=$$(basename $$case .tcl); \
 		$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/$$name $(CHECK_SPEF) \
-			--damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
+			--census-synth $(SYNTH_NETLIST) --damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,power,$(CASE_BUILD)/$$name.txt); done
 
 # HOLD BUFFERS BY CLASS

@@ -277,14 +277,17 @@ def units_table(labels, paths):
 # LIMIT
 # The census of a placed or routed block against a largest count: inverters on QN nets, and those that
 # stood on QN nets in synthesis and now sit behind a repair buffer.
-def limit_check(verilog, synth_path, largest):
-    netlist = read_netlist(verilog)
-    _, synth_inverters = classify(read_netlist(synth_path))
+def census(netlist, synth_netlist):
+    """The flop inverters of a placed or routed netlist, by instance name."""
+    _, synth_inverters = classify(synth_netlist)
     qn_nets = set(flop_outputs(netlist).values())
-    found = 0
-    for name, (master, connections) in netlist.instances.items():
-        group = group_of(netlist, name, master, connections, qn_nets, synth_inverters)
-        found += group in ("flop inverters", "flop inverters behind a repair buffer")
+    return [name for name, (master, connections) in netlist.instances.items()
+            if group_of(netlist, name, master, connections, qn_nets, synth_inverters)
+            in ("flop inverters", "flop inverters behind a repair buffer")]
+
+
+def limit_check(verilog, synth_path, largest):
+    found = len(census(read_netlist(verilog), read_netlist(synth_path)))
     passed = found <= largest
     print(f"check flop_inverters: {'pass' if passed else 'FAIL'} {found:,} flop inverters in {verilog}, at most {largest:,}")
     print(f"figure flop_inverters {found}")
