@@ -118,6 +118,7 @@ Its sign-off ``slack`` gives +47.3 ps of setup at SS and +10.6 ps of hold at FF 
 Its whole sign-off (``signoff run signoff/crb1k_b0.toml --record`` at ``ecd3b55``, 63 minutes) ended SIGNOFF OPEN: it passed 27 checks, among them the bench, coverage (99.76% of lines, 99.71% of branches), mutants (100%), equivalence, DRC, LVS, routing and IR drop (2.06%).
 Its project checks passed for scan, reset, clock, cells (hold buffers 2.33%, SLVT 0.93%), layout and both read-backs of the views.
 Four goals are missed and stand in ``signoff/pending``, so the level is not signed off: the cell area of at most 11,994 um2, the census of at most 3,609 flop inverters, the power of at most 130.876 mW (131.59 mW), and the workload's standard-cell power of at most 37.166 mW (37.670 mW, idle ratio 6.4%).
+Split by cell group, the clock tree takes +0.339 mW of the +0.504 mW that the workload's standard cells gain over crb1k, and the hold buffers +0.121 mW (*crb1k-b0: register polarity and change 2 in the RTL*, section Power by cell group).
 The sign-off's frozen check cannot read crb1k's routed DEF as the start of this level, whose top module is ``crb1k``, and stays open as a ``tool:`` row; the project's comparison of die, rows and pins with crb1k's routed DEF stands in and passes.
 The release run was not made, since it allows nothing open.
 
@@ -171,4 +172,4 @@ crb1k-metal1:
 - The plan leaves both freed tie cells unloaded. The tie-high cell that held ``ahb_hreadyout`` now ties one input of each ``ID`` gate, because a second data input on an existing net put a long branch on the not-reading net and the shift-mode models of ``ahb_hrdata[0]`` then disagreed with flat timing (*Metal-only ECO of crb1k-metal1*).
 - The bench's break runs and mutants ran at seed 1 with one draw of mutants (*Bench of the bus error responses*).
 
-crb1k-b0 is not yet built, so nothing of it is signed off or checked.
+crb1k-b0 is not signed off. Its four missed goals and the frozen check's ``tool:`` row are given in section Release 1.4.

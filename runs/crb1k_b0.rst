@@ -335,12 +335,76 @@ Setup and hold are both above crb1k's.
 The worst setup path runs from the input port ``rel_tready`` to the clock gate of line-queue entry 1 (+47.3 ps), and the worst hold paths are ``u_dw_align.g_slot[1].data_q[115]`` into ``u_dw_align.g_rotated[0].rotated_q[117]`` in the functional mode at FF (+12.4 ps) and the port ``ahb_hwrite`` into ``u_regs.read_q`` in the shift mode at FF (+10.6 ps).
 The hold-buffer sinks are listed above; most of the 1,123 hold buffers beyond crb1k's sit on the parser's skid and ``beat_data``, on the header queue and on the request skid.
 
+Power by cell group
+-------------------
+
+The power check splits the standard cells' power of the workload window into cell groups (``scripts/check_power --census-synth``, *Project checks*, section Idle power).
+We ran it on the routed databases of crb1k and crb1k-b0 that the five-level ``make signoff`` of ``de1ffe9`` built (*Time and memory of make signoff with five levels*), with ``scripts/check_power`` of ``883f65a``, at TT with the extracted parasitics, as the check runs.
+The clock group holds the tree's buffers (``clkbuf_*``), the 125 clock gates, the two clock multiplexers and the buffers of the SRAM clock branches (27 on crb1k, 24 on crb1k-b0), which the check finds by the clock net that they drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell group
+     - crb1k: cells, um2
+     - crb1k: mW
+     - crb1k-b0: cells, um2
+     - crb1k-b0: mW
+     - Difference, mW
+   * - flops
+     - 16,259, 5,926.7
+     - 11.464
+     - 16,260, 5,927.1
+     - 11.602
+     - +0.138
+   * - clock-tree buffers and clock gates
+     - 1,108, 240.7
+     - 4.506
+     - 1,333, 282.0
+     - 4.845
+     - +0.339
+   * - hold buffers
+     - 2,423, 223.6
+     - 0.940
+     - 3,546, 289.8
+     - 1.061
+     - +0.121
+   * - flop inverters (census)
+     - 14,436, 638.4
+     - 2.278
+     - 11,273, 499.6
+     - 1.999
+     - -0.279
+   * - other logic
+     - 48,320, 5,335.8
+     - 17.978
+     - 50,036, 5,417.3
+     - 18.162
+     - +0.184
+   * - standard cells
+     - 82,546, 12,365.2
+     - 37.166
+     - 82,448, 12,415.8
+     - 37.670
+     - +0.504
+
+The groups add up to the report's standard-cell power in both windows, and the flops and the clock group equal its ``Sequential`` and ``Clock`` rows.
+Taps, end caps, fill and decap take 0.000 mW.
+
+The clock tree is the largest part of the rise, +0.339 mW of the +0.504 mW, with 225 more cells.
+The clock tree synthesis of both levels ran the same command, but on crb1k-b0 it aimed at a leaf slew of 33.1 ps at the registers against crb1k's 37.5 ps (message LPN-0154 in ``4_1_cts.log``) and built 941 leaf buffers for the 16,078 ``clk_core`` sinks against 743, so about 17 sinks per leaf against 22.
+We did not find what sets that aim, and the tree was not rebuilt at crb1k's.
+The hold buffers add +0.121 mW, a quarter of the rise, so the 1,123 extra hold buffers are not its main cause.
+Other logic adds +0.184 mW with 1,716 more cells.
+Among them are 2,677 inverters in front of a flop's D pin against crb1k's 248, where synthesis moved the inverter of a complemented register, so the 0.279 mW saved on the census's inverters partly returns there.
+The flops take +0.138 mW with one flop more, which we did not split further.
+
 What failed
 -----------
 
 - The cell-area goal (at most 11,994 um2) is missed by 421.8 um2, and the block is 50.6 um2 larger than crb1k.
 - The census goal (at most 3,609) is missed with 11,273. Variant D met it at 2,774 and was 169 um2 larger.
-- The power goal (at most 130.876 mW) is missed with 131.59 mW, and the project's workload power (at most 37.166 mW) with 37.670 mW. The extra hold buffers are the likely cause; the power was not split by cell group.
+- The power goal (at most 130.876 mW) is missed with 131.59 mW, and the project's workload power (at most 37.166 mW) with 37.670 mW. By cell group (above), the clock tree takes +0.339 mW of the +0.504 mW, other logic +0.184, the flops +0.138 and the hold buffers +0.121, while the flop inverters save 0.279.
 - Sign-off's frozen check cannot read crb1k's routed DEF as the start of a level whose top module is ``crb1k`` (``ERROR: Module `crb1k' not found!``). ``make crb1k-b0-check-frozen FROZEN_STAGE=6_final`` stands in and finds the die, the rows and all 1,446 pins in the same order as crb1k's.
 - A first ``make signoff`` of all five levels ran two sign-off runs at once and ran out of memory (*Time and memory of make signoff with five levels*); the five-level run has not been made again.
 
