@@ -144,7 +144,8 @@ views-shift: finish
 # runs go at once, each on SIGNOFF_CORES cores, and each layout takes 4 threads. A run waits for a free slot,
 # a lock file under build/. Two runs at once on 7 cores each reached 47 GB and lost a synthesis of the rtl
 # check to the out-of-memory killer (runs/signoff_time.rst), so one run goes at a time on all cores while
-# the layouts go on beside it. Each step prints its start and end as signoff-time lines.
+# the layouts go on beside it. Each step prints its start and end as signoff-time lines. The checks run
+# with -k, so that a failing check does not keep the ones after it from running.
 SIGNOFF_LEVELS := crb crb-eco1 crb1k crb1k-metal1 crb1k-b0
 SIGNOFF_SLOTS ?= 1
 SIGNOFF_CORES ?= 15
@@ -169,16 +170,16 @@ signoff-crb-chain:
 	@status=0; \
 		$(call timed,crb build,$(MAKE) THREADS=4 views) || exit 1; \
 		$(call signed,crb,signoff/crb.toml) || status=1; \
-		$(call timed,crb checks,$(MAKE) checks) || status=1; \
+		$(call timed,crb checks,$(MAKE) -k checks) || status=1; \
 		$(call timed,crb-eco1 build,$(MAKE) THREADS=4 eco1-views) || exit 1; \
 		$(call signed,crb-eco1,signoff/crb_eco1.toml) || status=1; \
-		$(call timed,crb-eco1 checks,$(MAKE) eco1-checks) || status=1; exit $$status
+		$(call timed,crb-eco1 checks,$(MAKE) -k eco1-checks) || status=1; exit $$status
 
 signoff-crb1k-chain:
 	@status=0; \
 		$(call timed,crb1k build,$(MAKE) THREADS=4 crb1k-views crb1k-views-shift) || exit 1; \
 		$(call signed,crb1k,signoff/crb1k.toml) || status=1; \
-		$(call timed,crb1k checks,$(MAKE) crb1k-checks crb1k-views-readback-shift) || status=1; \
+		$(call timed,crb1k checks,$(MAKE) -k crb1k-checks crb1k-views-readback-shift) || status=1; \
 		$(MAKE) -j2 signoff-metal1-chain signoff-b0-chain || status=1; exit $$status
 
 signoff-metal1-chain:
@@ -186,14 +187,14 @@ signoff-metal1-chain:
 		$(call timed,crb1k-metal1 build,$(MAKE) THREADS=4 crb1k-metal1-views) || exit 1; \
 		$(call timed,crb1k-metal1 read-back,$(MAKE) crb1k-metal1-readback) || status=1; \
 		$(call signed,crb1k-metal1,signoff/crb1k_metal1.toml) || status=1; \
-		$(call timed,crb1k-metal1 checks,$(MAKE) crb1k-metal1-checks) || status=1; exit $$status
+		$(call timed,crb1k-metal1 checks,$(MAKE) -k crb1k-metal1-checks) || status=1; exit $$status
 
 signoff-b0-chain:
 	@status=0; \
 		$(call timed,crb1k-b0 build,$(MAKE) THREADS=4 crb1k-b0-views crb1k-b0-views-shift) || exit 1; \
 		$(call timed,crb1k-b0 read-back,$(MAKE) crb1k-b0-readback) || status=1; \
 		$(call signed,crb1k-b0,signoff/crb1k_b0.toml) || status=1; \
-		$(call timed,crb1k-b0 checks,$(MAKE) crb1k-b0-checks) || status=1; exit $$status
+		$(call timed,crb1k-b0 checks,$(MAKE) -k crb1k-b0-checks) || status=1; exit $$status
 
 # A sign-off run holds a lock on its folder's mark for as long as its process lives, and refuses a folder
 # whose mark another live run holds. A run of an earlier attempt that is still going would make a level
