@@ -122,6 +122,12 @@ Split by cell group, the clock tree takes +0.339 mW of the +0.504 mW that the wo
 The sign-off's frozen check cannot read crb1k's routed DEF as the start of this level, whose top module is ``crb1k``, and stays open as a ``tool:`` row; the project's comparison of die, rows and pins with crb1k's routed DEF stands in and passes.
 The release run was not made, since it allows nothing open.
 
+``make signoff SIGNOFF_ARGS=--record`` at ``de1ffe9``, in a fresh clone with an empty build folder, then rebuilt all five levels in one invocation in 5 h 16 min, one sign-off run at a time (*Time and memory of make signoff with five levels*).
+It ended with SIGNOFF PASS for ``crb``, ``crb-eco1`` and ``crb1k``, SIGNOFF OPEN for ``crb1k-metal1`` on its one ``tool:`` row, and SIGNOFF OPEN for ``crb1k-b0`` on exactly its five rows in ``signoff/pending``, and every recorded figure in ``runs/signoff.csv`` came out unchanged.
+Both ``tool:`` rows were tried again in that run, and the command still fails them as before.
+The project checks passed on the first four levels.
+On crb1k-b0 the power check failed as listed and stopped ``make``, so its layout check and census were run by hand on that build: the layout check passed and the census failed as listed.
+
 Delivered with it: the views named ``crb1k`` in ``build/crb1k-b0/flow/views/``, read back in both modes; the hold-buffer share, 2.33%; the idle-to-full power ratio, 6.4% (2.428 of 37.670 mW) from its own ``test=idle`` and ``test=workload`` runs; and the schedule below.
 
 The schedule below was written by ``scripts/check_clock`` from that layout (``make crb1k-b0-check-clock``).

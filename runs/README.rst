@@ -369,3 +369,21 @@ Runs that decided something have a record beside this table.
      - 0 (sign-off), deck passes
      - 12,416
      - ``crb1k_b0.rst``
+   * - Five levels by ``make signoff SIGNOFF_ARGS=--record`` at ``de1ffe9`` in a fresh clone, one sign-off run at a time on 15 cores
+     - GDS, views and sign-off of all five: PASS for ``crb``, ``crb-eco1`` and ``crb1k``, OPEN for ``crb1k-metal1`` on its tool row, OPEN for ``crb1k-b0`` on its five rows; project checks pass on the first four, and on crb1k-b0 fail on power and census as listed
+     - +47.3 (``crb1k-b0``, sign-off)
+     - 0
+     - +38.7 (SS), +12.4 (func, FF), +10.6 (shift, FF) (``crb1k-b0``)
+     - none
+     - 0 (sign-off), deck passes
+     - 12,416 (``crb1k-b0``)
+     - ``signoff_time.rst``
+   * - Power by cell group on the routed crb1k and crb1k-b0 of that run, ``scripts/check_power`` of ``883f65a``
+     - report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,365 and 12,416
+     - ``crb1k_b0.rst``
