@@ -46,8 +46,8 @@ RESULTS := $(ORFS_HOME)/results/asap7/crb/base
 # even under make -j.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
 	WORK_HOME=$(PROJECT_ROOT)/$(ORFS_HOME) PROJECT_ROOT=$(PROJECT_ROOT) SYNTH_DIR=$(PROJECT_ROOT)/$(SYNTH_DIR) \
-	NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) $(BLOCK_FLOW_ARGS) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*'
+	NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS) $(BLOCK_FLOW_ARGS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 # STAGE STAMPS
 # A stage runs again when the content of one of its inputs changes. Its stamp holds the hash of the inputs
@@ -73,7 +73,7 @@ FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.t
 VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
 VIEWS := $(BUILD)/views
 
-.PHONY: synth floorplan place cts route eco finish views views-shift signoff early report congestion picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases equivalence clean
+.PHONY: synth floorplan place cts route eco finish views views-shift signoff early report congestion cts-aim picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases equivalence clean
 
 synth:
 	$(call stage,$(SYNTH_INPUTS) <(echo $(TAG_WINDOW)),$(SYNTH_DIR)/stamp,synth,\
@@ -227,6 +227,22 @@ congestion: place
 	@$(FLOW_ENV) STAGE=3_place REPORT=$(BUILD)/congestion.rpt MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 		MIN_CLK_ROUTING_LAYER=M4 $(LAYOUT_RUN) flow/congestion.tcl > $(BUILD)/congestion.txt 2>&1
 	@sed -n '/Final congestion report/,/Total wirelength/p' $(BUILD)/congestion.txt
+
+# CLOCK TREE AIM
+# flow/cts_aim.tcl builds the placed level's clock tree again in memory, as the clock tree step does, and
+# prints the leaf slew that the tree aims at and the tree it builds; nothing of the build changes.
+# CTS_AIM_SWAP, CTS_AIM_SLEW and CTS_AIM_ARGS give it edits (see the script); CTS_AIM_NAME names the log.
+CTS_AIM_NAME ?= base
+CTS_AIM_SWAP ?=
+CTS_AIM_SLEW ?=
+CTS_AIM_ARGS ?=
+
+cts-aim: place
+	@mkdir -p $(BUILD)/cts_aim
+	@$(FLOW_ENV) DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_BUF_LIST="$$(sed -n 's/^export CTS_BUF_LIST = //p' flow/config.mk)" \
+		CTS_AIM_SWAP='$(CTS_AIM_SWAP)' CTS_AIM_SLEW='$(CTS_AIM_SLEW)' CTS_AIM_ARGS='$(CTS_AIM_ARGS)' \
+		$(LAYOUT_RUN) flow/cts_aim.tcl > $(BUILD)/cts_aim/$(CTS_AIM_NAME).log 2>&1
+	@grep '^cts_aim:\|$(CTS_AIM_LINES)' $(BUILD)/cts_aim/$(CTS_AIM_NAME).log
 
 # Cells show only in a large rendering, which is then scaled down to keep the committed picture small.
 picture: place
