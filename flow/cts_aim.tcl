@@ -1,13 +1,4 @@
-# CLOCK TREE AIM PROBE
-# Builds the clock tree of a placed level as the flow's clock tree step does (both corners, the same wire
-# values, the same pre-tree edits, cell list and barred cells), in memory only: nothing is written back. The
-# log gives the leaf slew that the tree aims at and the tree it builds. It answers what moves that aim:
-#   CTS_AIM_SWAP   "FROM TO EVERY CLASS", several joined by ";": before the tree, every EVERYth cell of
-#                  threshold FROM (R, L or SL) takes the same cell of threshold TO; CLASS is all, flops (the
-#                  scan and reset flops) or logic (all other cells but taps, fill and decap). Cells under
-#                  dont_touch stay.
-#   CTS_AIM_SLEW   a slew limit on the clock paths, in ps (set_max_transition -clock_path on every clock).
-#   CTS_AIM_ARGS   more options for the tree synthesis.
+# LIBRARIES
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 define_corners slow fast
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -22,6 +13,8 @@ foreach {corner code} {slow SS fast FF} {
     read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
     read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
 }
+
+# PLACED LEVEL
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
 source $::env(PROJECT_ROOT)/flow/setrc.tcl
@@ -29,6 +22,8 @@ source $::env(PROJECT_ROOT)/flow/cts.tcl
 repair_clock_inverters
 
 # THRESHOLD SWAP
+# CTS_AIM_SWAP holds items "FROM TO EVERY CLASS" joined by ";". Every EVERYth cell of threshold FROM in CLASS
+# (all, flops, or logic without taps, fill and decap) takes the same cell at threshold TO.
 proc count_thresholds {} {
     array set count {R 0 L 0 SL 0}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -67,6 +62,7 @@ if {[info exists ::env(CTS_AIM_SWAP)] && [string trim $::env(CTS_AIM_SWAP)] ne "
 }
 
 # TREE
+# Built in memory only, so the level's database stays as the flow left it. CTS_AIM_SLEW is a limit in ps.
 if {[info exists ::env(CTS_AIM_SLEW)] && $::env(CTS_AIM_SLEW) ne ""} {
     set_max_transition -clock_path $::env(CTS_AIM_SLEW) [all_clocks]
 }
