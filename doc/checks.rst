@@ -154,7 +154,10 @@ The standard cells' power (total less macros and pads) counts the clock tree, an
 Before routing the check runs on the placed database with parasitics estimated from the placement and with no clock tree, and says so in its output.
 Its ratio is then an estimate.
 
-The standard cells' power of each window is also split by cell group, each with its count and area: flops; the clock tree's buffers, its clock gates and every other cell that drives a clock net; hold buffers (``hold<N>``); the flop inverters that the census of ``scripts/flop_inverters.py`` names in the routed netlist, with the synthesized netlist (``SYNTH_NETLIST``) as its reference; other logic; and taps, end caps, fill and decap.
+The standard cells' power of each window is also split by cell group, each with its count and area: flops; the clock tree's buffers, its clock gates and every other cell that drives a clock net; hold buffers (``hold<N>``); the flop inverters that the census of ``scripts/flop_inverters.py`` names in the routed netlist, with the synthesized netlist as its reference; other logic; and taps, end caps, fill and decap.
+The census takes an inverter on a flop's QN net by its connection, and one that now sits behind a repair buffer by its name in the synthesized netlist.
+An ECO keeps the names of its base level's synthesis, so on crb-eco1 and crb1k-metal1 the reference is the base level's synthesized netlist (``CENSUS_SYNTH``), and on the other levels their own.
+Cells that the ECO adds carry names of its own, so the census finds them by connection only.
 The split is a report with no limit, but the check fails when the power session prints no line for a group, when a flop inverter of the census is not in the database, or when the groups add up to more than 0.1% away from the standard cells' power.
 
 The bad inputs hang 20 pF on the ``clk_core`` mux output, a load that switches in both windows, and rename the first inverter on a flop's QN net in the database, which the census then cannot find.

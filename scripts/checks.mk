@@ -57,14 +57,18 @@ check-cells:
 
 # POWER_MAX_MW bounds the workload's standard-cell power where a level has a goal for it. The power is also
 # split by cell group, with the flop inverters of the census (a report: its groups must add up, it has no limit).
+# The census finds a flop inverter behind a repair buffer by its name in the synthesized netlist. An ECO keeps
+# the cell names of its base level's synthesis, so the ECO levels set CENSUS_SYNTH to that netlist.
+CENSUS_SYNTH ?= $(SYNTH_NETLIST)
+
 check-power:
 	$(call run_check,power,scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CHECK_BUILD)/power $(CHECK_SPEF) \
-		--design $(CHECK_DESIGN) --census-synth $(SYNTH_NETLIST) \
+		--design $(CHECK_DESIGN) --census-synth $(CENSUS_SYNTH) \
 		$(if $(POWER_MAX_MW),--max-workload-mw $(POWER_MAX_MW)),^check\|^figure\|parasitics\|group)
 
 # The census of flop inverters against FLOP_INVERTERS_MAX, where a level has a goal for it.
 check-flop-inverters:
-	$(call run_check,flop_inverters,$(PYTHON_EXE) scripts/flop_inverters.py limit $(CHECK_NETLIST) $(SYNTH_NETLIST) \
+	$(call run_check,flop_inverters,$(PYTHON_EXE) scripts/flop_inverters.py limit $(CHECK_NETLIST) $(CENSUS_SYNTH) \
 		--max $(FLOP_INVERTERS_MAX),^check\|^figure)
 
 # BAD INPUTS
@@ -110,11 +114,11 @@ checks-cases:
 		$(CHECK_ENV) scripts/check_cells $(CHECK_DATABASE) $(CASE_BUILD)/$$name $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,cells,$(CASE_BUILD)/$$name.txt); done
 	@$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/clean_power $(CHECK_SPEF) \
-		--census-synth $(SYNTH_NETLIST) > $(CASE_BUILD)/clean_power.txt 2>&1; \
+		--census-synth $(CENSUS_SYNTH) > $(CASE_BUILD)/clean_power.txt 2>&1; \
 	for case in tests/cases/scripts/power_*.tcl; do \
 		name=$$(basename $$case .tcl); \
 		$(CHECK_ENV) scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CASE_BUILD)/$$name $(CHECK_SPEF) \
-			--census-synth $(SYNTH_NETLIST) --damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
+			--census-synth $(CENSUS_SYNTH) --damage $$case > $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,power,$(CASE_BUILD)/$$name.txt); done
 
 # HOLD BUFFERS BY CLASS
