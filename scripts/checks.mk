@@ -75,11 +75,15 @@ check-flop-inverters:
 # Each case in tests/cases/scripts must make its check fail: netlist edits (.sed) for the scan check,
 # RTL patches for the reset check, and database edits (.tcl) for the others. The check first runs on the
 # clean input, and a case whose verdict is the same as that one's fails too, since its damage went unseen.
+# So does a case whose edit stops a session before its verdict, in any of the checks' wordings for that,
+# since the check itself was never reached.
 CASE_BUILD := $(CHECK_BUILD)/cases
 
 define expect_failure
 	verdict=$$(grep '^check $(2): ' $(3)); clean=$$(grep '^check $(2): ' $(CASE_BUILD)/clean_$(2).txt); \
 	if [ "$${verdict#check $(2): FAIL}" = "$$verdict" ]; then echo "$(1): passed, but should fail"; exit 1; \
+	elif echo "$$verdict" | grep -q 'ended without\|gave no full report\|session failed (exit\|session passed [0-9]'; then \
+		echo "$(1): the session stopped before the check, so the case tests nothing"; exit 1; \
 	elif [ "$$verdict" = "$$clean" ]; then echo "$(1): fails only as the clean input does"; exit 1; \
 	else echo "$(1): fails as it should ($$(echo "$$verdict" | cut -c1-150))"; fi
 endef
