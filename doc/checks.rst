@@ -11,6 +11,7 @@ The checks read one stage of the flow, chosen by ``CHECK_STAGE``: ``6_final`` by
 The clock check reads the clock tree's database until the block is routed.
 ``make checks-cases`` runs every bad input in ``tests/cases/scripts``, each of which must make its check fail.
 Each check first runs on the clean input, and a case whose verdict is the same as the clean one's counts as unseen, so a check that already fails still has to see the damage.
+A case whose edit stops the check's session before its verdict fails too, since the check was never reached.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +139,7 @@ Cell shares and outline
 - Utilization (cells, taps and macros over the core) must lie within 4 points of 52%, the tolerance of the floorplan check, which covers the tree and the repair buffers.
 - The die must be 1.5 times taller than wide, within 1%.
 
-The bad inputs add delay cells named as hold buffers (15% of the standard-cell area), and swap every second RVT cell for its SLVT twin.
+The bad inputs add delay cells named as hold buffers (15% of the standard-cell area), and swap every second RVT cell for its SLVT twin, passing by the cells under dont_touch.
 
 Idle power
 ----------
