@@ -25,8 +25,3 @@ equivalence_run = SYNTH_LIBS="$(SYNTH_LIBS)" tools/eqcheck.sh $(1) $(2) $(3) $(4
 # The router's own command keeps the two new output nets of release 1.3 on the upper layers.
 METAL1_TOOL_FILES = tools/metal1_routing.tcl
 METAL1_TOOL_ARGS = METAL1_ROUTING_HOOK=$(PROJECT_ROOT)/tools/metal1_routing.tcl
-
-# CLOCK TREE AIM
-# The layout tool's lines that give a tree's leaf slew aim and where it came from, its leaf buffers and its
-# latency, skew and largest register slew, which make cts-aim prints from its log.
-CTS_AIM_LINES = LPN-0154\|CTS-0100\|CTS-0901
