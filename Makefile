@@ -23,6 +23,7 @@ PYTHON_EXE ?= python3
 SHELL := /bin/bash
 
 include tools/tools.mk
+include tools/reports.mk
 
 # DESIGN
 # crb1k-b0's copy renames the top module's file, so its sources come from its own design file, which names
