@@ -67,7 +67,7 @@ eco1-views: eco1-finish
 # PROJECT CHECKS
 # The checks of release 1.0 on the ECO's database, reference netlist and views, with the shift models read back.
 ECO1_CHECK_VARIABLES = RESULTS=$(ECO1_RESULTS) VIEWS=$(ECO1_VIEWS) SYNTH_DIR=$(ECO1_SYNTH) CHECK_BUILD=$(ECO1)/checks \
-	CENSUS_SYNTH=$(SYNTH_NETLIST) SCHEDULE_RUN="the release 1.1 build in build/eco1"
+	SCHEDULE_RUN="the release 1.1 build in build/eco1"
 
 .PHONY: eco1-checks eco1-test
 

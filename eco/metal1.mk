@@ -112,8 +112,7 @@ metal1-layout-cases: metal1-finish
 # The checks of crb1k on the ECO's database, reference netlist and views. The views are read back in both
 # modes on their own, ahead of sign-off, because the new port buffers could not be placed near their pins.
 METAL1_CHECK_VARIABLES = RESULTS=$(METAL1_RESULTS) VIEWS=$(METAL1_VIEWS) SYNTH_DIR=$(METAL1_SYNTH) \
-	CENSUS_SYNTH=$(SYNTH_NETLIST) CHECK_BUILD=$(METAL1)/checks RESET_ROOT=$(METAL1_SOURCE) \
-	CHECK_DESIGN=eco/metal1_design.json \
+	CHECK_BUILD=$(METAL1)/checks RESET_ROOT=$(METAL1_SOURCE) CHECK_DESIGN=eco/metal1_design.json \
 	SCHEDULE_RUN="the release 1.3 build in build/metal1"
 
 .PHONY: metal1-readback metal1-checks

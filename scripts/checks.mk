@@ -58,8 +58,9 @@ check-cells:
 # POWER_MAX_MW bounds the workload's standard-cell power where a level has a goal for it. The power is also
 # split by cell group, with the flop inverters of the census (a report: its groups must add up, it has no limit).
 # The census finds a flop inverter behind a repair buffer by its name in the synthesized netlist. An ECO keeps
-# the cell names of its base level's synthesis, so the ECO levels set CENSUS_SYNTH to that netlist.
-CENSUS_SYNTH ?= $(SYNTH_NETLIST)
+# the cell names of its base level's synthesis, so where RESULTS is an ECO's flow variant rather than base,
+# the census reads the base level's netlist and not the ECO's own synthesis in SYNTH_DIR.
+CENSUS_SYNTH ?= $(if $(filter %/base,$(RESULTS)),$(SYNTH_NETLIST),$(BUILD)/synth/$(DESIGN_TOP).v)
 
 check-power:
 	$(call run_check,power,scripts/check_power $(CHECK_NETLIST) $(CHECK_DATABASE) $(CHECK_BUILD)/power $(CHECK_SPEF) \
