@@ -127,6 +127,8 @@ It ended with SIGNOFF PASS for ``crb``, ``crb-eco1`` and ``crb1k``, SIGNOFF OPEN
 Both ``tool:`` rows were tried again in that run, and the command still fails them as before.
 The project checks passed on the first four levels.
 On crb1k-b0 the power check failed as listed and stopped ``make``, so its layout check and census were run by hand on that build: the layout check passed and the census failed as listed.
+``make signoff SIGNOFF_ARGS=--record`` ran again at ``8152ce5``, with each level's project checks under ``make -k``, in 5 h 8 min.
+It gave the same verdicts and an unchanged ``runs/signoff.csv``, and all seven project checks of crb1k-b0 ran: five passed, and the power check and the census failed as listed.
 
 Delivered with it: the views named ``crb1k`` in ``build/crb1k-b0/flow/views/``, read back in both modes; the hold-buffer share, 2.33%; the idle-to-full power ratio, 6.4% (2.428 of 37.670 mW) from its own ``test=idle`` and ``test=workload`` runs; and the schedule below.
 

@@ -387,3 +387,39 @@ Runs that decided something have a record beside this table.
      - 
      - 12,365 and 12,416
      - ``crb1k_b0.rst``
+   * - Five levels by ``make signoff SIGNOFF_ARGS=--record`` at ``8152ce5`` in a fresh clone, one sign-off run at a time on 15 cores, every project check under ``make -k``
+     - GDS, views and sign-off of all five, verdicts as at ``de1ffe9``; every project check ran on every level, and only crb1k-b0's power and census failed, as listed
+     - +47.3 (``crb1k-b0``, sign-off)
+     - 0
+     - +38.7 (SS), +12.4 (func, FF), +10.6 (shift, FF) (``crb1k-b0``)
+     - none
+     - 0 (sign-off), deck passes
+     - 12,416 (``crb1k-b0``)
+     - ``signoff_time.rst``
+   * - Power by cell group on all five levels of that run; ECO levels' checks again with the census read against the base level's synthesis
+     - report
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``power_groups.rst``
+   * - Clock tree of crb1k and crb1k-b0 built again in memory on their placed databases (``make cts-aim``), with threshold swaps and clock slew limits
+     - clock tree, not kept
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``crb1k_b0.rst``
+   * - ``make checks-cases`` on crb's routed database of the ``8152ce5`` run, before and after the SLVT case's fix
+     - bad inputs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_time.rst``

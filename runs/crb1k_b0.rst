@@ -389,15 +389,149 @@ The clock group holds the tree's buffers (``clkbuf_*``), the 125 clock gates, th
      - +0.504
 
 The groups add up to the report's standard-cell power in both windows, and the flops and the clock group equal its ``Sequential`` and ``Clock`` rows.
+The five-level run at ``8152ce5`` gave the same figures for both levels, beside those of the other three (*Standard-cell power by cell group*).
 Taps, end caps, fill and decap take 0.000 mW.
 
 The clock tree is the largest part of the rise, +0.339 mW of the +0.504 mW, with 225 more cells.
-The clock tree synthesis of both levels ran the same command, but on crb1k-b0 it aimed at a leaf slew of 33.1 ps at the registers against crb1k's 37.5 ps (message LPN-0154 in ``4_1_cts.log``) and built 941 leaf buffers for the 16,078 ``clk_core`` sinks against 743, so about 17 sinks per leaf against 22.
-We did not find what sets that aim, and the tree was not rebuilt at crb1k's.
+The clock tree synthesis of both levels ran the same command, but on crb1k-b0 it aimed at a leaf slew of 33.1 ps at the registers against crb1k's 37.5 ps, by the line of its log that gives the aim (*Tools*, section Settings), and built 941 leaf buffers for the 16,078 ``clk_core`` sinks against 743, so about 17 sinks per leaf against 22.
+What sets that aim, and how much of the tree it explains, is in the next section.
 The hold buffers add +0.121 mW, a quarter of the rise, so the 1,123 extra hold buffers are not its main cause.
 Other logic adds +0.184 mW with 1,716 more cells.
 Among them are 2,677 inverters in front of a flop's D pin against crb1k's 248, where synthesis moved the inverter of a complemented register, so the 0.279 mW saved on the census's inverters partly returns there.
 The flops take +0.138 mW with one flop more, which we did not split further.
+
+The clock tree's leaf slew aim
+------------------------------
+
+The flow gives the tree synthesis no slew limit on the clock paths, so it takes its aim from the libraries, as its log line says.
+Its help does not say how.
+We read the clock tree step's logs of crb1k and crb1k-b0 from the five-level ``make signoff`` of ``de1ffe9`` and its inputs, and then built the tree again in memory on both placed databases with edits (``make cts-aim``, with ``flow/cts_aim.tcl`` of ``41d57d3``, whose later changes are in its comments only, at 2 threads on the placed databases of that build). The five-level run at ``8152ce5`` placed both levels again into byte-identical databases.
+
+We read these and ruled them out:
+
+- The two logs run the same tree command with the same cell list, barred cells, clock wire layer and pre-tree edits. The flow sets no slew limit on the clock paths, neither as an option of the tree command nor by ``set_max_transition -clock_path``.
+- The two levels' placed SDC files differ only in ``current_design`` (``crb`` against ``crb1k``).
+- Both trees have 16,078 ``clk_core`` sinks. The placed netlists hold 16,259 and 16,260 flops of the same four cells (``SDFHx1``, ``SDFHx2``, ``SDFHx3``, ``DFFASRHQNx1``), 121 and 122 of them at L and 14 and 12 at SL, and the same 125 clock gates. By the pin capacitances of the SS Liberty their clock pins load 7,289.7 and 7,290.1 fF, 0.45 fF per flop on both.
+- The step prints no buffer characterization, only the aim, the fanout that a leaf drives (64 on both) and each tree's result.
+- With the tree built without looking at the data paths (the option is in *Tools*, section Settings) the aims stay 37.5 and 33.1 ps, so the data paths' slack does not set them.
+
+What moves it is the mix of threshold voltages in the netlist, also away from the clock.
+Each row below is one build of the tree on the named level's placed database, with the threshold swap that ``CTS_AIM_SWAP`` gives before the tree (every cell of a threshold, or every tenth or twentieth, takes the same cell at another threshold).
+The script ran with the environment that ``make cts-aim`` gives it; ``make crb1k-cts-aim THREADS=2 CTS_AIM_SWAP='SL R 10 all' CTS_AIM_NAME=sl10`` makes the third row again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edit before the tree
+     - Cells R, L, SL after it
+     - Leaf aim
+     - Leaf buffers
+     - Largest slew at a register
+   * - crb1k
+     - none
+     - 74,040, 5,478, 6,375
+     - 37.5 ps
+     - 743
+     - 45.8 ps
+   * - crb1k
+     - every 20th SL cell to R (318)
+     - 74,358, 5,478, 6,057
+     - 37.5 ps
+     - 743
+     - 45.8 ps
+   * - crb1k
+     - every 10th SL cell to R (637)
+     - 74,677, 5,478, 5,738
+     - 33.1 ps
+     - 895
+     - 33.4 ps
+   * - crb1k
+     - the 121 L flops to R
+     - 74,161, 5,357, 6,375
+     - 33.1 ps
+     - 906
+     - 33.3 ps
+   * - crb1k
+     - all SL and L cells to R
+     - 85,893, 0, 0
+     - 33.1 ps
+     - 770
+     - 39.8 ps
+   * - crb1k
+     - 52,232 R logic cells to SL
+     - 21,808, 5,478, 58,607
+     - 37.5 ps
+     - 769
+     - 37.7 ps
+   * - crb1k-b0
+     - none
+     - 72,532, 5,193, 6,322
+     - 33.1 ps
+     - 941
+     - 33.2 ps
+   * - crb1k-b0
+     - all SL and L cells to R
+     - 84,047, 0, 0
+     - 33.1 ps
+     - 833
+     - 33.2 ps
+   * - crb1k-b0
+     - every 10th R logic cell to SL (5,073)
+     - 67,459, 5,193, 11,395
+     - 33.1 ps
+     - 901
+     - 33.2 ps
+
+The aim took only these two values, and no share of one threshold orders the rows: swapping 637 SL cells to R or 121 L flops to R turns crb1k's aim into crb1k-b0's, and so does taking every cell to R, but taking most cells to SL leaves it.
+crb1k-b0's netlist, whose synthesis picked other cells around the complemented registers, falls on the sharper side.
+How the libraries' pace is drawn from the netlist we did not find.
+
+The aim does not explain the leaf count alone.
+crb1k's tree missed its aim where it could (45.8 ps at its worst register), and crb1k-b0's met it (33.2 ps).
+Built without timing, the trees have 679 leaf buffers on crb1k and 1,126 on crb1k-b0.
+With a slew limit on the clock paths (``CTS_AIM_SLEW``) the tree aims at 0.77 of the limit and meets it at every register, and the leaf count then moves without order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit on the clock paths
+     - Aim
+     - crb1k: leaf buffers
+     - crb1k-b0: leaf buffers
+   * - none (the flow)
+     - 37.5 and 33.1 ps
+     - 743
+     - 941
+   * - 48.7 ps
+     - 37.5 ps
+     - 796
+     - 1,110
+   * - 48.7 ps, without timing
+     - 37.5 ps
+     - 1,056
+     - 1,031
+   * - 43.0 ps
+     - 33.1 ps
+     - not built
+     - 801
+   * - 37.5 ps
+     - 28.9 ps
+     - not built
+     - 940
+   * - 37.5 ps, without timing
+     - 28.9 ps
+     - 1,244
+     - 1,303
+   * - 33.1 ps
+     - 25.5 ps
+     - 1,347
+     - not built
+
+So the difference between the two trees starts at a setting that the flow does not make: the leaf aim is inferred from the netlist and fell on the other of its two values for crb1k-b0.
+The build then spreads the leaf count by up to about 300 between netlists and settings at the same aim: 770 to 941 at 33.1 ps with no limit, and 796 against 1,110 at 37.5 ps under a limit of 48.7 ps.
+Pinning the clock slew in the flow's constraints would give both levels one aim.
+This job changed no layout; the power of a tree built at a pinned aim was not measured, and which limit to pin is left to a later revision (*Open items*, in the README).
 
 What failed
 -----------

@@ -87,3 +87,73 @@ The sampler read its highest use, 46,320 MB of 48,330 MB, at 02:42:15, ten minut
 It read 45,679 MB at 00:41:37, nine minutes into crb-eco1's run, while the builds of crb1k-metal1 and crb1k-b0 went on beside it.
 Each run reached 40 to 47 GB about nine or ten minutes in (44,135 MB at 23:37:48 in crb1k's run, 44,523 MB at 01:42:26 in crb1k-b0's), when its synthesis of the RTL (about 12 GB in one process), its six timing sessions (about 2.3 GB each) and the command itself (about 7.5 GB) were up together.
 The kernel killed no process, but a run beside a layout has less than 3 GB to spare, so this machine has no room for a second slot.
+
+Fourth run: all five levels with every project check
+----------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at ``8152ce5``, the first with the project checks under ``make -k`` and with the power check's split by cell group, in a fresh clone whose build folder was an empty folder under ``/var/cache``, with one sign-off run at a time on 15 cores, the layouts at 4 threads and a sampler of ``free -m`` every 15 s.
+Beside it we ran only the clock tree probes of *crb1k-b0: register polarity and change 2 in the RTL* (section The clock tree's leaf slew aim), from 04:29 to 04:57, at most four at a time of 2 threads and under 1 GB each, while the first two levels were built and their sign-off began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Build (and read-back)
+     - Sign-off run (slot held)
+     - Project checks
+     - Verdict
+   * - ``crb``
+     - 04:18:26 to 04:38:14, 19.8 min
+     - 04:38:14 to 05:35:03, 56.8 min
+     - 05:35:03 to 05:38:53, all pass
+     - SIGNOFF PASS, 28 passed
+   * - ``crb1k``
+     - 04:18:26 to 04:40:41, 22.3 min
+     - 05:35:03 to 06:40:21, 65.3 min
+     - 06:40:21 to 06:45:51, all pass
+     - SIGNOFF PASS, 28 passed
+   * - ``crb-eco1``
+     - 05:38:53 to 05:47:57, 9.1 min
+     - 06:40:21 to 07:32:26, 52.1 min
+     - 07:32:26 to 07:37:10, all pass
+     - SIGNOFF PASS, 29 passed
+   * - ``crb1k-metal1``
+     - 06:45:51 to 06:55:13, 9.4 min
+     - 07:32:26 to 08:24:40, 52.2 min
+     - 08:24:40 to 08:26:59, all pass
+     - SIGNOFF OPEN, 28 passed; open ``goals`` on its ``tool:`` row (``cells_removed``, 1 against at most 0)
+   * - ``crb1k-b0``
+     - 06:45:51 to 07:15:37, 29.8 min
+     - 08:24:40 to 09:24:45, 60.1 min
+     - 09:24:45 to 09:26:42, all seven run; power and census fail as listed (exit 2)
+     - SIGNOFF OPEN, 27 passed; open ``frozen`` and ``goals``
+
+The verdicts, as the run printed them::
+
+    SIGNOFF PASS crb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS crb1k: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS crb-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN crb1k-metal1 (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN crb1k-b0 (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+crb1k-metal1 asked for the slot at 06:55:13 and crb1k-b0 at 07:15:37, and this time the first to ask took it.
+With ``make -k`` every project check of crb1k-b0 ran in the one invocation: scan, reset, clock, cells and layout passed, and only the power check (37.670 mW against at most 37.166) and the census (11,273 against at most 3,609) failed, as ``signoff/pending`` lists them.
+Both ``tool:`` rows were tried again in their runs and still fail, the frozen check of crb1k-b0 on ``Module `crb1k' not found!`` and crb1k-metal1's count of removed cells at 1.
+
+The whole run took 5 h 8 min, from 04:18:23 to 09:26:42, and ``make`` exited with 2 because of crb1k-b0's two listed checks.
+The five sign-off runs held the slot for 4 h 47 min of it, 9 minutes less than at ``de1ffe9``: crb ran 4.2 minutes and crb-eco1 6.8 minutes faster, crb1k-metal1 2.0 minutes slower.
+``runs/signoff.csv`` came out byte for byte unchanged for all five levels, and every project check gave the figure that the README's targets table holds.
+The sampler read its highest use, 45,635 MB of 48,330 MB, at 08:31:39, seven minutes into crb1k-b0's run with nothing else running, and 45,515 MB at 06:48:48, eight minutes into crb-eco1's run beside the builds of crb1k-metal1 and crb1k-b0.
+
+The power check's split by cell group ran on all five levels and added up on each (*Standard-cell power by cell group*).
+On the two ECO levels it showed that the census read the names of repair-buffered flop inverters against the ECO's own synthesis, while the routed cells keep the names of the base level's synthesis.
+The census now takes the base level's synthesized netlist there (``4f21127``), and the ECO levels' checks were run again on this build with that change, so for crb-eco1 and crb1k-metal1 the whole run is one change of the checks behind (same record).
+
+After the run, ``make checks-cases`` ran on crb's routed database as a whole.
+Its clean power run passed (``check power: pass idle 2.271 mW over workload 36.971 mW``), and every bad input failed, the renamed flop inverter with ``the database does not hold the census's 14535 flop inverters (group census 14534 of 14535)``.
+One failed for the wrong reason: the SLVT swap stopped its session on a buffer of the SRAM clock branches that is under dont_touch (``Attempt to change master of dont_touch instance``), and the cases accepted that as a failure.
+The case now passes by cells under dont_touch, and a case whose session stops before its check now fails (``8d29a76``).
+With the old case, ``make checks-cases`` then stopped with ``the session stopped before the check, so the case tests nothing``; with the new one it passed, and the SLVT case failed on its own limit (``check cells: FAIL SLVT 46.54% of cells, limit 32%``).
+
+The commits after ``8152ce5`` change no stage input of any level: ``git diff`` against it touches the Makefile, ``scripts/checks.mk``, the project checks' bad inputs and document, the clock tree probe ``flow/cts_aim.tcl``, ``tools/reports.mk``, ``tools/README.rst`` and the records.
+Running the probe's make target once rebuilt crb1k's floorplan and placement in the run's build, because an earlier form of the probe had changed ``tools/tools.mk``, a floorplan input; its placed database came out byte for byte the same (sha256 ``20bc8c0a...``).
