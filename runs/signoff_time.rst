@@ -155,5 +155,5 @@ One failed for the wrong reason: the SLVT swap stopped its session on a buffer o
 The case now passes by cells under dont_touch, and a case whose session stops before its check now fails (``8d29a76``).
 With the old case, ``make checks-cases`` then stopped with ``the session stopped before the check, so the case tests nothing``; with the new one it passed, and the SLVT case failed on its own limit (``check cells: FAIL SLVT 46.54% of cells, limit 32%``).
 
-The commits after ``8152ce5`` change no stage input of any level: ``git diff`` against it touches the Makefile, ``scripts/checks.mk``, the project checks' bad inputs and document, the clock tree probe ``flow/cts_aim.tcl``, ``tools/reports.mk``, ``tools/README.rst`` and the records.
+The commits after ``8152ce5`` change no stage input of any level: ``git diff`` against it touches the Makefile, ``scripts/checks.mk``, the project checks' bad inputs and document, the clock tree probe ``flow/cts_aim.tcl``, ``tools/reports.mk``, ``tools/README.rst``, the reason text of crb1k-b0's power row in ``signoff/pending``, and the records.
 Running the probe's make target once rebuilt crb1k's floorplan and placement in the run's build, because an earlier form of the probe had changed ``tools/tools.mk``, a floorplan input; its placed database came out byte for byte the same (sha256 ``20bc8c0a...``).
