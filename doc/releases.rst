@@ -181,3 +181,5 @@ crb1k-metal1:
 - The bench's break runs and mutants ran at seed 1 with one draw of mutants (*Bench of the bus error responses*).
 
 crb1k-b0 is not signed off. Its four missed goals and the frozen check's ``tool:`` row are given in section Release 1.4.
+Its clock tree aimed at a sharper leaf slew than crb1k's (33.1 against 37.5 ps) with the same settings, because the flow gives the tree no clock slew limit and its synthesis infers the aim from the netlist's mix of threshold voltages (*crb1k-b0: register polarity and change 2 in the RTL*, section The clock tree's leaf slew aim).
+A limit in the constraints would give every level one aim; which one, and the power it gives, needs a layout and is left to a later revision.
