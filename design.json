@@ -67,7 +67,7 @@
       "+test=errors",
       "+test=backpressure",
       "+test=conflicts",
-      "+test=latency",
+      "+test=latency,held_release",
       "+test=split",
       "+test=settings",
       "+test=registers",

@@ -70,7 +70,7 @@
       "+test=errors,poisoned,drain",
       "+test=backpressure",
       "+test=conflicts,error_groups",
-      "+test=latency,short_read,short_unaligned",
+      "+test=latency,short_read,short_unaligned,held_release",
       "+test=split",
       "+test=settings",
       "+test=registers",

@@ -13,6 +13,7 @@ module crb_cpl_parse #(
   input  logic                                  cpl_tvalid,
   output logic                                  cpl_tready,
   input  logic [13-$clog2(TAG_WINDOW):0]        active_window,
+  input  logic                                  windows_exhausted,
   input  logic [$clog2(TAG_WINDOW):0]           head,
   input  logic [$clog2(TAG_WINDOW):0]           tail,
   output logic [1:0]                            lookup_valid,
@@ -343,7 +344,9 @@ module crb_cpl_parse #(
 
   // TAG CHECK
   // Done bits hold every part ended by a completion that has left stage B, and the
-  // comparison with stage B covers the rest, so a check needs nothing older.
+  // comparison with stage B covers the rest, so a check needs nothing older. With every
+  // window left, the active window has been left too and no completion passes, so the
+  // parts sent without a header then take no late completion of its tags.
   logic [1:0] b_new;
   logic [1:0][13:0] b_tag;
   logic [1:0] b_ends;
@@ -361,7 +364,7 @@ module crb_cpl_parse #(
       logic ended_ahead;
       done_index[lane] = a_tag[lane][TAG_BITS-1:0];
       distance = a_tag[lane][TAG_BITS-1:0] - head[TAG_BITS-1:0];
-      window_ok = a_tag[lane][13:TAG_BITS] == active_window;
+      window_ok = a_tag[lane][13:TAG_BITS] == active_window && !windows_exhausted;
       range_ok = {1'b0, distance} < in_use;
       ended_ahead = (b_ends[0] && b_tag[0] == a_tag[lane]) || (b_ends[1] && b_tag[1] == a_tag[lane]);
       check_next[lane] = window_ok && range_ok && !done_lookup[lane] && !ended_ahead;

@@ -105,35 +105,41 @@ module crb_out_align (
   end
 
   // BEAT BUILD
-  // A line can close the beat begun by the line before it and open one of its own. When it
-  // does both, it stays at the head for a second cycle.
+  // A line that closes a beat and opens one leaves the head with the closed beat, and its own
+  // beat waits in the previous-line register. A head line that closes no beat can follow it into
+  // the register in the cycle that beat goes out, so the head moves in every cycle with the output free.
   logic [511:0] previous;         // rotated previous line
   logic previous_error;
-  logic second_beat;
+  logic previous_last;
+  logic [5:0] previous_keep;
+  logic [3:0] previous_queue;
+  logic waiting;                  // the previous line's own beat waits to go out
   logic sticky_error;
   logic head_valid;
   logic out_free;
   logic load_out;
-  logic merge_now;
   logic beat_last;
   logic beat_error;
+  logic [5:0] beat_keep;
+  logic [3:0] beat_queue;
   logic [63:0] from_previous;
   logic [63:0] keep_mask;
   logic [511:0] beat_data;
 
   assign head_valid = count != 2'd0;
   assign out_free = !rel_tvalid || rel_tready;
-  assign merge_now = head_merge && !second_beat;
-  assign load_out = head_valid && (head_merge || head_own) && out_free;
-  assign pop = head_valid && (!(head_merge || head_own) || (out_free && !(merge_now && head_own)));
+  assign load_out = out_free && (waiting || (head_valid && (head_merge || head_own)));
+  assign pop = head_valid && (waiting || head_merge || head_own ? out_free : 1'b1);
   assign line_taken = pop;
-  assign beat_last = head_last && (head_own ? !merge_now : 1'b1);
-  assign beat_error = sticky_error || head_error || (merge_now && previous_error);
+  assign beat_last = waiting ? previous_last : head_last && !(head_merge && head_own);
+  assign beat_keep = waiting ? previous_keep : head_keep;
+  assign beat_queue = waiting ? previous_queue : head_queue;
+  assign beat_error = sticky_error || (waiting ? previous_error : head_error || (head_merge && previous_error));
 
   always_comb begin
     for (int byte_index = 0; byte_index < 64; byte_index++) begin
-      from_previous[byte_index] = merge_now && 7'(byte_index) + {1'b0, head_offset} < 7'd64;
-      keep_mask[byte_index] = !beat_last || 6'(byte_index) <= head_keep;
+      from_previous[byte_index] = waiting || (head_merge && 7'(byte_index) + {1'b0, head_offset} < 7'd64);
+      keep_mask[byte_index] = !beat_last || 6'(byte_index) <= beat_keep;
       beat_data[byte_index*8 +: 8] = from_previous[byte_index] ? previous[byte_index*8 +: 8] : fine[byte_index*8 +: 8];
     end
   end
@@ -150,16 +156,21 @@ module crb_out_align (
 
   always_ff @(posedge clock_previous) begin
     previous <= fine;
+    previous_last <= head_last;
+    previous_keep <= head_keep;
+    previous_queue <= head_queue;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      second_beat <= 1'b0;
+      waiting <= 1'b0;
       sticky_error <= 1'b0;
       previous_error <= 1'b0;
     end else begin
+      if (pop || load_out) begin
+        waiting <= pop && head_own && (waiting || head_merge);
+      end
       if (load_out) begin
-        second_beat <= merge_now && head_own;
         sticky_error <= beat_error && !beat_last;
       end
       if (pop) begin
@@ -188,7 +199,7 @@ module crb_out_align (
     end else begin
       rel_tkeep <= keep_mask;
       rel_tlast <= beat_last;
-      rel_tuser <= {beat_error, head_queue};
+      rel_tuser <= {beat_error, beat_queue};
     end
   end
 
@@ -202,6 +213,15 @@ module crb_out_align (
     end
   end
 
+  // A beat waits only while the output register holds the one before it.
   assign empty = count == 2'd0 && !rel_tvalid && !line_valid;
+
+  // CHECKS
+  // A line that closes a beat follows a line of its packet that gave no beat of its own.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(waiting && head_valid && head_merge));
+    end
+  end
 
 endmodule

@@ -55,9 +55,9 @@ module crb_regs #(
 
   logic                      access;
   logic                      mapped;
-  logic                      read_q;
-  logic [2:0]                read_index_q;
-  logic                      base_write_q;
+  logic                      read_q;                 // no reset
+  logic [2:0]                read_index_q;           // no reset
+  logic                      base_write_q;           // no reset
   logic [BASE_BITS-1:0]      window_base_q;
   logic                      base_pending_q;
   logic                      carrying_write_q;
@@ -98,18 +98,15 @@ module crb_regs #(
   assign access = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign mapped = (ahb_haddr[11:5] == '0);
 
+  // The address-phase flops have no reset, so a transfer at the second edge after rst_fab_n rises is kept.
+  // It counts only where the synchronized reset is inactive in its data phase, which is never the case for
+  // a transfer presented in reset.
   always_ff @(posedge clk_fab) begin
-    if (!fab_rst_n) begin
-      read_q <= 1'b0;
-      read_index_q <= '0;
-      base_write_q <= 1'b0;
-    end else begin
-      read_q <= access && !ahb_hwrite && mapped;
-      if (access) begin
-        read_index_q <= ahb_haddr[4:2];
-      end
-      base_write_q <= access && ahb_hwrite && (ahb_hsize == 3'd2) && mapped && (ahb_haddr[4:2] == INDEX_WINDOW_BASE);
+    read_q <= access && !ahb_hwrite && mapped;
+    if (access) begin
+      read_index_q <= ahb_haddr[4:2];
     end
+    base_write_q <= access && ahb_hwrite && (ahb_hsize == 3'd2) && mapped && (ahb_haddr[4:2] == INDEX_WINDOW_BASE);
   end
 
   // Data phase

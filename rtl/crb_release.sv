@@ -6,6 +6,7 @@ module crb_release #(
   input  logic                               rst_n,
   input  logic                               scan_en,
   input  logic [$clog2(TAG_WINDOW):0]        tail,
+  input  logic                               exhausted,       // every window left: parts from the head on have no header
   output logic [$clog2(TAG_WINDOW):0]        head,
   output logic [10:0]                        read_pointer,
   output logic                               prefetch_valid,
@@ -67,7 +68,8 @@ module crb_release #(
 
   // RELEASE DECISION
   // Every term is a flop or a registered lookup, so the cycle that moves the head only
-  // selects among stored values.
+  // selects among stored values. With every window left, the parts from the head on were
+  // sent without a header and go without their lines, flagged.
   logic [1:0] line_bank;
   logic [1:0] head_bank;
   logic context_valid;
@@ -79,7 +81,7 @@ module crb_release #(
   assign line_bank = line_pointer[1:0];
   assign head_bank = head_pointer[1:0];
   assign context_valid = context_count != 3'd0;
-  assign line_ready = written_current || error_current;
+  assign line_ready = written_current || error_current || exhausted;
   assign read = context_valid && credit != 2'd0 && line_ready;
   assign last_in_part = line_in_part == context_lines[0];
   assign advance = read && last_in_part;
@@ -352,7 +354,7 @@ module crb_release #(
       line_own <= offset_of_line == 6'd0 || (last_of_packet && context_end[0] >= offset_of_line);
       line_last <= last_of_packet;
       line_keep <= context_end[0] - offset_of_line;
-      line_error <= error_current;
+      line_error <= error_current || exhausted;
       line_queue <= context_queue[0];
       line_offset <= offset_of_line;
       packet_offset <= offset_of_line;

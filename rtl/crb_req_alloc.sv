@@ -203,6 +203,8 @@ module crb_req_alloc #(
   // A part goes out when a tag and its lines are free, the header output has room and its
   // context write wins its bank. The context then lands at the edge that moves the tail.
   // The line tail after the waiting part is kept beside it, so no adder follows the grant.
+  // With every window left, the parts still held go out the same way but send no header,
+  // and the release flags their packets, so every accepted request still gets its packet.
   logic [TAG_BITS:0] tail_pointer;
   logic [10:0] line_tail;
   logic [10:0] part_line_end;
@@ -212,11 +214,15 @@ module crb_req_alloc #(
   logic timeout_pending;
   logic exhausted;
   logic can_emit;
+  logic can_send;
+  logic send;
 
   assign tags_in_use = tail_pointer - head;
   assign lines_with_part = part_line_end - read_pointer;
-  assign can_emit = part_valid && !tags_in_use[TAG_BITS] && lines_with_part <= 11'd1024 && header_room && !timeout_pending && !exhausted;
+  assign can_emit = part_valid && !tags_in_use[TAG_BITS] && lines_with_part <= 11'd1024 && header_room && !timeout_pending;
+  assign can_send = can_emit && !exhausted;
   assign emit = can_emit && write_grant;
+  assign send = can_send && write_grant;
 
   assign write_valid = can_emit;
   assign write_index = tail_pointer[TAG_BITS-1:0];
@@ -252,16 +258,16 @@ module crb_req_alloc #(
   assign header_room = header_count != 2'd2;
   assign header_pop = hdr_valid && hdr_ready;
   assign header_kept = header_count - {1'b0, header_pop};
-  assign header_load[0] = (header_pop && header_count == 2'd2) || (emit && header_kept == 2'd0);
-  assign header_load[1] = emit && header_kept == 2'd1;
+  assign header_load[0] = (header_pop && header_count == 2'd2) || (send && header_kept == 2'd0);
+  assign header_load[1] = send && header_kept == 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_count <= 2'd0;
       hdr_valid <= 1'b0;
     end else begin
-      header_count <= header_kept + {1'b0, emit};
-      hdr_valid <= header_kept + {1'b0, emit} != 2'd0;
+      header_count <= header_kept + {1'b0, send};
+      hdr_valid <= header_kept + {1'b0, send} != 2'd0;
     end
   end
 
@@ -407,7 +413,7 @@ module crb_req_alloc #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(request_push && skid_count == 2'd2));
-      assert (!(emit && header_count == 2'd2));
+      assert (!(send && header_count == 2'd2));
     end
   end
 
