@@ -1,9 +1,10 @@
 PROJECT_ROOT := $(CURDIR)
 
 # BLOCK
-# The derivative crb1k goes through the same flow from its own copy of the sources, in a build folder of its
-# own, as BLOCK=crb1k, and so does release 1.4 as BLOCK=crb1k-b0. DESIGN_TOP names the top module, which is
-# also the name of the netlist, the layout's top cell and the hand-off views.
+# Every level after crb goes through the same flow from its own copy of the sources, in a build folder of its
+# own, as BLOCK=crb-eco1, crb1k, crb1k-metal1 or crb1k-b0. DESIGN_TOP names the top module, which is also the
+# name of the netlist, the layout's top cell and the hand-off views. crb-eco1 is laid out as crb is, and the
+# 1,024-tag levels carry spare cells and keep their output buffers near their pins.
 BLOCK ?= crb
 export DESIGN_TOP := crb
 ifeq ($(BLOCK),crb)
@@ -12,6 +13,8 @@ BLOCK_SOURCE :=
 else
 BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
+endif
+ifneq ($(filter crb1k%,$(BLOCK)),)
 BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40
 endif
 ifeq ($(BLOCK),crb1k-b0)
@@ -134,10 +137,60 @@ views-shift: finish
 				RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl > $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; \
 		done)
 
+# FROZEN OUTLINE
+# A revision that takes an earlier level's place at the top level keeps that level's die, core and every
+# signal pin, read from its routed database, since the outline script would size another die from the new
+# netlist's area and move every pin. crb-eco1 takes crb's, and crb1k-metal1 and crb1k-b0 take crb1k's. The
+# floorplan places them in place of its own outline and pins, and macros, grid, tree, scan and spares come
+# from the same scripts as the base level's.
+FROZEN_BASE_crb-eco1 := crb
+FROZEN_BASE_crb1k-metal1 := crb1k
+FROZEN_BASE_crb1k-b0 := crb1k
+FROZEN_BASE := $(FROZEN_BASE_$(BLOCK))
+
+ifneq ($(FROZEN_BASE),)
+FROZEN_FLOW := $(if $(filter crb,$(FROZEN_BASE)),build/flow,build/$(FROZEN_BASE)/flow)
+FROZEN_REFERENCE := $(FROZEN_FLOW)/orfs/results/asap7/crb/base
+FROZEN := $(BUILD)/frozen
+FROZEN_INPUTS = $(FROZEN_FLOW)/orfs/finish.stamp flow/frozen_read.tcl
+FLOORPLAN_INPUTS += $(FROZEN)/stamp flow/frozen_outline.tcl flow/frozen_pins.tcl
+BLOCK_FLOW_ARGS += FROZEN_OUTLINE=$(PROJECT_ROOT)/$(FROZEN)/outline.tsv
+
+.PHONY: reference-finish frozen-outline check-frozen check-frozen-cases
+
+# The base level through its finish. The copy of its sources was made ahead of this make.
+reference-finish:
+	$(MAKE) --no-print-directory BLOCK=$(FROZEN_BASE) finish
+
+frozen-outline: reference-finish
+	$(call stage,$(FROZEN_INPUTS),$(FROZEN)/stamp,frozen-outline,\
+		DATABASE=$(FROZEN_REFERENCE)/6_final.odb OUTPUT=$(FROZEN)/outline.tsv $(LAYOUT_RUN) flow/frozen_read.tcl \
+			> $(FROZEN)/read.log 2>&1 && grep '^frozen_read:' $(FROZEN)/read.log)
+
+floorplan: frozen-outline
+
+# Die, rows and pins of a stage's DEF against the base level's routed DEF, FROZEN_STAGE=6_final once routed.
+# Each case in tests/cases/frozen edits the DEF and must make the comparison fail.
+FROZEN_STAGE ?= 3_place
+
+check-frozen: place
+	@scripts/check_frozen $(FROZEN_REFERENCE)/6_final.def $(RESULTS)/$(FROZEN_STAGE).def \
+		> $(BUILD)/check_frozen.txt 2>&1; status=$$?; cat $(BUILD)/check_frozen.txt; exit $$status
+
+check-frozen-cases: place
+	@for case in tests/cases/frozen/*.sed; do \
+		sed -f $$case $(RESULTS)/$(FROZEN_STAGE).def > $(BUILD)/frozen_case.def; \
+		if scripts/check_frozen $(FROZEN_REFERENCE)/6_final.def $(BUILD)/frozen_case.def > $(BUILD)/case.txt 2>&1; then \
+			echo "$$case: passed, but should fail"; exit 1; fi; \
+		grep -q '^check frozen: FAIL' $(BUILD)/case.txt || { echo "$$case: no verdict"; exit 1; }; \
+		echo "$$case: fails as it should ($$(grep '^FAIL' $(BUILD)/case.txt | head -1 | cut -c1-110))"; done; \
+		rm -f $(BUILD)/frozen_case.def
+endif
+
 # SIGN-OFF
-# Everything again from a clean build: release 1.0, its ECO to release 1.1, the derivative crb1k, its
-# metal-only ECO and its revision B0, the sign-off command on each with every check, then the project's own
-# checks on each database. The ECO's and B0's views are read back in both modes ahead of their sign-off.
+# Everything again from a clean build: the five levels, each laid out in full, the sign-off command on each
+# with every check, then the project's own checks on each database. The views of crb1k-metal1 and crb1k-b0
+# are read back in both modes ahead of their sign-off.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 #
 # The sources are copied first, one level after the other. Then two chains go side by side: crb and then
@@ -172,7 +225,7 @@ signoff-crb-chain:
 		$(call timed,crb build,$(MAKE) THREADS=4 views) || exit 1; \
 		$(call signed,crb,signoff/crb.toml) || status=1; \
 		$(call timed,crb checks,$(MAKE) -k checks) || status=1; \
-		$(call timed,crb-eco1 build,$(MAKE) THREADS=4 eco1-views) || exit 1; \
+		$(call timed,crb-eco1 build,$(MAKE) THREADS=4 crb-eco1-views crb-eco1-views-shift) || exit 1; \
 		$(call signed,crb-eco1,signoff/crb_eco1.toml) || status=1; \
 		$(call timed,crb-eco1 checks,$(MAKE) -k eco1-checks) || status=1; exit $$status
 
@@ -185,7 +238,7 @@ signoff-crb1k-chain:
 
 signoff-metal1-chain:
 	@status=0; \
-		$(call timed,crb1k-metal1 build,$(MAKE) THREADS=4 crb1k-metal1-views) || exit 1; \
+		$(call timed,crb1k-metal1 build,$(MAKE) THREADS=4 crb1k-metal1-views crb1k-metal1-views-shift) || exit 1; \
 		$(call timed,crb1k-metal1 read-back,$(MAKE) crb1k-metal1-readback) || status=1; \
 		$(call signed,crb1k-metal1,signoff/crb1k_metal1.toml) || status=1; \
 		$(call timed,crb1k-metal1 checks,$(MAKE) -k crb1k-metal1-checks) || status=1; exit $$status
@@ -300,7 +353,7 @@ equivalence: place
 	@tail -1 $(BUILD)/equivalence/run.log
 
 clean:
-	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) $(if $(BLOCK_SOURCE),build/$(BLOCK),build/eco1 build/crb1k build/metal1 build/crb1k-b0)
+	rm -rf $(BUILD)/synth $(ORFS_HOME) $(VIEWS) $(if $(BLOCK_SOURCE),build/$(BLOCK),build/crb-eco1 build/crb1k build/crb1k-metal1 build/crb1k-b0)
 
 # TEST
 # What CI runs on every landing: the sign-off's checks of the sources and the bench, with coverage and mutants, then the

@@ -22,47 +22,6 @@ crb1k-b0-%: crb1k-b0-source
 	$(MAKE) --no-print-directory BLOCK=crb1k-b0 $*
 
 ifeq ($(BLOCK),crb1k-b0)
-# FROZEN OUTLINE
-# The die, the core and every signal pin come from crb1k's routed database, since crb1k's outline script
-# would size a smaller die from the new netlist's area and move every pin. They are read once crb1k is
-# finished, and the floorplan places them in place of its own outline and pins. Macros, grid, tree, scan and
-# spares come from crb1k's scripts.
-B0_REFERENCE := $(CRB1K)/flow/orfs/results/asap7/crb/base
-B0_FROZEN := $(BUILD)/frozen
-B0_FROZEN_INPUTS = $(CRB1K)/flow/orfs/finish.stamp flow/frozen_read.tcl
-FLOORPLAN_INPUTS += $(B0_FROZEN)/stamp flow/frozen_outline.tcl flow/frozen_pins.tcl
-BLOCK_FLOW_ARGS += FROZEN_OUTLINE=$(PROJECT_ROOT)/$(B0_FROZEN)/outline.tsv
-
-.PHONY: reference-finish frozen-outline check-frozen check-frozen-cases
-
-# crb1k through its finish. The copy of crb1k's sources was made by crb1k-b0-source, ahead of this make.
-reference-finish:
-	$(MAKE) --no-print-directory BLOCK=crb1k finish
-
-frozen-outline: reference-finish
-	$(call stage,$(B0_FROZEN_INPUTS),$(B0_FROZEN)/stamp,frozen-outline,\
-		DATABASE=$(B0_REFERENCE)/6_final.odb OUTPUT=$(B0_FROZEN)/outline.tsv $(LAYOUT_RUN) flow/frozen_read.tcl \
-			> $(B0_FROZEN)/read.log 2>&1 && grep '^frozen_read:' $(B0_FROZEN)/read.log)
-
-floorplan: frozen-outline
-
-# Die, rows and pins of a stage's DEF against crb1k's routed DEF, FROZEN_STAGE=6_final once routed. Each
-# case in tests/cases/frozen edits the DEF and must make the comparison fail.
-FROZEN_STAGE ?= 3_place
-
-check-frozen: place
-	@scripts/check_frozen $(B0_REFERENCE)/6_final.def $(RESULTS)/$(FROZEN_STAGE).def \
-		> $(BUILD)/check_frozen.txt 2>&1; status=$$?; cat $(BUILD)/check_frozen.txt; exit $$status
-
-check-frozen-cases: place
-	@for case in tests/cases/frozen/*.sed; do \
-		sed -f $$case $(RESULTS)/$(FROZEN_STAGE).def > $(BUILD)/frozen_case.def; \
-		if scripts/check_frozen $(B0_REFERENCE)/6_final.def $(BUILD)/frozen_case.def > $(BUILD)/case.txt 2>&1; then \
-			echo "$$case: passed, but should fail"; exit 1; fi; \
-		grep -q '^check frozen: FAIL' $(BUILD)/case.txt || { echo "$$case: no verdict"; exit 1; }; \
-		echo "$$case: fails as it should ($$(grep '^FAIL' $(BUILD)/case.txt | head -1 | cut -c1-110))"; done; \
-		rm -f $(BUILD)/frozen_case.def
-
 # PROJECT CHECKS
 # The power runs take the bench of crb1k-b0's design file. Once the block is routed, the schedule table goes
 # to the plan with SCHEDULE_TABLE=doc/schedule_table_crb1k_b0.rst.

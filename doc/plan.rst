@@ -381,6 +381,43 @@ Hierarchy
 The block is one flat level, so flat timing across a hierarchy has nothing to judge here.
 At about 50,000 cells and 12 macros the whole block lays out in minutes, and a partition would only add boundary budgets.
 
+Levels and their layouts
+------------------------
+
+Each release adds a level, and every level is laid out in full from its own copy of the sources, which make patches from the level before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - Sources
+     - Die, core and pins
+   * - ``crb``
+     - ``rtl/``, ``tb/`` and ``model/``
+     - its own, from ``flow/outline.tcl``
+   * - ``crb-eco1``
+     - crb's with ``eco/eco1.patch``
+     - crb's
+   * - ``crb1k``
+     - crb-eco1's with ``crb1k/crb1k.patch``
+     - its own, from ``flow/outline.tcl``
+   * - ``crb1k-metal1``
+     - crb1k's with ``eco/metal1.patch``
+     - crb1k's
+   * - ``crb1k-b0``
+     - crb1k-metal1's with ``crb1k/b0.patch``
+     - crb1k's
+
+A level that takes an earlier level's place at the top level keeps that level's die, core and every signal pin.
+``flow/frozen_read.tcl`` reads them from the earlier level's routed database, so make builds that level to its finish first, and the floorplan places them in place of its own outline and pins.
+The ``[frozen]`` table of the level's sign-off configuration holds ports, pins, pin order and outline against the earlier level's routed DEF.
+Macros, grid, clock schedule, scan and spare cells come from the same scripts on every level.
+
+crb-eco1 and crb1k-metal1 were first built as changes to the routed databases of crb and crb1k, a gate ECO and a metal-only ECO in spare cells.
+The mends of release 1.5 reach logic that those changes did not touch, so both levels are now laid out in full.
+The ECO scripts (``flow/eco1.tcl``, ``scripts/eco_patch.py``, ``flow/metal1.tcl``, ``flow/metal1_hold.tcl`` and the cases in ``tests/cases/metal1``) stay in the tree outside the build, and they run at commit ``114cfef`` (``make eco1-finish``, ``make crb1k-metal1-finish``).
+
 Derivative crb1k
 ----------------
 
@@ -456,7 +493,7 @@ Throughput of short reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We bound aligned 64-byte reads at a 1 µs round trip, 1,062 cycles of ``clk_core``.
-A tag is held for about 1,076 cycles, made up of the round trip, 3 cycles in the allocator and 11 from the last beat to the release.
+A tag is held for about 1,077 cycles, made up of the round trip, 3 cycles in the allocator and at most 12 from the last beat to the release.
 The allocator takes a request only while two tags and nine lines are free, so at most ``TAG_WINDOW`` - 1 tags and about 1,016 lines are held.
 
 A completion of 64 bytes is a header of four doublewords and 16 of payload, and a header starts only at doubleword 0 or 8.
@@ -476,12 +513,12 @@ The completion port takes two completions every three beats.
      - 45.3 GB/s
      - 45.3 GB/s
    * - ring
-     - 1,016 x 64 B per 1,076 cycles
+     - 1,016 x 64 B per 1,077 cycles
      - 64.2 GB/s
      - 64.2 GB/s
    * - tags
-     - 1,023 (511) x 64 B per 1,076 cycles
-     - 64.7 GB/s
+     - 1,023 (511) x 64 B per 1,077 cycles
+     - 64.6 GB/s
      - 32.3 GB/s
    * - release
      - 64 B per cycle
@@ -497,7 +534,7 @@ The target on crb1k is 95% of the port's bound, 43,000 MB/s, and release 1.1 is 
 A figure short of its bound is first compared with this table, before anything is changed.
 
 Unaligned short reads do not gain.
-A 64-byte read at a nonzero offset takes two lines, so the ring holds 508 of them, and 508 x 64 B per 1,076 cycles is about 32.1 GB/s at either size.
+A 64-byte read at a nonzero offset takes two lines, so the ring holds 508 of them, and 508 x 64 B per 1,077 cycles is about 32.1 GB/s at either size.
 The bench records this case as ``short_unaligned_mbps``, without a target.
 The same holds for every read that spans two or more lines, since the ring binds before the tags for all of them.
 
@@ -617,60 +654,14 @@ Bus error responses on crb1k
 ----------------------------
 
 Release 1.3, ``crb1k-metal1``, answers a transfer at an unmapped address with the two-cycle AHB-Lite ERROR response, so that the fabric's error logging sees a driver's stray access (*Interface of the completion reorder buffer*, section Bus errors in crb1k-metal1).
-It is made on ``crb1k``'s routed database as a metal-only ECO, since crb1k was laid out with spare cells for such fixes.
-No cell is added, removed, moved or resized, fill included, and ``crb1k`` of release 1.2 stays as it is.
-
-``make metal1-source`` applies ``eco/metal1.patch`` to crb1k's copy of the sources, and that copy's synthesis is the reference for equivalence.
-``flow/metal1.tcl`` then rewires crb1k's routed database in ``build/crb1k/flow/orfs/results/asap7/crb/metal1``.
-
-Logic
-~~~~~
-
-The change is two ``clk_fab`` flops and 13 gates, all in the masters of the spare groups (two INV, two NAND2, two NOR2, AOI21, AOI22, AO22, two BUF and one SDFHx1 a group, with a tie cell).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Function
-     - Gates
-   * - first ERROR cycle, D input
-     - NAND2 of the transfer and unmapped nets that crb1k already forms for ``read_q``, NOR2 with the fabric reset, two BUF
-   * - second ERROR cycle, D input
-     - NOR2 of the first flop's QN and the fabric reset
-   * - ``ahb_hreadyout``, ``ahb_hresp``
-     - INV and AOI21 with the reset, each followed by a BUF as its port buffer
-   * - ``ID`` bits 1 and 0
-     - NAND2 and NOR2 for a read at index 0, and an AO22 in front of each bit's existing read-data gate, tied high on B2 by the tie cell that held ``ahb_hreadyout``
-   * - state
-     - two SDFHx1, QN only, with the reset on D as the other fabric registers have it
-
-Each gate is bound to the free spare of its master nearest the cells on its nets.
-The decode's two gates sit in the group by the north inputs, where the transfer and unmapped nets already run, and the flops, the output gates and the ``ID`` gates in the group beside the fabric registers.
-The port buffers come from the group nearest the north pins, 45 um below them, and both port nets are kept on M5 to M7.
-
-Budgets
-~~~~~~~
-
-- Hold sets the first flop's D path, in the shift mode. The north inputs have a minimum delay of 0 from the mean ``clk_scan`` arrival, and the fabric flops capture about 36 ps after it at FF, so with the library's hold and the 10 ps uncertainty a path needs about 47 ps. A decode of the input buffer and two or three gates gives 30 to 40 ps, so the two spare buffers go on the D net, after the last gate where every input meets, and the wire from the decode's group down to the flop adds its own delay. Setup has hundreds of ps to give on the north inputs.
-- Each spare flop's clock pin joins a ``clk_fab`` leaf, which delays the leaf's other flops. The ECO keeps off the leaves of every hold endpoint under 16 ps in either mode at FF (``flow/metal1_hold.tcl`` on crb1k's database), and takes the leaf nearest each flop among the rest.
-- The sign-off's electrical check wants a buffer at every digital port, and the two outputs had none while they were tied. The plan of crb1k moved output buffers to within 40 um of their pins for the shift-mode models to agree with flat timing, and cells cannot move here, so the views are read back in both modes ahead of sign-off.
-
-Scan
-~~~~
-
-Both spare flops join chain 15, the ``clk_fab`` chain, between two neighbouring flops near them, with scan enable connected, so the chain grows from 95 to 97 flops and no flop of the change is outside scan.
-The first spare takes the scan data that reached the second neighbour, and the second neighbour then takes the second spare's QN.
-Two more inversions leave the chain's polarity as it was.
-The scan shift simulation, the CI scan rules and the views' chain table follow from the netlist, and the CI rules accept a spare flop that is in a chain.
+The logic is two ``clk_fab`` flops and a handful of gates in ``crb_regs``, and ``ID`` reads 0x4352_4202.
+``make metal1-source`` applies ``eco/metal1.patch`` to crb1k's copy of the sources, and the copy is laid out in full, as ``make crb1k-metal1-TARGET`` in ``build/crb1k-metal1``, on crb1k's die, core and pins (section Levels and their layouts).
 
 Revision B0 of crb1k
 --------------------
 
-``crb1k-metal1`` is stepping A1 of the 1,024-tag block, the ERROR response made in spare cells with every base layer as it was.
-Release 1.4, ``crb1k-b0``, is the next all-layer tape-out of that block.
-It takes the ERROR response into the RTL, where it is synthesized, placed and timed with the rest of the logic, and it is the first new base since release 1.0 in which the area that the library's flops cost can be won back.
-Releases 1.0 to 1.3 are not changed and still rebuild byte for byte.
+Release 1.4, ``crb1k-b0``, is the next tape-out of the 1,024-tag block after crb1k-metal1.
+It is the first new base since release 1.0 in which the area that the library's flops cost can be won back.
 
 Every flop that the flow may use (``DFFHQN*``, ``SDFH*``) has only the inverted output QN, and synthesis keeps each register true-valued under its own name, so an inverter stands behind nearly every flop.
 crb has 14,594 of them after synthesis (*Inverters behind the QN-only flops*), and crb1k about as many, some 18% of its cells and 5% of its standard-cell area.
@@ -686,7 +677,7 @@ Level and sources
 - The RTL is crb1k-metal1's patched copy (release 1.1's RTL at ``TAG_WINDOW`` = 1,024 with the ERROR response) with one more patch, ``crb1k/b0.patch``, which make applies to a copy in a build folder of its own.
 - The patch changes RTL only, and in the bench only the line that names the module under test. The bench's reference model does not change.
 - ``ID`` stays 0x4352_4202, because B0 is register-compatible with crb1k-metal1, and software that tells crb1k-metal1 from crb1k needs nothing more.
-- The bench is locked before the RTL work starts. ``tb/`` and the three released patches (``eco/eco1.patch``, ``crb1k/crb1k.patch`` and ``eco/metal1.patch``) are in the lock, so B0 is checked by crb1k-metal1's bench, runs and figures.
+- B0 is checked by crb1k-metal1's bench, runs and figures.
 
 Size and goals
 ~~~~~~~~~~~~~~
@@ -734,14 +725,10 @@ A slack below crb1k's is explained in the record by the path that sets it.
 Floorplan and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
-B0 takes the place of crb1k-metal1 at the top level, with the same outline, pins, pin order and ports as crb1k.
-A ``[frozen]`` table on crb1k's routed database holds them, and it checks only ``ports``, ``pins``, ``pin_order`` and ``outline``.
-
+B0 takes the place of crb1k-metal1 at the top level, with the same outline, pins, pin order and ports as crb1k (section Levels and their layouts).
 crb1k's scripts derive the outline from the synthesized area (section Floorplan of crb1k), and with 550 um2 less they would give B0 an outline about 1.5 um narrower and 2 um shorter.
-B0 therefore takes its outline and pin placement from crb1k's routed database, and make builds it after crb1k's routing.
 Its utilization falls by about 0.8 points (550 um2 of the 66,995.6 um2 core), inside the floorplan check's band.
-
-Macros, grid, clock schedule, scan (16 chains, one domain each) and spare cells (about 1% of the cell area, in the same groups) are laid out from crb1k's scripts, so the figures of the two levels compare one for one.
+Macros, grid, clock schedule, scan (16 chains, one domain each) and spare cells are laid out from crb1k's scripts, so the figures of the two levels compare one for one.
 The views, the schedule table, the hold-buffer share and the idle ratio are delivered as for crb1k.
 
 Run time

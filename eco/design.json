@@ -1,23 +1,23 @@
 {
   "top": "crb",
   "files": [
-    "build/eco1/source/rtl/crb_sync.sv",
-    "build/eco1/source/rtl/crb_reset_sync.sv",
-    "build/eco1/source/rtl/crb_clock_gate.sv",
-    "build/eco1/source/rtl/crb_clock_mux.sv",
-    "build/eco1/source/rtl/crb_sram_256x256.sv",
-    "build/eco1/source/rtl/crb_sram_256x32.sv",
-    "build/eco1/source/rtl/crb_regs.sv",
-    "build/eco1/source/rtl/crb_req_alloc.sv",
-    "build/eco1/source/rtl/crb_cpl_parse.sv",
-    "build/eco1/source/rtl/crb_tag_ctx.sv",
-    "build/eco1/source/rtl/crb_dw_align.sv",
-    "build/eco1/source/rtl/crb_flag_bank.sv",
-    "build/eco1/source/rtl/crb_data_bank.sv",
-    "build/eco1/source/rtl/crb_data_buf.sv",
-    "build/eco1/source/rtl/crb_release.sv",
-    "build/eco1/source/rtl/crb_out_align.sv",
-    "build/eco1/source/rtl/crb.sv"
+    "build/crb-eco1/source/rtl/crb_sync.sv",
+    "build/crb-eco1/source/rtl/crb_reset_sync.sv",
+    "build/crb-eco1/source/rtl/crb_clock_gate.sv",
+    "build/crb-eco1/source/rtl/crb_clock_mux.sv",
+    "build/crb-eco1/source/rtl/crb_sram_256x256.sv",
+    "build/crb-eco1/source/rtl/crb_sram_256x32.sv",
+    "build/crb-eco1/source/rtl/crb_regs.sv",
+    "build/crb-eco1/source/rtl/crb_req_alloc.sv",
+    "build/crb-eco1/source/rtl/crb_cpl_parse.sv",
+    "build/crb-eco1/source/rtl/crb_tag_ctx.sv",
+    "build/crb-eco1/source/rtl/crb_dw_align.sv",
+    "build/crb-eco1/source/rtl/crb_flag_bank.sv",
+    "build/crb-eco1/source/rtl/crb_data_bank.sv",
+    "build/crb-eco1/source/rtl/crb_data_buf.sv",
+    "build/crb-eco1/source/rtl/crb_release.sv",
+    "build/crb-eco1/source/rtl/crb_out_align.sv",
+    "build/crb-eco1/source/rtl/crb.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,9 +52,9 @@
   "bench": {
     "top": "crb_tb",
     "files": [
-      "build/eco1/source/tb/crb_ref.sv",
-      "build/eco1/source/tb/crb_link.sv",
-      "build/eco1/source/tb/crb_tb.sv"
+      "build/crb-eco1/source/tb/crb_ref.sv",
+      "build/crb-eco1/source/tb/crb_link.sv",
+      "build/crb-eco1/source/tb/crb_tb.sv"
     ],
     "inc": [],
     "defines": {
@@ -70,7 +70,7 @@
       "+test=errors,poisoned,drain",
       "+test=backpressure",
       "+test=conflicts,error_groups",
-      "+test=latency,short_read,short_unaligned",
+      "+test=latency,short_read,short_unaligned,held_release",
       "+test=split",
       "+test=settings",
       "+test=registers",
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/source/tb/crb_ref.sv",
+  "model": "build/crb-eco1/source/tb/crb_ref.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram7_256x32"

@@ -1,23 +1,23 @@
 {
   "top": "crb",
   "files": [
-    "build/metal1/source/rtl/crb_sync.sv",
-    "build/metal1/source/rtl/crb_reset_sync.sv",
-    "build/metal1/source/rtl/crb_clock_gate.sv",
-    "build/metal1/source/rtl/crb_clock_mux.sv",
-    "build/metal1/source/rtl/crb_sram_256x256.sv",
-    "build/metal1/source/rtl/crb_sram_256x32.sv",
-    "build/metal1/source/rtl/crb_regs.sv",
-    "build/metal1/source/rtl/crb_req_alloc.sv",
-    "build/metal1/source/rtl/crb_cpl_parse.sv",
-    "build/metal1/source/rtl/crb_tag_ctx.sv",
-    "build/metal1/source/rtl/crb_dw_align.sv",
-    "build/metal1/source/rtl/crb_flag_bank.sv",
-    "build/metal1/source/rtl/crb_data_bank.sv",
-    "build/metal1/source/rtl/crb_data_buf.sv",
-    "build/metal1/source/rtl/crb_release.sv",
-    "build/metal1/source/rtl/crb_out_align.sv",
-    "build/metal1/source/rtl/crb.sv"
+    "build/crb1k-metal1/source/rtl/crb_sync.sv",
+    "build/crb1k-metal1/source/rtl/crb_reset_sync.sv",
+    "build/crb1k-metal1/source/rtl/crb_clock_gate.sv",
+    "build/crb1k-metal1/source/rtl/crb_clock_mux.sv",
+    "build/crb1k-metal1/source/rtl/crb_sram_256x256.sv",
+    "build/crb1k-metal1/source/rtl/crb_sram_256x32.sv",
+    "build/crb1k-metal1/source/rtl/crb_regs.sv",
+    "build/crb1k-metal1/source/rtl/crb_req_alloc.sv",
+    "build/crb1k-metal1/source/rtl/crb_cpl_parse.sv",
+    "build/crb1k-metal1/source/rtl/crb_tag_ctx.sv",
+    "build/crb1k-metal1/source/rtl/crb_dw_align.sv",
+    "build/crb1k-metal1/source/rtl/crb_flag_bank.sv",
+    "build/crb1k-metal1/source/rtl/crb_data_bank.sv",
+    "build/crb1k-metal1/source/rtl/crb_data_buf.sv",
+    "build/crb1k-metal1/source/rtl/crb_release.sv",
+    "build/crb1k-metal1/source/rtl/crb_out_align.sv",
+    "build/crb1k-metal1/source/rtl/crb.sv"
   ],
   "inc": [],
   "clocks": [
@@ -52,9 +52,9 @@
   "bench": {
     "top": "crb_tb",
     "files": [
-      "build/metal1/source/tb/crb_ref.sv",
-      "build/metal1/source/tb/crb_link.sv",
-      "build/metal1/source/tb/crb_tb.sv"
+      "build/crb1k-metal1/source/tb/crb_ref.sv",
+      "build/crb1k-metal1/source/tb/crb_link.sv",
+      "build/crb1k-metal1/source/tb/crb_tb.sv"
     ],
     "inc": [],
     "defines": {
@@ -70,7 +70,7 @@
       "+test=errors,poisoned,drain",
       "+test=backpressure",
       "+test=conflicts,error_groups",
-      "+test=latency,short_read,short_unaligned",
+      "+test=latency,short_read,short_unaligned,held_release",
       "+test=split",
       "+test=settings",
       "+test=registers,bus_errors",
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/metal1/source/tb/crb_ref.sv",
+  "model": "build/crb1k-metal1/source/tb/crb_ref.sv",
   "macros": [
     "fakeram7_256x256",
     "fakeram7_256x32"

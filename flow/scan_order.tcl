@@ -12,7 +12,8 @@ set block [ord::get_db_block]
 
 # Path from a net through buffers and inverters to the next scan input or to the chain's output port, as a
 # list of the cells passed and the final {kind object}; empty if there is none. Placement's repair can hide
-# the scan input deep in the buffer tree of a flop's output, so the search goes ten cells deep.
+# the scan input deep in the buffer tree of a flop's output, so the search goes ten cells deep, through
+# buffers and through inverters of either kind, since repair also takes clock inverters (CKINVDC).
 proc next_scan_step {net chain {depth 0}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} { return [list {} [list port $bterm]] }
@@ -25,7 +26,7 @@ proc next_scan_step {net chain {depth 0}} {
     if {$depth >= 10} { return {} }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
         set found [next_scan_step [[$inst findITerm Y] getNet] $chain [expr {$depth + 1}]]
         if {[llength $found]} { return [list [concat [list $inst] [lindex $found 0]] [lindex $found 1]] }
     }
