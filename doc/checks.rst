@@ -55,14 +55,12 @@ Layout rules and views
 
 ``make check-layout`` runs the CI's floorplan and scan rules (``scripts/check_floorplan``) on the routed DEF, because the chains are ordered again along the clock tree after placement, which CI does not reach.
 The floorplan check also holds the die area to the ``die_area_um2`` goal of the block's sign-off configuration (``SIGNOFF_CONFIG``, ``signoff/crb.toml`` or ``signoff/crb1k.toml``), and requires every spare flop to be off the chains with all its inputs on a tie cell, unless a metal-only ECO has taken it into a chain.
-``make crb1k-metal1-checks`` runs the checks on crb1k-metal1's database in ``build/metal1/checks``, and ``make crb1k-metal1-readback`` reads its views back in both modes.
-``make crb1k-metal1-layout-cases`` ties the scan input of each spare flop in use back to its tie net, which the floorplan check must refuse, and ``make crb1k-metal1-cases`` moves a used spare and removes a tie cell after the ECO's edit, which the ECO's own check of unchanged cells must refuse.
-The same targets run on crb1k as ``make crb1k-checks``, in ``build/crb1k/checks``, with the reset check on crb1k's copy of the RTL.
-``make crb1k-b0-checks`` runs them on crb1k-b0's database in ``build/crb1k-b0/checks``, on its top module ``crb1k``, and ``make crb1k-b0-readback`` reads its ``crb1k.*`` views back in both modes.
+The same targets run on the other levels in their own build folders, with the reset check on the level's copy of the RTL: ``make eco1-checks`` (with the shift models read back), ``make crb1k-checks``, ``make crb1k-metal1-checks`` and ``make crb1k-b0-checks``, the last on its top module ``crb1k``.
+``make crb1k-metal1-readback`` and ``make crb1k-b0-readback`` read those levels' views back in both modes.
 
-crb1k-b0 keeps crb1k's die, core and pins, so that it can take crb1k's place at the top level.
-Its floorplan stops when the die, the core or a pin comes out other than in the table read from crb1k's routed database (``flow/frozen_pins.tcl``).
-``make crb1k-b0-check-frozen`` then compares its placed DEF (``FROZEN_STAGE=6_final`` once it is routed) with crb1k's routed DEF: the die, the extent of the rows, every pin's direction, layer, shape, place and status, and the order of the signal pins along each edge (``scripts/check_frozen``).
+crb-eco1 keeps crb's die, core and pins, and crb1k-metal1 and crb1k-b0 keep crb1k's, so that each can take the earlier level's place at the top level.
+Their floorplan stops when the die, the core or a pin comes out other than in the table read from the earlier level's routed database (``flow/frozen_pins.tcl``).
+``make crb1k-b0-check-frozen`` (or ``crb-eco1-check-frozen``, ``crb1k-metal1-check-frozen``) then compares the placed DEF (``FROZEN_STAGE=6_final`` once it is routed) with that routed DEF: the die, the extent of the rows, every pin's direction, layer, shape, place and status, and the order of the signal pins along each edge (``scripts/check_frozen``).
 ``make crb1k-b0-check-frozen-cases`` widens the die, swaps the places of two address pins and draws ``scan_en`` on M3, and the comparison must refuse each.
 ``make views-readback`` reads the hand-off views as the top level does and fails on any disagreement (``runs/views_readback.rst``); ``make views-readback-cases`` runs its bad inputs.
 
@@ -106,7 +104,9 @@ Clock tree and schedule
 ``scripts/check_clock`` times the database at SS and at FF, each corner in a session of its own, with the functional constraints and propagated clocks.
 Parasitics are the routed database's extracted ones, or before routing estimated from the placement with clock wires on M5, as the tree was built.
 It reads the rising arrival at every ``clk_core`` register and macro clock pin.
-Offsets and skew use each pin's arrival midway between early and late, as sign-off does.
+The constraints carry the sign-off's 5% derate, so each pin has a late and an early arrival.
+Offsets use each pin's arrival midway between the two, as sign-off does.
+Skew takes the latest late arrival at a flop less the earliest early one, with no credit for the tree's common path, so the derate counts in full.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,7 @@ Offsets and skew use each pin's arrival midway between early and late, as sign-o
    * - insertion delay
      - latest late arrival at SS, at most 350 ps
    * - skew
-     - spread of the arrivals at the flops without a scheduled offset, at most 80 ps at SS
+     - latest late less earliest early arrival at the flops without a scheduled offset, at most 80 ps at SS
    * - scheduled offset
      - each pin of a group against the flops' mean arrival, within 100 ps of nominal and within 25 ps of the group's target, at SS and at FF
 
@@ -145,20 +145,19 @@ Idle power
 ----------
 
 ``scripts/check_power`` runs the testbench's ``+test=idle`` and ``+test=workload`` runs on the netlist of the stage, with the kit's cell models.
-The bench is the one that ``CHECK_DESIGN`` names, with its defines: ``design.json`` by default, crb1k-metal1's own, whose ``ID`` differs, and crb1k-b0's, whose bench instantiates ``crb1k``.
+The bench is the one that ``CHECK_DESIGN`` names, with its defines: ``design.json`` by default, crb-eco1's and crb1k-metal1's own, and crb1k-b0's, whose bench instantiates ``crb1k``.
 A first run of each must pass and gives its window from its FIGURE lines (``idle_start_ns`` to ``idle_end_ns``, and ``workload_start_ns`` to ``workload_end_ns``).
 A second run writes the switching activity of every net over that window.
 The timer takes activity by pin, so each pin is given its net's, and at least 95% of the pins must have some.
 
-Power is analysed at TT, the sign-off's default power corner, on the routed database with its extracted parasitics.
+Power is analysed at SS (0.63 V, 100 C), the corner of the targets, on the routed database with its extracted parasitics.
 The standard cells' power (total less macros and pads) counts the clock tree, and at idle it must stay within 15% of the workload's.
 Before routing the check runs on the placed database with parasitics estimated from the placement and with no clock tree, and says so in its output.
 Its ratio is then an estimate.
 
 The standard cells' power of each window is also split by cell group, each with its count and area: flops; the clock tree's buffers, its clock gates and every other cell that drives a clock net; hold buffers (``hold<N>``); the flop inverters that the census of ``scripts/flop_inverters.py`` names in the routed netlist, with the synthesized netlist as its reference; other logic; and taps, end caps, fill and decap.
 The census takes an inverter on a flop's QN net by its connection, and one that now sits behind a repair buffer by its name in the synthesized netlist.
-An ECO keeps the names of its base level's synthesis, so on crb-eco1 and crb1k-metal1 the reference is the base level's synthesized netlist (``CENSUS_SYNTH``), and on the other levels their own.
-Cells that the ECO adds carry names of its own, so the census finds them by connection only.
+The reference is the level's own synthesized netlist (``CENSUS_SYNTH``), or the base level's where ``RESULTS`` names an ECO's flow variant, whose cells keep the base synthesis's names.
 The split is a report with no limit, but the check fails when the power session prints no line for a group, when a flop inverter of the census is not in the database, or when the groups add up to more than 0.1% away from the standard cells' power.
 
 The bad inputs hang 20 pF on the ``clk_core`` mux output, a load that switches in both windows, and rename the first inverter on a flop's QN net in the database, which the census then cannot find.
