@@ -322,8 +322,8 @@ The lengths and first accesses below are those of *Interface of the completion r
        ``req_ready`` rises once the core has its settings, within 40 ``clk_fab`` cycles with the fabric out of reset.
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
-     - The first AHB transfer served has its address phase at the third ``clk_fab`` edge.
-       A transfer at one of the first two edges completes with OKAY, a write has no effect and a read returns 0.
+     - The first AHB transfer served has its address phase at the second ``clk_fab`` edge.
+       A transfer at the first edge completes with OKAY, a write has no effect and a read returns 0, so the fabric must not address the block at that edge.
 
 Scan
 ----

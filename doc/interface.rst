@@ -99,7 +99,7 @@ Bit 0 is the least significant bit of every bus.
    * - ``clk_fab``
      - in
      - 
-     - 400 MHz (2.5 ns) SoC fabric clock, north edge, asynchronous to ``clk_core``
+     - SoC fabric clock, 400 MHz (2.5 ns) at most, north edge, asynchronous to ``clk_core``
    * - ``rst_fab_n``
      - in
      - async
@@ -252,7 +252,7 @@ We rely on the controller for these rules of PCIe, and the block does not check 
 
 - The completions of one part arrive in address order, and each ends at a 64-byte aligned address or at the part's end (a read completion boundary of 64 or 128 bytes).
   Every ring line is therefore written by exactly one completion, whole, without a byte mask.
-- No byte is delivered twice, and no completion comes for a tag that was never sent.
+- No byte is delivered twice.
 - An error completion ends its part, and no completion for that tag follows it.
 
 Completion handling
@@ -293,12 +293,15 @@ Release 1.0 does not read bit 19: it handles a poisoned completion as a successf
 
 A completion timeout means that the host may still answer later, while the controller already treats the tag as free.
 After one, ``req_ready`` stays 0 until nothing is outstanding.
+The timeout is reported at the fourth ``clk_core`` edge after the edge that takes its header beat, later by each edge that the completion path holds it, and ``req_ready`` is 0 from that edge.
 The core then leaves the window and takes the next one upward (modulo the number of windows) that it has not left since its reset, and drops every completion of an old window from then on.
 Parts that had not yet been given a tag when the timeout was reported are sent with tags of the new window.
 Up to two headers that were already tagged may still leave with the old window's tags, and their parts finish in the old window before the move.
-A request accepted after the report and before ``req_ready`` falls may go to either window.
 A window is used again only after a core reset.
 When none is left, ``STATUS.WINDOWS_EXHAUSTED`` is 1 and ``req_ready`` stays 0 until a core reset.
+Parts that have no tag by then never get one and send no header.
+Each is released in request order within its request's packet, and the beats that hold its bytes carry the error flag and bytes of no meaning.
+No counter counts these parts, and every completion that arrives from then on is dropped and counted in ``DROP_TAG_COUNT``.
 At 1,024 tags there are 16 windows, at 512 there are 32.
 
 Released data
@@ -313,7 +316,8 @@ Beat ``k`` of a packet holds the request's bytes ``64k`` to ``64k + 63``, byte `
 
 - It is 0 on every beat of a packet none of whose parts ended in error.
 - Once it is 1 on a beat, it is 1 on every later beat of the packet, through the second part of a split request.
-- It is 1 on the last beat of a packet one of whose parts ended in error or took a poisoned completion, so the ``rel_tlast`` beat decides.
+- It is 1 on the last beat of a packet one of whose parts ended in error, took a poisoned completion or had no tag when the last window was left, so the ``rel_tlast`` beat decides.
+- A beat that carries a byte of a poisoned completion has the flag at 1.
 - Beats with the flag at 0 carry the right bytes. Beats with the flag at 1 may carry any bytes.
 
 The head request is released line by line as its lines land, so the first beats of a packet can leave before its last completion arrives.
@@ -324,6 +328,7 @@ Throughput and latency
 ----------------------
 
 The ring takes two line writes and one line read a cycle.
+With its lines landed and ``rel_tready`` at 1, the block releases one ring line a cycle, whatever the offsets and lengths of the packets.
 Under a stream of completions offered every cycle, ``cpl_tready`` falls mainly when a bank's write queue is full, when two completions of one beat hit one bank, when a beat completes more than two lines, or when two context lookups in one beat need one context bank.
 It also falls for a cycle on a beat with two error completions and while two errors wait for earlier writes to land.
 From release 1.1 on, an accepted poisoned completion counts as an error completion here.
@@ -390,7 +395,8 @@ Bits of a mapped register outside its fields are reserved: they read 0, and writ
 The counters are kept in the core, saturate at 0xFFFF and are cleared only by a core reset.
 ``STATUS`` bits 1, 2 and 8 to 12 and the counters are a copy that the core sends continuously, at most 20 ``clk_fab`` cycles old.
 After a fabric reset they read 0 until the next copy arrives.
-``SETTINGS_BUSY`` is 1 from a ``WINDOW_BASE`` write until the core has taken the value.
+``SETTINGS_BUSY`` is 1 from a ``WINDOW_BASE`` write until the core has taken the value, and 0 otherwise, also while the core takes its settings after its own reset.
+``CORE_IDLE`` is 1 when every accepted request's packet has left on ``rel_``.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -405,7 +411,9 @@ It reaches the core in two steps, so that a reset of either side in any cycle ca
    From taking the value until then, ``req_ready`` is 0.
    Requests accepted before the core takes the value use the old window, and every request accepted after ``SETTINGS_BUSY`` reads 0 uses the new one.
 
-A base that names a window left after a timeout is moved to the next free window above it.
+When a timeout and a new base wait for the same drain, the core first leaves the window for the timeout, sends the requests that it holds in the next window, and applies the base once those are released.
+
+A base that names a window left after a timeout is moved to the next free window above it, modulo the number of windows, and with none free the core stops as when no window is left.
 
 Tag window sizes
 ----------------
@@ -486,7 +494,7 @@ Unmapped transfers back to back each get their own two cycles.
 
 A fabric reset ends a response in either cycle.
 While ``rst_fab_n`` is asserted, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, from the moment it asserts, and the response does not resume after the release.
-The reset's minimum length and the first transfer served after it are as in Resets, so an unmapped transfer at one of the first two edges after the release gets OKAY, and one at the third gets ERROR.
+The reset's minimum length and the first transfer served after it are as in Resets, so an unmapped transfer at the first edge after the release gets OKAY, and one at the second gets ERROR.
 A core reset does not disturb a response, which runs on ``clk_fab`` alone.
 
 ``ID`` reads 0x4352_4202 on crb1k-metal1 and crb1k-b0, so that software can tell the revisions that answer ERROR.
@@ -553,14 +561,15 @@ The core's handshake outputs fall as the reset asserts, not at the next edge.
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
      - Returns ``WINDOW_BASE`` to 0 and the status copies to 0, and abandons a settings transfer.
        The core keeps the settings it has until software writes ``WINDOW_BASE`` again, and traffic goes on.
-       AHB transfers are served from the third ``clk_fab`` edge after release.
+       AHB transfers are served from the second ``clk_fab`` edge after release.
    * - both
      - both lengths
      - As power-on: the core takes window 0 once both are released.
 
 An access in the first cycle after a reset ends waits for its ready on the core's ports: a request is taken once ``req_ready`` rises, and a completion once ``cpl_tready`` rises.
-The AHB port has no wait state to offer during reset, so a transfer whose address phase ends at one of the first two ``clk_fab`` edges after ``rst_fab_n`` rises is still seen by logic in reset: it completes with OKAY, a write has no effect and a read returns 0.
-The first transfer that is served has its address phase at the third edge.
+The AHB port serves a transfer whose address phase is at the second ``clk_fab`` edge after ``rst_fab_n`` rises, or later, as at any other edge and without a wait state.
+At the first edge the port cannot yet tell a fabric out of reset from one still in it, since the release reaches its logic only through the synchronizer, so a transfer there completes with OKAY and has no effect, and a read returns 0.
+The fabric must not address the block at that edge.
 
 Test mode
 ---------

@@ -10,8 +10,9 @@ Latency
 -------
 
 A completion's last beat is taken at edge 1, and with its part at the head, no other access to its banks and ``rel_tready`` at 1, the beat that carries its last line leaves at edge 11.
-This is 10 cycles by construction, and the smoke bench measures 10.
-The beat can take one more cycle when the completion's last byte falls in a beat that the next line closes, or in the second beat of a line that closes one beat and opens another, so the bound we reach is 11 against the specified 15.
+The beat can come later when the completion's last byte falls in a beat that the next line closes, or in the second beat of a line that closes one beat and opens another.
+A read of 133 bytes at offset 26 whose first completion (38 bytes, ring line 0) lands last is such a case, and its first beat leaves 12 cycles after the edge that takes that completion's last beat, so the bound we reach is 12 cycles against the specified 15.
+The bench's ``test=latency`` measures 11 on its own cases.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +182,7 @@ Release engine (crb_release)
 ----------------------------
 
 The allocator gives lines in tag order without gaps, so the engine reads the ring in order with one line pointer and moves the head at each part's last line.
-A line is read when its written bit is set, or when its part has ended in error.
+A line is read when its written bit is set, or when its part has been ended by an error status, or once every window is left and its part never had a tag.
 
 The decision is one cycle, from flops only:
 
@@ -224,9 +225,13 @@ The flag arrays are kept in banks like the macros, in groups of 32 behind one cl
    * - error
      - ``TAG_WINDOW``
      - set by the error wait, cleared when the head passes the part
+   * - failed (from release 1.1 on)
+     - ``TAG_WINDOW``
+     - set with the done bit when the completion that ends its part has an error status, cleared when the head passes the part
 
 Lines of a successful part are read by their written bits only, so its done bit serves the completion check alone and takes effect at once.
-An error lets the rest of its part go without written bits, so it must wait for every write of the part accepted before it.
+A poisoned completion sets the error bit but not the failed bit, so its part is read by written bits like a good one, and the last completion's later beats land before their line is read.
+An error status lets the rest of its part go without written bits, so it must wait for every write of the part accepted before it.
 Each waiting error (two at most) holds, per bank, the queue count taken when it arrived, and counts it down with each bank write.
 Queues are in order, so the writes ahead of it are exactly those counted, and the error bit is set when all four counts are zero.
 The first read it allows comes three cycles after the last of those writes, after their written bits are set.
@@ -243,7 +248,10 @@ Beat ``k`` of a packet with offset ``o`` takes bytes 0 to ``63 - o`` from line `
 
 - A line with ``merge`` closes the beat begun by the previous line, kept rotated in the previous-line register.
 - A line with ``own`` opens a beat from its own bytes, when the offset is 0 or when it is the last line and holds the packet's last bytes alone.
-- A line with both stays at the head a second cycle, and a first line with an offset gives no beat.
+- A line with both leaves the head in one cycle. The beat it closes goes to the output, and the beat it opens waits in the previous-line register (``waiting``) and goes out next, while a following line that opens no beat of its own moves into the register behind it.
+- A first line with an offset gives no beat.
+
+So a packet of ``L`` lines and at most ``L`` beats leaves the line queue in ``L`` cycles, and the ring releases one line a cycle.
 
 The error flag of a beat is the head line's, the previous line's for a merged beat, and a sticky flag that holds from the first beat with an error through ``tlast``, across the second part of a split request.
 The output register is the port, and its load waits for ``rel_tready`` when a beat is in it.
@@ -259,6 +267,7 @@ A request that crosses 4 KB is cut there, and one that spans more than 128 doubl
 Each kind of part is sized from the request alone and the choice comes last, so the second part needs nothing from the first.
 A part goes out when a tag is free, its lines fit, the header output has room and its context write wins its bank.
 The tail and the context move at that edge, so the prefetch never reads a context before it lands.
+Once every window is left (``exhausted``), a part still goes out this way and takes its tag index and lines, but sends no header, and the release reads its lines without written bits and flags them.
 
 ``req_ready`` is judged on free space alone (two tags and nine lines), a free skid entry and the settings and window state.
 Both outcomes of the cycle's context grant are sized ahead of it.
@@ -283,6 +292,8 @@ A ``crb_clock_gate`` (test enable on ``scan_en``) sits on each wide group, with 
 Control flops have a synchronous reset from the synchronized core reset.
 Registers that hold only data qualified by a valid flag (beats, lines, header fields, context words, queue entries) have no reset.
 The ``rel_`` qualifiers (``tkeep``, ``tlast``, ``tuser``) are reset, so no control output is unknown after reset.
+The AHB port's address-phase flops in ``crb_regs`` (``read_q``, ``read_index_q`` and ``base_write_q``) have no reset and load from the bus at every edge, so a transfer at the second ``clk_fab`` edge after the fabric reset rises is served.
+Everything they drive follows the synchronized fabric reset, so a transfer presented while the reset is asserted is never taken.
 
 Lookups at 1,024 tags
 ---------------------
@@ -302,7 +313,7 @@ Lookups at 1,024 tags
    * - parser's done-bit lookups, one a lane, from the stage A tag
      - 128:1 in each bank, then 4:1
      - 256:1 in each bank, then 4:1
-   * - release's error-bit lookups (head and next tag) and the head's done bit, from the bank tag pointers
+   * - release's error-bit lookups (head and next tag) and the head's failed bit, from the bank tag pointers
      - 128:1 in the bank, then 4:1, pointers of 7 bits
      - 256:1 in the bank, then 4:1, pointers of 8 bits
    * - written-bit lookups
@@ -317,8 +328,8 @@ Lookups at 1,024 tags
 
 Each done and error lookup has one more 2:1 level, and every slot bit of an index (``tag[9:2]``) selects among twice as many inputs, so its fanout doubles.
 The parser's lookup runs from the stage A tag flops through the check into stage B.
-The release's lookups run from the bank tag pointers into ``error_current`` and ``done_current``, which feed the one-cycle release decision.
-The head's done bit is looked up there since release 1.1, for the skip of an errored and ended part.
+The release's lookups run from the bank tag pointers into ``error_current`` and ``failed_current``, which feed the one-cycle release decision.
+The head's failed bit is looked up there from release 1.1 on, for the skip of a part ended by an error status.
 The four context macros are used in full, 256 tags each, where at 512 tags half of every macro stays empty.
 
 Error responses of crb1k-metal1
@@ -326,7 +337,7 @@ Error responses of crb1k-metal1
 
 ``crb1k-metal1`` adds two ``clk_fab`` flops to ``crb_regs`` and nothing else.
 ``error_first_q`` is loaded by a transfer taken in the address phase (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``) at an unmapped address (``ahb_haddr[11:5]`` not 0), and ``error_second_q`` follows it one cycle later.
-Both have the synchronous fabric reset on D, as the other fabric registers do.
+``error_first_q`` loads from the bus at every edge, as the other address-phase flops do, and ``error_second_q`` has the synchronous fabric reset on D.
 
 - ``ahb_hreadyout`` is 0 while ``error_first_q`` is 1, and ``ahb_hresp`` is 1 while either flop is 1.
 - Both outputs are gated by the fabric reset itself, as the read data is, so they read OKAY while the reset is asserted, between clock edges too.
@@ -334,8 +345,6 @@ Both have the synchronous fabric reset on D, as the other fabric registers do.
 - During the first ERROR cycle the fabric holds ``ahb_hready`` at 0, so no address phase is taken then.
 - ``ID`` reads 0x4352_4202.
 
-In the layout the change is made in spare cells, on ``crb1k``'s routed database (*Metal-only ECO of crb1k-metal1*).
-The transfer and unmapped terms are the nets that ``crb1k`` already forms for ``read_q``, and the ``ID`` bits are changed in front of the existing read-data gates.
 
 Register polarity of crb1k-b0
 -----------------------------
