@@ -3,8 +3,9 @@ PROJECT_ROOT := $(CURDIR)
 # BLOCK
 # Every level after crb goes through the same flow from its own copy of the sources, in a build folder of its
 # own, as BLOCK=crb-eco1, crb1k, crb1k-metal1 or crb1k-b0. DESIGN_TOP names the top module, which is also the
-# name of the netlist, the layout's top cell and the hand-off views. crb-eco1 is laid out as crb is, and the
-# 1,024-tag levels carry spare cells and keep their output buffers near their pins.
+# name of the netlist, the layout's top cell and the hand-off views. The levels after crb keep their port
+# buffers near their pins, since their views include the shift-mode models, whose read-back needs that, and
+# the 1,024-tag levels also carry spare cells.
 BLOCK ?= crb
 export DESIGN_TOP := crb
 ifeq ($(BLOCK),crb)
@@ -13,6 +14,9 @@ BLOCK_SOURCE :=
 else
 BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
+endif
+ifeq ($(BLOCK),crb-eco1)
+BLOCK_FLOW_ARGS := PORT_BUFFER_MAX_UM=40
 endif
 ifneq ($(filter crb1k%,$(BLOCK)),)
 BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40

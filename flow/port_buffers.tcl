@@ -1,10 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# OUTPUT BUFFERS AT THEIR PINS
-# Global placement can leave an output port's buffer far inside the block, where a timing model of the
-# block lumps the long port net into the arc's load table and misses its RC. Such a buffer is moved next to
-# its pin, inside the core, and detailed placement legalizes it.
+# PORT BUFFERS AT THEIR PINS
+# Global placement can leave a port's buffer far inside the block, where a timing model of the block lumps
+# the long port net into the arc's table and misses its RC, against a driving cell at an input too. Such a
+# buffer is moved next to its pin, inside the core, and detailed placement legalizes it.
 set limit [expr {round($::env(PORT_BUFFER_MAX_UM) * $dbu)}]
 set core [$block getCoreArea]
 set margin [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -15,18 +15,20 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} { lappend keep_outs [$blockage getBBox] }
 }
-set outputs 0
+set ports 0
 set moved 0
 set kept 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-    set drivers {}
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$bterm getNet] eq "NULL" || [$bterm getSigType] eq "CLOCK"} continue
+    set cells {}
     foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        if {$direction eq "OUTPUT" && [$iterm isOutputSignal]} { lappend cells [$iterm getInst] }
+        if {$direction eq "INPUT" && [$iterm isInputSignal]} { lappend cells [$iterm getInst] }
     }
-    if {[llength $drivers] != 1 || ![string match BUF* [[[lindex $drivers 0] getMaster] getName]]} continue
-    set buffer [lindex $drivers 0]
-    incr outputs
+    if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
+    set buffer [lindex $cells 0]
+    incr ports
 
     set pin [$bterm getBBox]
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -50,4 +52,4 @@ foreach bterm [$block getBTerms] {
     $buffer setLocation $target_x $target_y
     incr moved
 }
-puts "port_buffers: $moved of $outputs output buffers moved to within [expr {$limit / $dbu}] um of their pins, $kept left where a macro or channel lies at the pin"
+puts "port_buffers: $moved of $ports port buffers moved to within [expr {$limit / $dbu}] um of their pins, $kept left where a macro or channel lies at the pin"

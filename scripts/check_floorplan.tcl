@@ -243,7 +243,8 @@ proc flops_before {iterm} {
     return $found
 }
 
-# The one scan input or scan output that a net reaches through buffers and inverters; empty if none or several.
+# The one scan input or scan output that a net reaches through buffers, delay cells and inverters (repair also
+# takes clock inverters); empty if none or several.
 proc next_scan_pin {net} {
     set found {}
     set nets [list $net]
@@ -259,7 +260,7 @@ proc next_scan_pin {net} {
             set master [[$iterm getInst] getMaster]
             if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $iterm]
-            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
                 lappend nets [[[$iterm getInst] findITerm Y] getNet]
             }
         }
