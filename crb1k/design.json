@@ -71,7 +71,7 @@
       "+test=backpressure",
       "+test=conflicts,error_groups",
       "+test=latency,short_read,short_unaligned,held_release",
-      "+test=split",
+      "+test=split,failed_spread,tail_first",
       "+test=settings",
       "+test=registers",
       "+test=resets"
