@@ -5,7 +5,8 @@ PROJECT_ROOT := $(CURDIR)
 # own, as BLOCK=crb-eco1, crb1k, crb1k-metal1 or crb1k-b0. DESIGN_TOP names the top module, which is also the
 # name of the netlist, the layout's top cell and the hand-off views. The levels after crb keep their port
 # buffers near their pins, since their views include the shift-mode models, whose read-back needs that, and
-# the 1,024-tag levels also carry spare cells.
+# repair hold on the routed block to 5 ps (flow/eco.tcl). The 1,024-tag levels also carry spare cells. crb
+# keeps the settings of its signed-off layout.
 BLOCK ?= crb
 export DESIGN_TOP := crb
 ifeq ($(BLOCK),crb)
@@ -16,10 +17,10 @@ BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
 endif
 ifeq ($(BLOCK),crb-eco1)
-BLOCK_FLOW_ARGS := PORT_BUFFER_MAX_UM=40
+BLOCK_FLOW_ARGS := PORT_BUFFER_MAX_UM=40 ECO_HOLD_MARGIN=5
 endif
 ifneq ($(filter crb1k%,$(BLOCK)),)
-BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40
+BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40 ECO_HOLD_MARGIN=5
 endif
 ifeq ($(BLOCK),crb1k-b0)
 DESIGN_TOP := crb1k

@@ -101,8 +101,11 @@ foreach name $macros {
 
 # TIMING
 # What routing left, on the extracted wires. These are sign-off's own, so the margins of the earlier
-# stages are not kept.
-repair_timing -setup_margin 0 -hold_margin 0 -verbose
+# stages are not kept. A level may set a hold margin in ps (ECO_HOLD_MARGIN), because sign-off read a
+# shift-mode hold path from a north input 2.4 ps worse than this step did (ahb_haddr[3] to
+# u_regs.read_index_q[1] on crb1k-metal1).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+repair_timing -setup_margin 0 -hold_margin $hold_margin -verbose
 detailed_placement
 global_route -end_incremental
 
