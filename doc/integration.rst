@@ -7,24 +7,18 @@ What the ports and registers do is specified in *Interface of the completion reo
 
 The figures below come from the read-back of the views of the release build (commit ``3dac30e``, rebuilt by ``make signoff``), recorded in *Read-back of the hand-off views*.
 ``make views-readback`` renews them on another build and fails on any disagreement between the views.
-The section Release 1.1 gives what changed with the ECO for poisoned completions, Release 1.2 what differs in the derivative ``crb1k``, Release 1.3 what its metal-only ECO changes at the ports, and Release 1.4 what its all-layer revision B0 changes at the top level.
+The section Release 1.1 gives what changed with poisoned completions, Release 1.2 what differs in the derivative ``crb1k``, Release 1.3 what its ERROR response changes at the ports, and Release 1.4 what its revision B0 changes at the top level.
 
 Release 1.1
 -----------
 
-Release 1.1 is the routed block of release 1.0 with a functional ECO: it reads the poisoned bit of the completion header (bit 19 of doubleword 0).
-The figures of this section come from ``make signoff`` at commit ``db89a92`` in a fresh clone (*ECO of release 1.1 on the routed database of release 1.0*), and ``make eco1-views`` writes the views into ``build/eco1/views/``.
+Release 1.1 is ``crb-eco1``, release 1.0 with poisoned completions: it reads the poisoned bit of the completion header (bit 19 of doubleword 0).
+It is laid out in full on crb's die, core and pins, and the sign-off's frozen check holds ports, pins, pin order and outline to crb's routed DEF, so a chip takes it in crb's place.
+``make crb-eco1-views crb-eco1-views-shift`` writes its views into ``build/crb-eco1/flow/views/``.
 
-- Ports, pins and outline are those of release 1.0. The sign-off's frozen check found no change in ports, pin shapes, pin order, outline or the placement of any cell of release 1.0, and the LEF abstract is the same file.
-  What changes at the ports is behaviour only: a poisoned completion is written and flags its packet on ``rel_tuser[4]``, it counts in ``ERROR_COUNT``, and the release pauses for a few cycles while an error or poisoned completion reaches its part's error flag (*Interface of the completion reorder buffer*).
-- The GDS, netlist, parasitics, both functional models and both mode SDCs are written anew from the ECO database.
-  The netlist has 661 more cells, among them 17 registers that are not on a scan chain.
-- Two views are new: ``crb_shift_slow.lib`` and ``crb_shift_fast.lib``, timing models of the shift mode at SS and FF written from ``crb_shift.sdc`` without its driving cells (``crb_shift_model.sdc``), each in a session of its own corner.
-  Read back against flat timing in shift, they agree within 2.8 ps at every port but the scan inputs, where the lumped pin of the model is 8.3 ps optimistic on ``scan_in[9]`` at SS and 5.1 ps at FF, as the functional models are.
-- The port budgets of the mode SDCs now count from ``u_data_buf.u_bank0.g_entry[0].data_q[353]$_DFF_P_/CLK``, the register clock pin nearest the new mean arrival, in place of ``u_cpl_parse.beat_data[118]$_DFF_P_/CLK``.
-- ``clk_core`` insertion is 323.7 ps at SS and 189.1 ps at FF (322.2 and 188.7 in release 1.0), with a register mean of 285.2 and 167.3 ps, skew 32.8 and 20.5 ps, and SRAM clock pins -45.9 to -37.6 ps at SS and -30.5 to -23.3 ps at FF from the mean.
-  ``clk_fab`` is unchanged.
-- The functional models agree with flat timing as those of release 1.0 did: within 1.5 ps at every port but the scan inputs, and 9.9 ps on ``scan_in[9]``.
+- What changes at the ports is behaviour only: a poisoned completion is written and flags its packet on ``rel_tuser[4]``, it counts in ``ERROR_COUNT``, and the release pauses for a few cycles while an error or poisoned completion reaches its part's error flag (*Interface of the completion reorder buffer*).
+- Two views are added to those of release 1.0: ``crb_shift_slow.lib`` and ``crb_shift_fast.lib``, timing models of the shift mode at SS and FF written from ``crb_shift.sdc`` without its driving cells (``crb_shift_model.sdc``), each in a session of its own corner. ``make eco1-checks`` reads them back against flat timing in shift.
+- The port budgets of the mode SDCs count from the register clock pin nearest the mean arrival of the level's own tree.
 
 Release 1.2
 -----------
@@ -47,8 +41,8 @@ A chip therefore uses one of the two blocks, never both.
      - as in Floorplan and pins
      - the same names, widths, edges and layers
    * - outline
-     - 210.762 x 315.09 um
-     - 213.516 x 319.14 um
+     - 210.816 x 315.09 um
+     - 215.568 x 322.38 um
    * - pin positions
      - as in Floorplan and pins, ``clk_core`` at the middle of the west edge
      - spread in the same way over crb1k's own band, ``clk_core`` at y = 159.57 um
@@ -89,9 +83,9 @@ The bench gives 45,342 MB/s for aligned and 32,173 MB/s for unaligned short read
 Release 1.3
 -----------
 
-Release 1.3 is ``crb1k-metal1``: the routed block of ``crb1k`` with a metal-only ECO that answers an access outside the register map with the AHB-Lite ERROR response.
-Every cell of ``crb1k`` keeps its master and its place, fill and tie cells included, and only wiring changes, in spare cells of ``crb1k``'s own spare groups (*Metal-only ECO of crb1k-metal1*).
-``make crb1k-metal1-views`` writes the views into ``build/metal1/views/``, the same set as ``crb1k``'s with the shift-mode models.
+Release 1.3 is ``crb1k-metal1``: ``crb1k`` with the AHB-Lite ERROR response to an access outside the register map.
+It is laid out in full on crb1k's die, core and pins, which the sign-off's frozen check holds to crb1k's routed DEF (*Plan of the completion reorder buffer*, section Levels and their layouts).
+``make crb1k-metal1-views crb1k-metal1-views-shift`` writes the views into ``build/crb1k-metal1/flow/views/``, the same set as ``crb1k``'s with the shift-mode models.
 
 What the top level must change:
 
@@ -100,13 +94,12 @@ What the top level must change:
 - A transfer at ``ahb_haddr[11:5]`` not 0 takes two cycles, with the first at ``ahb_hreadyout`` = 0, so the fabric must feed its multiplexed HREADY back into ``ahb_hready``, as AHB-Lite requires.
 - ``ID`` reads 0x4352_4202, where ``crb`` and ``crb1k`` read 0x4352_4201, so a driver can tell the revision that answers ERROR.
 
-The LEF abstract is the same file as ``crb1k``'s, and pins, pin order and outline are unchanged, as the sign-off's frozen check finds.
-A chip laid out with ``crb1k`` therefore takes ``crb1k-metal1`` in the same place, and only the two outputs' connections at the top level change.
+Pins, pin order and outline are crb1k's, so a chip laid out with ``crb1k`` takes ``crb1k-metal1`` in the same place, and only the two outputs' connections at the top level change.
 
 Release 1.4
 -----------
 
-Release 1.4 is ``crb1k-b0``, crb1k-metal1 built again on all layers with the ERROR response in the RTL (*Plan of the completion reorder buffer*, section Revision B0 of crb1k).
+Release 1.4 is ``crb1k-b0``, crb1k-metal1 with register polarity for the QN-only flops (*Plan of the completion reorder buffer*, section Revision B0 of crb1k).
 Its ports and registers are those of crb1k-metal1 (*Interface of the completion reorder buffer*, section Revision B0), so the top level's changes for release 1.3 stand.
 
 B0 replaces crb1k-metal1 in the same place, with the same pins and outline.
@@ -115,7 +108,6 @@ At the top level only the master of the instance changes, from ``crb`` to ``crb1
 
 The top module, GDS top cell, LEF macro and Liberty cell of B0 are named ``crb1k``, so a chip can hold views of both ``crb`` and ``crb1k-b0``.
 Its views are delivered as for crb1k, with the shift-mode models.
-B0 is not yet built, so this section gives no figures of its own.
 
 Views
 -----
@@ -146,7 +138,7 @@ Views
 Floorplan and pins
 ------------------
 
-The outline is 210.762 um wide and 315.09 um tall, with its origin at the lower left corner.
+The outline is 210.816 um wide and 315.09 um tall in the release 1.5 build, with its origin at the lower left corner.
 Every signal pin is a single shape on the die edge.
 
 .. list-table::

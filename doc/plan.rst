@@ -641,6 +641,8 @@ The outline is derived as crb's, by ``flow/outline.tcl`` from crb1k's own synthe
 - Core: (11,102.3 + 23,748.5) / 0.52 = 67,021 um2, a width of sqrt(67,021 / 1.5) snapped to whole sites, 211.356 um, and a height of 1.5 times that on whole rows, 316.980 um.
 - Die: four rows (1.08 um) more on every side, 213.516 x 319.140 um (68,141 um2).
 
+Those are the figures of release 1.2. The failed bits of release 1.5 add 1,024 flops and their lookups, and the same derivation then gives a die of 215.568 x 322.380 um (69,494 um2), still inside the goal band below.
+
 The plan had expected about 67,800 um2, crb's 66,410 um2 raised by the 2.1% that the first synthesis gained in area with macros from 512 to 1,024 tags, and the floorplan of the crb1k build gave 68,141 um2 (2.6% over crb).
 The goal band for ``die_area_um2`` is taken as crb's was, from the same floorplan area at 53.5% and 50.5% with the same margin, which gives 66,271 to 70,173 um2.
 The goal in crb1k's sign-off configuration is 66,200 to 70,200 um2, rounded outwards as crb's was, since crb1k's locked limits carry no outline goal.

@@ -2,7 +2,7 @@ Releases
 ========
 
 The reorder buffer is delivered as one level a release, and each level has a sign-off configuration of its own in ``signoff/``.
-A new level leaves the earlier ones as they were, and every release build rebuilds them all.
+Up to release 1.4 a new level left the earlier ones as they were. Release 1.5 mends all five, and every release build rebuilds them all.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,10 @@ A new level leaves the earlier ones as they were, and every release build rebuil
      - ``crb1k-b0``
      - the ERROR response in the RTL and the register polarity of the QN-only flops, all layers
      - ``signoff/crb1k_b0.toml``
+   * - 1.5
+     - all five
+     - four mends at the ports in every level that has them, and crb-eco1 and crb1k-metal1 laid out in full
+     - the five above
 
 A release's figures come from one ``make signoff`` in a fresh clone with an empty build folder, which rebuilds every level to GDS and views.
 Its release run, ``signoff run CONFIG --release`` on that build, allows nothing open.
@@ -136,50 +140,52 @@ The schedule below was written by ``scripts/check_clock`` from that layout (``ma
 
 .. include:: schedule_table_crb1k_b0.rst
 
+Release 1.5
+-----------
+
+Four defects at the ports were mended in every level that has them (*Four mends at the ports, and every level laid out in full*): a poisoned part read before its last line landed (crb-eco1 on), requests stranded when the last tag window is left, unaligned packets released below one line a cycle, and AHB transfers lost at the first two ``clk_fab`` edges after a fabric reset (all levels).
+The mends reach logic that the ECOs of crb-eco1 and crb1k-metal1 did not touch, so those two levels are now laid out in full on the die, core and pins of crb and crb1k (*Plan of the completion reorder buffer*, section Levels and their layouts).
+The ECO scripts stay in the tree and run at commit ``114cfef``.
+The project's clock check now takes skew with the 5% derate, and its power check runs at SS.
+
+The five levels were laid out at ``fd3719d``, and their project checks ran on those databases (*Four mends at the ports, and every level laid out in full*).
+crb's whole sign-off (``signoff run signoff/crb.toml --record``, 37 minutes) ended SIGNOFF PASS with 28 checks: setup +32.6 ps at SS, hold +1.4 ps in the shift mode at FF, IR drop 2.69%, coverage 99.8% of lines and 99.7% of branches, mutants 93.3% and 100%.
+Its layout was rebuilt at ``fd3719d`` with the same DEF.
+crb1k's whole sign-off passed 27 checks (setup +22.7 ps, hold +11.3 ps, IR drop 1.96%, mutants 100% and 100%) and failed on ``rtl`` alone, whose synthesis the kernel's out-of-memory killer ended while the machine held 46.8 GB, with other jobs beside the run, so that check was never judged.
+crb1k-metal1's first whole sign-off found one hold miss (-2.4 ps in the shift mode at FF), mended by the ECO's hold margin and a new layout, and its second run was still going at this commit.
+crb-eco1 and crb1k-b0 had no whole sign-off run on this build. Their project checks and CI's checks of their sources, bench and mutants ran, and the figures stand in the README.
+The project's checks found one miss that is new: crb1k's skew, taken with the 5% derate, is 83.1 ps at SS against 80 (``signoff/pending``).
+crb1k-b0 keeps its misses of cell area, flop inverters and power, and its views read 4.1 ps from flat timing on ``hdr_ready``'s hold without a driving cell.
+Delivered with it: the schedule tables and figures of each level from ``make check-clock``, and the idle-to-full ratios of the README.
+
 Open items
 ----------
 
-For crb, crb-eco1 and crb1k nothing is open in ``signoff/pending`` or ``tb/pending``.
-crb1k-metal1 has one row there, listed below.
+Of the release 1.5 build only crb is signed off, as section Release 1.5 gives, and ``signoff/pending`` lists the misses of crb1k and crb1k-b0.
 These weaknesses are known and stay as they are:
 
-- The block is about 53% larger in cells than the planned 50,000, mainly from the 14,535 flop inverters, which synthesis cannot fold into the multiplexers that read the flops (*Inverters behind the QN-only flops*).
-- 888 hold buffers sit on two functional groups whose gated clock branches differ by about 32 ps at FF; most were added on the global route's estimate and leave +44 ps at sign-off (*Hold buffers and the hold margin*).
+- The block is about 53% larger in cells than the planned 50,000, mainly from the flop inverters, which synthesis cannot fold into the multiplexers that read the flops (*Inverters behind the QN-only flops*).
+- Hold buffers stay where pairs of gated clock branches differ at FF, on crb on two functional groups and on crb1k on the write queues of data banks 1 and 3 and the parser's skid (*Hold buffers and the hold margin*, *crb1k from placement to GDS*). The flow has no step that balances a pair of gated branches.
+- The smallest hold margin is in the shift mode at FF on a north input (+1.4 ps on crb), since the address-phase flops of the AHB port have no reset gate ahead of them; the levels after crb repair hold on the routed block to 5 ps for it.
+- A transfer at the first ``clk_fab`` edge after ``rst_fab_n`` rises completes with OKAY and no effect, and the interface asks the fabric not to address the block there (*Four mends at the ports, and every level laid out in full*, section The first edge after a fabric reset).
 - The DRC deck runs on 141 of the die's 704 windows, as sign-off samples them.
 - The SRAM macros have a typical timing view only, so the setup and hold at the macros, the SRAM schedule, the power and the IR drop are estimates.
 - ASAP7 has no antenna rules, and the project lists no faults for the sign-off's fault check.
-- Release 1.0's timing models cover the functional mode only, and release 1.1 adds the shift mode. On the scan inputs the models differ from flat timing by up to 9.9 ps (*Read-back of the hand-off views*, *Shift-mode timing models*).
+- Release 1.0's timing models cover the functional mode only, and the later levels add the shift mode.
 - Of the four status counters, only ``DROP_TAG_COUNT`` is driven to saturation by the bench, and one mutant survives, for a reason given in *Mutants*.
-- The power grid has sparse M7 bridge straps between M6 and M8 (*Power grid: M6 to the M8 and M9 mesh*), in crb1k too, whose drop is 2.05%.
+- The power grid has sparse M7 bridge straps between M6 and M8 (*Power grid: M6 to the M8 and M9 mesh*).
+- The break patches in ``tests/cases/bench`` were written for the RTL before release 1.5 and were not applied again.
 
 From release 1.1 on:
 
-- The 17 registers of release 1.1 are plain flops outside the scan chains, so scan does not test them.
-- Control mutant 90 of release 1.1 (the drain's count never counting a landed write), which survived release 1.1's sign-off, is now caught by ``test=drain`` in the errors run (*Short reads at a 1 us round trip, release 1.1 and crb1k*).
 - ``test=poison_drop`` passes on the release 1.0 RTL too, since release 1.0 drops poisoned completions as it should. Its checks were seen to fail on planted breaks instead.
-- The assertion that a poisoned part's error bit is set before its last line is read runs in ``tb/run`` on the RTL only, since the sign-off's bench also runs on netlists.
-- While an error or poisoned completion is on its way to its error bit, the release pauses for a few cycles, and a part that ended in error waits for earlier writes to land before it skips its missing lines.
+- The assertions that a poisoned part's error bit is set before its last line is read, and that no line write lands after its line was read, run in ``tb/run`` on the RTL only, since the sign-off's bench also runs on netlists.
+- While an error or poisoned completion is on its way to its error bit, the release pauses for a few cycles, and a part ended by an error status waits for earlier writes to land before it skips its missing lines.
 
-crb1k:
+crb1k and the levels built on it:
 
-- Its worst hold slack is +2.7 ps, in the shift mode at FF. The functional mode keeps +11.0 ps.
-- 521 hold buffers (0.31% of its cell area) sit on the depth-two write queues of data banks 1 and 3 and on the parser's skid, whose gated clock branches differ at FF. The flow has no step that balances a pair of gated branches, so the cause stays (*crb1k from placement to GDS*).
-- The 84 spare scan flops are on no chain, and no spare cell is tested by scan.
-- At 1,024 tags the ring fills before a part can wait for its index, so the bench's timeout over parts waiting for an index, and the case of review finding E-1 (an index reused while a completion is owed on it), check instead that the request port stops on the lines. E-1 itself cannot be reached on crb1k (*Short reads at a 1 us round trip, release 1.1 and crb1k*).
+- The spare scan flops are on no chain, and no spare cell is tested by scan.
+- At 1,024 tags the ring fills before a part can wait for its index, so the bench's timeout over parts waiting for an index, and the case of review finding E-1, check instead that the request port stops on the lines. E-1 itself cannot be reached on crb1k (*Short reads at a 1 us round trip, release 1.1 and crb1k*).
 - The reference model accepts headers in an old window until the timed-out request is released, so the limit of two such headers is checked by the test itself.
-- Its module and cell are still named ``crb``, so a chip takes one of the two blocks.
-- Only crb1k moves its output buffers to their pins. crb keeps its placement, in which the shift-mode models still pass.
-
-crb1k-metal1:
-
-- The goal of 0 removed cells stays open in ``signoff/pending`` with a reason that starts with 'tool:'.
-  The tie-low cell that held ``ahb_hresp`` stays at its place, unloaded as the plan has it, and the sign-off's frozen check, which reads the netlist, counts a cell with no connection as removed (1 against 0), while its ``base_layers`` item finds every cell of crb1k in its place.
-  The ECO's own check of every cell's master, place and orientation stands in (``make crb1k-metal1-cases`` shows it refusing a moved spare and a removed tie cell).
-  crb1k-metal1 is therefore not signed off, and its release run is OPEN on this one item.
-- Its worst hold slack is +1.6 ps, in the shift mode at FF, on crb1k's own endpoint ``u_regs.window_base_q[0]``. Its capture clock arrives 1.2 ps later than on crb1k because the new net ``metal1_response`` runs on M7 for 49.5 um two tracks from the scan clock's branch to the fabric clock mux, and its 2.2 fF of coupling loads the far end of that branch's wire. Crosstalk on that net was not analysed (*Metal-only ECO of crb1k-metal1*, section Coupling on the scan clock).
-- The plan leaves both freed tie cells unloaded. The tie-high cell that held ``ahb_hreadyout`` now ties one input of each ``ID`` gate, because a second data input on an existing net put a long branch on the not-reading net and the shift-mode models of ``ahb_hrdata[0]`` then disagreed with flat timing (*Metal-only ECO of crb1k-metal1*).
-- The bench's break runs and mutants ran at seed 1 with one draw of mutants (*Bench of the bus error responses*).
-
-crb1k-b0 is not signed off. Its four missed goals and the frozen check's ``tool:`` row are given in section Release 1.4.
-Its clock tree aimed at a sharper leaf slew than crb1k's (33.1 against 37.5 ps) with the same settings, because the flow gives the tree no clock slew limit and its synthesis infers the aim from the netlist's mix of threshold voltages (*crb1k-b0: register polarity and change 2 in the RTL*, section The clock tree's leaf slew aim).
-A limit in the constraints would give every level one aim; which one, and the power it gives, needs a layout and is left to a later revision.
+- crb1k's module and cell are still named ``crb``, so a chip takes one of the two blocks. crb1k-b0's are ``crb1k``.
+- crb1k-b0's clock tree aims at a leaf slew that its synthesis infers from the netlist's mix of threshold voltages, because the flow gives the tree no clock slew limit (*crb1k-b0: register polarity and change 2 in the RTL*, section The clock tree's leaf slew aim).

@@ -423,3 +423,57 @@ Runs that decided something have a record beside this table.
      - 
      - 
      - ``signoff_time.rst``
+   * - Release 1.5: crb with the mends at the ports, whole sign-off (``fd3719d`` layout)
+     - sign-off, SIGNOFF PASS
+     - +32.6
+     - 0
+     - +1.4 (shift, FF)
+     - 0
+     - 0, deck passes
+     - 11,376
+     - ``port_mends.rst``
+   * - Release 1.5: crb-eco1 laid out in full on crb's die and pins, project checks
+     - GDS and checks
+     - +39.4 (flow's report)
+     - 0
+     - +5.4 (flow's report)
+     - 
+     - not run
+     - 11,764
+     - ``port_mends.rst``
+   * - Release 1.5: crb1k, first layout; views 12.3 ps off on ``req_addr[7]``, chain walk broken at a CKINVDC cell
+     - checks
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 13,185
+     - ``port_mends.rst``
+   * - Release 1.5: crb1k with input buffers at their pins, whole sign-off; ``rtl`` ended by the out-of-memory killer
+     - sign-off, SIGNOFF FAIL (27 passed)
+     - +22.7
+     - 0
+     - +11.3
+     - 0
+     - 0, deck passes
+     - 13,188
+     - ``port_mends.rst``
+   * - Release 1.5: crb1k-metal1 laid out in full, first sign-off stopped after one hold miss (-2.4 ps, shift, FF)
+     - sign-off, stopped
+     - 
+     - 
+     - -2.4
+     - 
+     - 
+     - 13,279
+     - ``port_mends.rst``
+   * - Release 1.5: crb1k-b0, project checks
+     - GDS and checks
+     - +30.5 (flow's report)
+     - 0
+     - +6.3 (flow's report)
+     - 
+     - not run
+     - 13,253
+     - ``port_mends.rst``

@@ -1,23 +1,26 @@
 name,figure,value
-crb,bench_idle_end_ns,2377
-crb,bench_idle_start_ns,495
+crb,bench_held_line_latency_cycles,11
+crb,bench_held_release_cycles,190
+crb,bench_held_release_random_cycles,472
+crb,bench_idle_end_ns,2373
+crb,bench_idle_start_ns,491
 crb,bench_latency_cycles,11
 crb,bench_link_mbps,68013
 crb,bench_workload_end_ns,3650
 crb,bench_workload_start_ns,827
-crb,cell_area_um2,11369.9
-crb,core_area_um2,65277.8
-crb,die_area_um2,66409
+crb,cell_area_um2,11376.4
+crb,core_area_um2,65294.7
+crb,die_area_um2,66426
 crb,excepted_endpoints,180
 crb,exceptions,12
-crb,hold_slack_ns,0.005846
+crb,hold_slack_ns,0.001374
 crb,max_delays_ns,0.941
 crb,period_ns,0.941
-crb,power_mw,131.179
-crb,setup_slack_ns,0.039485
-crb,synth_cells,63914
-crb,timed_endpoints,66809
-crb,wire_length_um,1.15221e+06
+crb,power_mw,131.214
+crb,setup_slack_ns,0.032563
+crb,synth_cells,64060
+crb,timed_endpoints,66853
+crb,wire_length_um,1.15054e+06
 crb-eco1,bench_idle_end_ns,2377
 crb-eco1,bench_idle_start_ns,495
 crb-eco1,bench_latency_cycles,11
@@ -39,27 +42,30 @@ crb-eco1,setup_slack_ns,0.038926
 crb-eco1,synth_cells,64480
 crb-eco1,timed_endpoints,66843
 crb-eco1,wire_length_um,1.16587e+06
-crb1k,bench_idle_end_ns,2377
-crb1k,bench_idle_start_ns,495
+crb1k,bench_held_line_latency_cycles,11
+crb1k,bench_held_release_cycles,190
+crb1k,bench_held_release_random_cycles,508
+crb1k,bench_idle_end_ns,2373
+crb1k,bench_idle_start_ns,491
 crb1k,bench_latency_cycles,11
 crb1k,bench_link_mbps,68013
 crb1k,bench_short_read_mbps,45342
 crb1k,bench_short_unaligned_mbps,32173
 crb1k,bench_workload_end_ns,3650
 crb1k,bench_workload_start_ns,827
-crb1k,cell_area_um2,12365.2
-crb1k,core_area_um2,66995.6
-crb1k,die_area_um2,68141.5
+crb1k,cell_area_um2,13188.4
+crb1k,core_area_um2,68337.5
+crb1k,die_area_um2,69494.8
 crb1k,excepted_endpoints,176
 crb1k,exceptions,12
-crb1k,hold_slack_ns,0.002749
+crb1k,hold_slack_ns,0.011342
 crb1k,max_delays_ns,0.941
 crb1k,period_ns,0.941
-crb1k,power_mw,130.876
-crb1k,setup_slack_ns,0.029773
-crb1k,synth_cells,69533
-crb1k,timed_endpoints,70995
-crb1k,wire_length_um,1.22049e+06
+crb1k,power_mw,131.811
+crb1k,setup_slack_ns,0.022708
+crb1k,synth_cells,72857
+crb1k,timed_endpoints,75199
+crb1k,wire_length_um,1.29213e+06
 crb1k-b0,bench_idle_end_ns,2377
 crb1k-b0,bench_idle_start_ns,495
 crb1k-b0,bench_latency_cycles,11
