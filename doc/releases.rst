@@ -152,9 +152,9 @@ The five levels were laid out at ``fd3719d``, and their project checks ran on th
 crb's whole sign-off (``signoff run signoff/crb.toml --record``, 37 minutes) ended SIGNOFF PASS with 28 checks: setup +32.6 ps at SS, hold +1.4 ps in the shift mode at FF, IR drop 2.69%, coverage 99.8% of lines and 99.7% of branches, mutants 93.3% and 100%.
 Its layout was rebuilt at ``fd3719d`` with the same DEF.
 crb1k's whole sign-off passed 27 checks (setup +22.7 ps, hold +11.3 ps, IR drop 1.96%, mutants 100% and 100%) and failed on ``rtl`` alone, whose synthesis the kernel's out-of-memory killer ended while the machine held 46.8 GB, with other jobs beside the run, so that check was never judged.
-crb1k-metal1's first whole sign-off found one hold miss (-2.4 ps in the shift mode at FF), mended by the ECO's hold margin and a new layout, and its second run was still going at this commit.
+crb1k-metal1's first whole sign-off found one hold miss (-2.4 ps in the shift mode at FF), and after the ECO's hold margin of 5 ps and a new layout its second run still read -1.5 ps on the same endpoint and lost its ``rtl`` check to the out-of-memory killer with nothing else running; both runs were stopped. ``rtl`` alone passed on crb1k.
 crb-eco1 and crb1k-b0 had no whole sign-off run on this build. Their project checks and CI's checks of their sources, bench and mutants ran, and the figures stand in the README.
-The project's checks found one miss that is new: crb1k's skew, taken with the 5% derate, is 83.1 ps at SS against 80 (``signoff/pending``).
+The project's checks found one more miss that is new: crb1k's skew, taken with the 5% derate, is 83.1 ps at SS against 80 (``signoff/pending``).
 crb1k-b0 keeps its misses of cell area, flop inverters and power, and its views read 4.1 ps from flat timing on ``hdr_ready``'s hold without a driving cell.
 Delivered with it: the schedule tables and figures of each level from ``make check-clock``, and the idle-to-full ratios of the README.
 

@@ -211,8 +211,10 @@ Each whole sign-off ran alone on 15 cores, with ``--record``; a sampler of ``fre
      - 22:31 to 23:06, 35 min
      - ``SIGNOFF FAIL crb1k (not signed off): 27 passed; failed: rtl``. The check's synthesis ended with ``yosys exited with -9`` at 22:37, when the sampler read 46,765 MB of 48,330 in use, with the bench builds of the mutant tests still running beside the run. The check's second reader then stopped on a construct it does not read (``Failed to detect width of signal access``), so ``rtl`` was never judged.
    * - ``crb1k-metal1``
-     - 23:12 on
-     - running at this commit, after a first run that found one hold miss (-2.4 ps, shift, FF) and was stopped
+     - 22:01 and 23:12, stopped
+     - The first run found a hold miss of -2.4 ps in the shift mode at FF (``ahb_haddr[3]`` to ``u_regs.read_index_q[1]``) and was stopped; the ECO's hold margin of 5 ps followed. The second, with nothing else on the machine, lost its ``rtl`` check to the out-of-memory killer (``Killed process 10025 (yosys.bin) ... anon-rss:13109120kB``) and still found the same endpoint at -1.5 ps, and was stopped at 23:20.
 
 crb1k's recorded figures (setup +22.7 ps, hold +11.3 ps, power 131.81 mW, cell area 13,188 um2) are in ``runs/signoff.csv`` with crb's.
+``signoff run signoff/crb1k.toml --only rtl`` alone on the same build then passed 6 of 6 in 502 s, at 15.4 GB in use, so the check holds when it is not beside the rest of a whole run.
+The flow's ECO reads the north-input hold path about 6.5 ps better than sign-off, so a margin of 5 ps was not enough; both stay in ``signoff/pending``.
 crb-eco1 and crb1k-b0 had no whole run on this build.
