@@ -67,13 +67,13 @@ Release 1.1
 -----------
 
 ``crb-eco1`` is release 1.0's routed block with the ECO for poisoned completions (*ECO of release 1.1 on the routed database of release 1.0*).
-Its change to the RTL, bench and models is ``eco/eco1.patch``, which make applies to a copy in ``build/eco1/source``.
+Its change to the RTL, bench and models is ``eco/eco1.patch``, which make applies to a copy in ``build/crb-eco1/source``.
 The ECO adds 661 cells to the routed block (77,177 placed cells): 515 gates copied from the resynthesized netlist, 17 registers, 16 gates that join them to the logic of release 1.0, and 115 repair buffers.
 
 Its figures come from ``make signoff`` at ``db89a92``, and its release run at ``630cee4`` passed with nothing open.
 That ``make signoff`` ended with an error, because a sign-off run of an earlier, stopped attempt still held the folder of ``crb`` (*Sign-off folders held by a live run*).
 ``signoff run signoff/crb.toml --record`` on the same build then passed.
-The routed database is ``build/flow/orfs/results/asap7/crb/eco1``.
+The ECO ran on ``build/flow/orfs/results/asap7/crb/eco1`` at commit ``114cfef``, where its scripts still run. The routed database that make now builds is ``build/crb-eco1/flow/orfs/results/asap7/crb/base``.
 
 Release 1.2
 -----------
@@ -105,7 +105,7 @@ Release 1.3
 The sign-off command ended with SIGNOFF PASS for ``crb``, ``crb-eco1`` and ``crb1k``, and with SIGNOFF OPEN for ``crb1k-metal1``, whose only open item is the goal of 0 removed cells, because the command counts the unloaded tie-low cell as removed (see Open items).
 Every project check passed on the four databases.
 crb1k-metal1 is therefore not signed off, and its release run, which allows nothing open, was not made.
-The routed database is ``build/crb1k/flow/orfs/results/asap7/crb/metal1``.
+The ECO ran on ``build/crb1k/flow/orfs/results/asap7/crb/metal1`` at commit ``114cfef``, where its scripts still run. The routed database that make now builds is ``build/crb1k-metal1/flow/orfs/results/asap7/crb/base``.
 
 Release 1.4
 -----------
