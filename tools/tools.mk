@@ -16,7 +16,12 @@ synth_run = SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl $(1) $(2) $(3)
 # The stock flow runs every stage on the layout tool, and the project's own scripts run on it too.
 LAYOUT_EXE = $(LAYPNR)
 LAYOUT_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS)
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR)
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR) EXTRACT_RUN='$(EXTRACT_RUN)'
+
+# EXTRACTION
+# The routed block's wires, for the ECO's timing, are extracted by OpenROAD as sign-off extracts them, since
+# the layout tool's own extraction read clock nets with about a sixth more capacitance (tools/README.rst).
+EXTRACT_RUN = openroad -no_init -no_splash -exit
 
 # EQUIVALENCE
 equivalence_run = SYNTH_LIBS="$(SYNTH_LIBS)" tools/eqcheck.sh $(1) $(2) $(3) $(4) $(5)
