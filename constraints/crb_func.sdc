@@ -80,13 +80,19 @@ set_output_delay {*}$outside -max [expr {$fab_period / 5}] [get_ports {scan_out[
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets assert asynchronously and are released through crb_reset_sync in their own domain. The bound keeps
-# the port-to-synchronizer wire short, and the synchronizer, not the port, decides the release edge, so hold is
+# rst_core_n asserts asynchronously and is released through crb_reset_sync. The bound keeps the
+# port-to-synchronizer wire short, and the synchronizer, not the port, decides the release edge, so hold is
 # not checked.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_core_n rst_fab_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
+set_false_path -hold -from [get_ports rst_core_n]
+
+# rst_fab_n is the fabric's HRESETn. It asserts asynchronously and is released synchronously to clk_fab
+# within the north ports' budget, so its release is timed, as recovery and removal, into the AHB port's
+# flops and the fabric side's synchronizer.
+set outside [at_mean_arrival clk_fab]
+set_input_delay {*}$outside -max 1250 [get_ports rst_fab_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_fab_n]
 
 # CROSSINGS clk_core and clk_fab
 # The clocks are asynchronous. Every crossing goes through a crb_sync two-flop synchronizer or is data held

@@ -48,9 +48,8 @@ set_output_delay {*}$outside -max 1000 $functional_out
 set_output_delay {*}$outside -min 0 $functional_out
 
 # RESETS
-# The reset synchronizers still take the resets asynchronously in this mode, clocked by clk_scan. The bound
-# keeps the port-to-synchronizer wire short, and the synchronizer decides the release edge, so hold is not
-# checked.
+# The tester holds both resets high while the chains shift. Their flops still take them asynchronously, clocked
+# by clk_scan, so the bound keeps the wires short, and hold is not checked.
 set_input_delay -clock clk_scan 0 [get_ports {rst_core_n rst_fab_n}]
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_core_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fab_n}]

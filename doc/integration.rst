@@ -258,7 +258,7 @@ Minimum delays are zero throughout.
      - ``clk_core``
      - 470 ps
      - 500 ps
-   * - north (``ahb_``)
+   * - north (``ahb_``, and the release of ``rst_fab_n``)
      - ``clk_fab``
      - 1,250 ps
      - 1,250 ps
@@ -284,10 +284,10 @@ With a ``BUFx2_ASAP7_75t_R`` driving each input they agreed within 1.5 ps, excep
 Their nets run far into the block, and the model's pin is a lumped capacitance, so the driver sees another load than in flat timing.
 The model's hold slack on ``scan_in[9]`` was 9.9 ps better than flat timing's at SS and 6.9 ps at FF, and a top level that times the scan inputs by the models should keep that margin.
 
-Three paths end under a maximum delay that ignores clock latency, which a model cannot carry, since its arcs count from the clock port.
+Two paths end under a maximum delay that ignores clock latency, which a model cannot carry, since its arcs count from the clock port.
 The models show their setup slack larger by about the capture latency (up to 262 ps at SS).
 
-- ``rst_core_n`` and ``rst_fab_n`` are asynchronous, and the block bounds the wire to its synchronizers itself, so the top level gives them a false path.
+- ``rst_core_n`` is asynchronous, and the block bounds the wire to its synchronizer itself, so the top level gives it a false path.
 - ``scan_in[15]`` feeds ``clk_fab`` flops under a ``clk_core`` budget in the functional mode, where the chain is idle.
 
 The models cover the functional mode only.
@@ -297,7 +297,9 @@ No port path starts or ends at an SRAM, so no arc of the models rests on the SRA
 Resets
 ------
 
-``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low, and each is synchronized inside the block.
+Both resets are active low and asserted asynchronously.
+``rst_core_n`` may be released at any time and is synchronized inside the block.
+``rst_fab_n`` is the fabric's ``HRESETn`` and must be released synchronously to ``clk_fab`` within the north budget, since the AHB port's flops take its release directly, and the top level times it as a north input.
 The DMA engines and the controller's user logic are reset with ``rst_core_n``, because a core reset abandons packets and headers in flight.
 The lengths and first accesses below are those of *Interface of the completion reorder buffer*, section Resets.
 
@@ -314,8 +316,7 @@ The lengths and first accesses below are those of *Interface of the completion r
        ``req_ready`` rises once the core has its settings, within 40 ``clk_fab`` cycles with the fabric out of reset.
    * - ``rst_fab_n``
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
-     - The first AHB transfer served has its address phase at the second ``clk_fab`` edge.
-       A transfer at the first edge completes with OKAY, a write has no effect and a read returns 0, so the fabric must not address the block at that edge.
+     - A transfer with its address phase at the first ``clk_fab`` edge is served after one wait state, and later ones without.
 
 Scan
 ----

@@ -102,8 +102,8 @@ Bit 0 is the least significant bit of every bus.
      - SoC fabric clock, 400 MHz (2.5 ns) at most, north edge, asynchronous to ``clk_core``
    * - ``rst_fab_n``
      - in
-     - async
-     - fabric reset, active low
+     - clk_fab
+     - fabric reset, active low, asserted asynchronously and released synchronously, as AHB-Lite's ``HRESETn``
    * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
      - in
      - clk_fab
@@ -344,7 +344,7 @@ Registers
 ---------
 
 The AHB-Lite slave is on ``clk_fab``.
-In crb, crb-eco1 and crb1k it has zero wait states (``ahb_hreadyout`` = 1) and always answers OKAY (``ahb_hresp`` = 0).
+In crb, crb-eco1 and crb1k it has zero wait states (``ahb_hreadyout`` = 1) and always answers OKAY (``ahb_hresp`` = 0), except for the one wait state of a transfer at the first edge after a fabric reset (Resets).
 crb1k-metal1 and crb1k-b0 answer ERROR at unmapped addresses, as Bus errors in crb1k-metal1 describes.
 An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1.
 Registers are 32 bits wide at word addresses.
@@ -483,7 +483,7 @@ A taken transfer with ``ahb_haddr[11:5]`` other than 0 gets the two-cycle ERROR 
      - 0
 
 Such a write has no effect.
-Every mapped access keeps zero wait states and OKAY, as in crb1k, and that includes a write of a size other than a word and a write to a read-only register, which are still ignored.
+Every mapped access keeps OKAY and the wait states of crb1k, and that includes a write of a size other than a word and a write to a read-only register, which are still ignored.
 IDLE and BUSY transfers (``ahb_htrans`` = 00 and 01) are not taken, so they get OKAY with no wait state at unmapped addresses too.
 
 The next address phase is taken only with ``ahb_hready`` at 1, as before.
@@ -494,7 +494,7 @@ Unmapped transfers back to back each get their own two cycles.
 
 A fabric reset ends a response in either cycle.
 While ``rst_fab_n`` is asserted, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``ahb_hrdata`` is 0, from the moment it asserts, and the response does not resume after the release.
-The reset's minimum length and the first transfer served after it are as in Resets, so an unmapped transfer at the first edge after the release gets OKAY, and one at the second gets ERROR.
+The reset's minimum length and the first transfer served after it are as in Resets, so an unmapped transfer at the first edge after the release gets one wait state with OKAY and then the two ERROR cycles.
 A core reset does not disturb a response, which runs on ``clk_fab`` alone.
 
 ``ID`` reads 0x4352_4202 on crb1k-metal1 and crb1k-b0, so that software can tell the revisions that answer ERROR.
@@ -540,7 +540,9 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released in its own clock domain after two edges of that clock.
+Each reset is asserted asynchronously.
+``rst_core_n`` may be released at any time and takes effect in the core after two ``clk_core`` edges.
+``rst_fab_n`` must be released synchronously to ``clk_fab``, as AHB-Lite requires of ``HRESETn``, within the north inputs' 1.25 ns after a rising edge.
 While a domain is in reset, its ports take nothing: ``cpl_tready``, ``req_ready``, ``hdr_valid`` and ``rel_tvalid`` are 0 for the core, and the AHB port takes no transfer with ``ahb_hreadyout`` at 1, ``ahb_hresp`` at 0 and ``ahb_hrdata`` at 0.
 The core's handshake outputs fall as the reset asserts, not at the next edge.
 
@@ -561,15 +563,15 @@ The core's handshake outputs fall as the reset asserts, not at the next edge.
      - 4 ``clk_fab`` cycles, with ``clk_fab`` running
      - Returns ``WINDOW_BASE`` to 0 and the status copies to 0, and abandons a settings transfer.
        The core keeps the settings it has until software writes ``WINDOW_BASE`` again, and traffic goes on.
-       AHB transfers are served from the second ``clk_fab`` edge after release.
+       AHB transfers are served from the first ``clk_fab`` edge after release.
    * - both
      - both lengths
      - As power-on: the core takes window 0 once both are released.
 
 An access in the first cycle after a reset ends waits for its ready on the core's ports: a request is taken once ``req_ready`` rises, and a completion once ``cpl_tready`` rises.
-The AHB port serves a transfer whose address phase is at the second ``clk_fab`` edge after ``rst_fab_n`` rises, or later, as at any other edge and without a wait state.
-At the first edge the port cannot yet tell a fabric out of reset from one still in it, since the release reaches its logic only through the synchronizer, so a transfer there completes with OKAY and has no effect, and a read returns 0.
-The fabric must not address the block at that edge.
+The AHB port serves a transfer whose address phase is at the first ``clk_fab`` edge after ``rst_fab_n`` rises as at any later edge, after one wait state (``ahb_hreadyout`` at 0 and ``ahb_hresp`` at 0 for one cycle), since the registers behind the port leave reset one edge later.
+Transfers from the second edge on have no wait state.
+A transfer whose address phase is at an edge while ``rst_fab_n`` is still low is not taken and completes with OKAY.
 
 Test mode
 ---------

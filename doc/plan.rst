@@ -259,7 +259,8 @@ Setup uncertainty is 3% of each period (28.3 ps, 75 ps and 150 ps) and hold unce
      - ``clk_scan`` through both muxes
 
 Each reset is asserted asynchronously and released through ``crb_reset_sync`` in its own domain.
-Every control flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+``rst_fab_n`` is released synchronously to ``clk_fab``, as AHB-Lite requires, so the AHB port's address-phase flops take it directly and serve a transfer at the first edge after the release with one wait state, while the registers behind them follow the synchronizer.
+Every other control flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
 Data registers that are read only under a valid flag of their own have no reset, which saves a gate on every datapath bit, and the four-state reset run checks that no control output is unknown after reset.
 The handshake outputs are gated after their flops by the synchronized reset, so they fall when the reset asserts.
 The reset lengths and what each reset does alone are given in the interface note.

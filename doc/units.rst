@@ -292,8 +292,10 @@ A ``crb_clock_gate`` (test enable on ``scan_en``) sits on each wide group, with 
 Control flops have a synchronous reset from the synchronized core reset.
 Registers that hold only data qualified by a valid flag (beats, lines, header fields, context words, queue entries) have no reset.
 The ``rel_`` qualifiers (``tkeep``, ``tlast``, ``tuser``) are reset, so no control output is unknown after reset.
-The AHB port's address-phase flops in ``crb_regs`` (``read_q``, ``read_index_q`` and ``base_write_q``) have no reset and load from the bus at every edge, so a transfer at the second ``clk_fab`` edge after the fabric reset rises is served.
-Everything they drive follows the synchronized fabric reset, so a transfer presented while the reset is asserted is never taken.
+The AHB port's address-phase flops in ``crb_regs`` (``data_phase_q``, ``read_q`` and ``base_write_q``) take ``rst_fab_n`` itself as an asynchronous reset, which the fabric releases synchronously, and load only while ``ahb_hready`` is 1.
+They take a transfer at the first ``clk_fab`` edge after the release, one edge before the synchronized fabric reset lets the registers behind them go, and ``ahb_hreadyout`` is 0 while ``data_phase_q`` is 1 and that reset is still asserted.
+This is the block's only use of a reset without its synchronizer, and these flops are in no scan chain, since no ASAP7 scan flop has an asynchronous reset.
+``read_index_q`` has no reset and loads with every transfer taken.
 
 Lookups at 1,024 tags
 ---------------------
@@ -337,10 +339,12 @@ Error responses of crb1k-metal1
 
 ``crb1k-metal1`` adds two ``clk_fab`` flops to ``crb_regs`` and nothing else.
 ``error_first_q`` is loaded by a transfer taken in the address phase (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready``) at an unmapped address (``ahb_haddr[11:5]`` not 0), and ``error_second_q`` follows it one cycle later.
-``error_first_q`` loads from the bus at every edge, as the other address-phase flops do, and ``error_second_q`` has the synchronous fabric reset on D.
+``error_first_q`` is reset by ``rst_fab_n`` and loads while ``ahb_hready`` is 1, as the other address-phase flops do.
+It clears in the first ERROR cycle, and holds through the wait state of a transfer at the first edge after a fabric reset.
+``error_second_q`` has the synchronous fabric reset on D.
 
-- ``ahb_hreadyout`` is 0 while ``error_first_q`` is 1, and ``ahb_hresp`` is 1 while either flop is 1.
-- Both outputs are gated by the fabric reset itself, as the read data is, so they read OKAY while the reset is asserted, between clock edges too.
+- ``ahb_hreadyout`` is 0 while ``error_first_q`` is 1, and ``ahb_hresp`` is 1 while either flop is 1 and the synchronized fabric reset is released.
+- ``ahb_hresp`` is gated by the synchronized fabric reset, as the read data is, and ``error_first_q`` is cleared by ``rst_fab_n`` itself, so the outputs read OKAY while the reset is asserted, between clock edges too.
 - An unmapped transfer never loads ``read_q`` or ``base_write_q``, so its read data is 0 and its write has no effect.
 - During the first ERROR cycle the fabric holds ``ahb_hready`` at 0, so no address phase is taken then.
 - ``ID`` reads 0x4352_4202.

@@ -176,6 +176,7 @@ module crb #(
   ) u_regs (
     .clk_fab           (fab_clock),
     .fab_rst_n         (fab_rst_n),
+    .ahb_rst_n         (rst_fab_n),
     .clk_core          (core_clock),
     .core_rst_n        (core_rst_n),
     .ahb_hsel          (ahb_hsel),

@@ -5,6 +5,7 @@ module crb_regs #(
 ) (
   input  logic                 clk_fab,
   input  logic                 fab_rst_n,
+  input  logic                 ahb_rst_n,
   input  logic                 clk_core,
   input  logic                 core_rst_n,
 
@@ -55,9 +56,10 @@ module crb_regs #(
 
   logic                      access;
   logic                      mapped;
-  logic                      read_q;                 // no reset
+  logic                      data_phase_q;
+  logic                      read_q;
   logic [2:0]                read_index_q;           // no reset
-  logic                      base_write_q;           // no reset
+  logic                      base_write_q;
   logic [BASE_BITS-1:0]      window_base_q;
   logic                      base_pending_q;
   logic                      carrying_write_q;
@@ -98,15 +100,25 @@ module crb_regs #(
   assign access = ahb_hsel && ahb_htrans[1] && ahb_hready;
   assign mapped = (ahb_haddr[11:5] == '0);
 
-  // The address-phase flops have no reset, so a transfer at the second edge after rst_fab_n rises is kept.
-  // It counts only where the synchronized reset is inactive in its data phase, which is never the case for
-  // a transfer presented in reset.
+  // The port takes rst_fab_n itself, which the fabric releases synchronously to clk_fab, so it takes a
+  // transfer at the first edge after the release. The rest of the fabric side leaves reset one edge later,
+  // through its synchronizer, and that transfer waits in its data phase until then.
+  always_ff @(posedge clk_fab or negedge ahb_rst_n) begin
+    if (!ahb_rst_n) begin
+      data_phase_q <= 1'b0;
+      read_q <= 1'b0;
+      base_write_q <= 1'b0;
+    end else if (ahb_hready) begin
+      data_phase_q <= access;
+      read_q <= access && !ahb_hwrite && mapped;
+      base_write_q <= access && ahb_hwrite && (ahb_hsize == 3'd2) && mapped && (ahb_haddr[4:2] == INDEX_WINDOW_BASE);
+    end
+  end
+
   always_ff @(posedge clk_fab) begin
-    read_q <= access && !ahb_hwrite && mapped;
     if (access) begin
       read_index_q <= ahb_haddr[4:2];
     end
-    base_write_q <= access && ahb_hwrite && (ahb_hsize == 3'd2) && mapped && (ahb_haddr[4:2] == INDEX_WINDOW_BASE);
   end
 
   // Data phase
@@ -135,7 +147,7 @@ module crb_regs #(
 
   // The data is forced to 0 by the reset itself, which asserts between edges.
   assign ahb_hrdata = (read_q && fab_rst_n) ? read_word : '0;
-  assign ahb_hreadyout = 1'b1;
+  assign ahb_hreadyout = fab_rst_n || !data_phase_q;
   assign ahb_hresp = 1'b0;
 
   // Settings request

@@ -8,7 +8,7 @@ module crb_reset_sync (
 
   logic [1:0] stages_q;
 
-  // The only asynchronous reset of the block, mapped to the kit's set/reset flop.
+  // Asynchronous reset, on the kit's set/reset flop
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stages_q <= 2'b00;

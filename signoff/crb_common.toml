@@ -55,9 +55,9 @@ reason = "the scan chains are stitched after the first global placement; the RTL
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_fab_n"]
+from = ["rst_core_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through crb_reset_sync in their own domain"
+reason = "rst_core_n asserts asynchronously and is released through crb_reset_sync"
 
 [[crossing]]
 scheme = "synchroniser"
