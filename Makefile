@@ -3,10 +3,7 @@ PROJECT_ROOT := $(CURDIR)
 # BLOCK
 # Every level after crb goes through the same flow from its own copy of the sources, in a build folder of its
 # own, as BLOCK=crb-eco1, crb1k, crb1k-metal1 or crb1k-b0. DESIGN_TOP names the top module, which is also the
-# name of the netlist, the layout's top cell and the hand-off views. The levels after crb keep their port
-# buffers near their pins, since their views include the shift-mode models, whose read-back needs that, and
-# repair hold on the routed block to 5 ps (flow/eco.tcl). The 1,024-tag levels also carry spare cells. crb
-# keeps the settings of its signed-off layout.
+# name of the netlist, the layout's top cell and the hand-off views. The 1,024-tag levels carry spare cells.
 BLOCK ?= crb
 export DESIGN_TOP := crb
 ifeq ($(BLOCK),crb)
@@ -16,11 +13,8 @@ else
 BUILD := build/$(BLOCK)/flow
 BLOCK_SOURCE := build/$(BLOCK)/source/
 endif
-ifeq ($(BLOCK),crb-eco1)
-BLOCK_FLOW_ARGS := PORT_BUFFER_MAX_UM=40 ECO_HOLD_MARGIN=5
-endif
 ifneq ($(filter crb1k%,$(BLOCK)),)
-BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1 PORT_BUFFER_MAX_UM=40 ECO_HOLD_MARGIN=5
+BLOCK_FLOW_ARGS := SPARE_AREA_PCT=1
 endif
 ifeq ($(BLOCK),crb1k-b0)
 DESIGN_TOP := crb1k
@@ -77,7 +71,7 @@ PLACE_INPUTS = $(ORFS_HOME)/floorplan.stamp flow/scan_stitch.tcl flow/scan_util.
 CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/scan_order.tcl flow/scan_util.tcl flow/clock_util.tcl flow/post_cts.tcl \
 	flow/clock_report.tcl
 ROUTE_INPUTS = $(ORFS_HOME)/cts.stamp
-ECO_INPUTS = $(ORFS_HOME)/route.stamp flow/eco.tcl
+ECO_INPUTS = $(ORFS_HOME)/route.stamp flow/eco.tcl flow/extract.tcl
 FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.tcl flow/clock_util.tcl flow/gds_pins.py
 VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
 VIEWS := $(BUILD)/views

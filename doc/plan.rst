@@ -316,6 +316,9 @@ The floorplan script derives every size below from the outline.
 - The AHB registers sit in a corner of the band under the north edge's margin, beside their pins.
 - Halos around the macros, soft blockages in the channels' far ends, and pins spread over the band's height on each long edge.
 
+A port's buffer that global placement leaves more than 40 um from its pin is moved next to it, before repair and again after the tree's repair, which can take a port buffer out.
+From then on the port buffers are kept from repair, so that each port's first cell stays at its pin and the timing models, which lump the port net, agree with flat timing.
+
 Signals use M1 to M7.
 
 Clock tree and schedule
@@ -352,8 +355,9 @@ Its rows are written by ``scripts/check_clock`` (``make check-clock SCHEDULE_TAB
 Hold repair
 ~~~~~~~~~~~
 
-The flow repairs hold at FF with a margin of 8 ps after the tree and after global routing, and with none in the ECO on extracted wires.
-The margin covers the difference between the flow's extraction and sign-off's (2.4 ps at worst on endpoints near the margin) and the move from the global route's estimate to the extraction (1.9 ps), and leaves about 4 ps for timing the block flat inside the top level, where hold has been seen 4 to 6 ps worse than for the block alone.
+The flow repairs hold at FF with a margin of 8 ps after the tree, after global routing and in the ECO on the routed block.
+The ECO times the routed block on wires extracted as sign-off extracts them (``flow/extract.tcl``), since the layout tool's own extraction read the shift-mode hold paths from the north inputs up to 7 ps better than sign-off.
+The margin covers the move from the global route's estimate to the extraction (1.9 ps) and leaves about 4 ps for timing the block flat inside the top level, where hold has been seen 4 to 6 ps worse than for the block alone.
 The derates and the 10 ps hold uncertainty are in the flow's constraints already.
 ``runs/hold_buffers.rst`` gives the figures.
 

@@ -46,11 +46,11 @@ export SPARE_AREA_PCT ?= 0
 ifneq ($(SPARE_AREA_PCT),0)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 endif
-# Output buffers further than this from their pins after global placement are moved to them. crb keeps its own.
-export PORT_BUFFER_MAX_UM ?=
-ifneq ($(PORT_BUFFER_MAX_UM),)
+# Port buffers further than this from their pins after global placement are moved to them.
+export PORT_BUFFER_MAX_UM ?= 40
+# The ECO's extraction (flow/extract.tcl) runs on the tool that tools/tools.mk names.
+export EXTRACT_RUN
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
-endif
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

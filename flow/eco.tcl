@@ -5,12 +5,23 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_routed.spef
+# The layout tool's own extraction gave clock nets about a sixth more capacitance than sign-off's, which put
+# shift-mode hold paths from the north inputs 7 ps more optimistic at FF. The wires are therefore extracted
+# from a DEF of the routed block by the tool that EXTRACT_RUN names, as sign-off extracts them.
+write_def $::env(RESULTS_DIR)/5_routed.def
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/5_routed.def
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/5_routed.spef
+exec {*}$::env(EXTRACT_RUN) $::env(PROJECT_ROOT)/flow/extract.tcl > $::env(LOG_DIR)/5_extract.log 2>@1
 foreach scene {slow fast} {
     read_spef -corner $scene $::env(RESULTS_DIR)/5_routed.spef
 }
+
+# PORT BUDGETS
+# The budgets count from the registers' mean clock arrival, which moves from the tree's estimate to the
+# extracted wires, so the constraints are read again, as sign-off reads them on the final layout.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # SRAM SCHEDULE
 # The branches were sized on estimated wires. Each branch is now set, on extracted wires, to the delay buffers
@@ -100,12 +111,9 @@ foreach name $macros {
 }
 
 # TIMING
-# What routing left, on the extracted wires. These are sign-off's own, so the margins of the earlier
-# stages are not kept. A level may set a hold margin in ps (ECO_HOLD_MARGIN), because sign-off read a
-# shift-mode hold path from a north input 2.4 ps worse than this step did (ahb_haddr[3] to
-# u_regs.read_index_q[1] on crb1k-metal1).
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-repair_timing -setup_margin 0 -hold_margin $hold_margin -verbose
+# What routing left, on the extracted wires. Hold keeps the earlier stages' margin of 8 ps, since sign-off's
+# extraction has read north-input hold paths in the shift mode up to 7.1 ps worse than this one.
+repair_timing -setup_margin 0 -hold_margin 8 -verbose
 detailed_placement
 global_route -end_incremental
 

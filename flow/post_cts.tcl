@@ -11,6 +11,8 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_timing_helper
+set ::port_buffers_keep 1
+source $::env(PROJECT_ROOT)/flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 
