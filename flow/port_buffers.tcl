@@ -4,9 +4,10 @@ set dbu [$block getDbUnitsPerMicron]
 # PORT BUFFERS AT THEIR PINS
 # Global placement can leave a port's buffer far inside the block, where a timing model of the block lumps
 # the long port net into the arc's table and misses its RC, against a driving cell at an input too. Such a
-# buffer is moved next to its pin, inside the core, and detailed placement legalizes it. After the tree's
-# repair the buffers are moved again and kept from later repair (::port_buffers_keep), since setup repair can
-# remove a port buffer and leave its port on a repair buffer far inside.
+# buffer, or an inverter that timing repair put there, is moved next to its pin, inside the core, and
+# detailed placement legalizes it. After the tree's repair the buffers are moved again and kept from later
+# repair (::port_buffers_keep), since that repair can take out the cell at the pin and leave the port on one
+# far inside.
 set limit [expr {round($::env(PORT_BUFFER_MAX_UM) * $dbu)}]
 set core [$block getCoreArea]
 set margin [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
@@ -28,7 +29,7 @@ foreach bterm [$block getBTerms] {
         if {$direction eq "OUTPUT" && [$iterm isOutputSignal]} { lappend cells [$iterm getInst] }
         if {$direction eq "INPUT" && [$iterm isInputSignal]} { lappend cells [$iterm getInst] }
     }
-    if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} continue
+    if {[llength $cells] != 1 || ![regexp {^(BUF|INV)} [[[lindex $cells 0] getMaster] getName]]} continue
     set buffer [lindex $cells 0]
     if {[info exists ::port_buffers_keep] && $::port_buffers_keep} { $buffer setDoNotTouch 1 }
     incr ports
