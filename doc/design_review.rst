@@ -371,3 +371,45 @@ The sign-off figures come from ``signoff run signoff/crb1k_b0.toml`` on the layo
      - ``check cells`` and ``check power`` on crb1k-b0
      - run
      - pass for the shares (hold buffers 2.33%, SLVT 0.93%, idle ratio 6.4%); the block did not shrink, so the shares did not rise as feared
+
+Fabric reset release
+--------------------
+
+Release 1.6 serves an AHB transfer at the first ``clk_fab`` edge after a fabric reset, with one wait state, by releasing ``rst_fab_n`` synchronously to ``clk_fab`` and letting the port's address-phase flops take it directly (*Interface of the completion reorder buffer*, section Resets).
+The change was reviewed in the same way, from the requirements and the interface only, and findings R-1 to R-5 were weighed against the design as the table says.
+Back-to-back transfers at the first two edges, write data held across the wait state, IDLE and BUSY transfers at the first edge, another slave's wait states, a reset during the wait state or an ERROR response, and a core reset at the same time were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - An unmapped transfer at the first edge on crb1k-metal1: if the ERROR machine is held by the synchronized reset at the second edge and only the address flops hold, the wait state ends with OKAY and the ERROR response is lost or lands on the next transfer.
+     - high
+     - None needed: ``error_first_q`` is an address-phase flop on ``rst_fab_n`` that holds through the wait state, and ``error_second_q`` follows it after the release, so the wait state is followed by both ERROR cycles.
+     - ``test=registers,bus_errors`` and ``test=resets`` of crb1k-metal1 and crb1k-b0 (unmapped transfers at the first edge)
+   * - R-2
+     - If the synchronizer's reset pins were left untimed, a release early or late in the window would give zero or two wait states.
+     - medium
+     - None needed: the release is timed into the port's flops and the synchronizer alike, with a minimum input delay of 0 from the mean clock arrival, so recovery and removal hold at both.
+     - sign-off's ``slack`` check (recovery and removal items)
+   * - R-3
+     - A metal-only or frozen-netlist revision cannot swap scan flops for flops with an asynchronous reset.
+     - medium
+     - None needed: every level is laid out in full from its RTL since release 1.5.
+     - each level's whole sign-off
+   * - R-4
+     - A top level that tied the ``HREADY`` multiplexer's input from crb, crb-eco1 or crb1k high, since their ``ahb_hreadyout`` was constant, loses the first transfer after a fabric reset.
+     - low
+     - The integration notes ask for ``ahb_hreadyout`` at the multiplexer in every revision, and for ``rst_fab_n`` to be timed as a north input with its minimum.
+     - *Integration notes*, section Resets
+   * - R-5
+     - If the release missed its budget, the address-phase flops could leave reset at different edges and split a transfer's address from its valid flag.
+     - low
+     - Not changed: the case is outside the interface's timing, and ``read_index_q`` already has no reset.
+     - none

@@ -299,7 +299,8 @@ Resets
 
 Both resets are active low and asserted asynchronously.
 ``rst_core_n`` may be released at any time and is synchronized inside the block.
-``rst_fab_n`` is the fabric's ``HRESETn`` and must be released synchronously to ``clk_fab`` within the north budget, since the AHB port's flops take its release directly, and the top level times it as a north input.
+``rst_fab_n`` is the fabric's ``HRESETn`` and must be released synchronously to ``clk_fab`` within the north budget, since the AHB port's flops take its release directly, and the top level times it as a north input, with its minimum delay too.
+``ahb_hreadyout`` must reach the fabric's ``HREADY`` multiplexer in every revision, since the first transfer after a fabric reset has a wait state.
 The DMA engines and the controller's user logic are reset with ``rst_core_n``, because a core reset abandons packets and headers in flight.
 The lengths and first accesses below are those of *Interface of the completion reorder buffer*, section Resets.
 

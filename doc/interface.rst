@@ -542,7 +542,7 @@ Resets
 
 Each reset is asserted asynchronously.
 ``rst_core_n`` may be released at any time and takes effect in the core after two ``clk_core`` edges.
-``rst_fab_n`` must be released synchronously to ``clk_fab``, as AHB-Lite requires of ``HRESETn``, within the north inputs' 1.25 ns after a rising edge.
+``rst_fab_n`` must be released synchronously to ``clk_fab``, as AHB-Lite requires of ``HRESETn``, within the north inputs' budget of 0 to 1.25 ns after a rising edge at the block's registers (*Integration notes*, section Port budgets).
 While a domain is in reset, its ports take nothing: ``cpl_tready``, ``req_ready``, ``hdr_valid`` and ``rel_tvalid`` are 0 for the core, and the AHB port takes no transfer with ``ahb_hreadyout`` at 1, ``ahb_hresp`` at 0 and ``ahb_hrdata`` at 0.
 The core's handshake outputs fall as the reset asserts, not at the next edge.
 
