@@ -22,6 +22,13 @@ load_ff = 5
 name = ["clk_*", "rst_*", "scan_en", "scan_mode"]
 driver = "BUFx2_ASAP7_75t_R"
 
+# rst_fab_n is released synchronously to clk_fab within the north inputs' budget.
+[[timing.port]]
+name = ["rst_fab_n"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["cpl_*", "hdr_*", "ahb_*"]
 modes = ["shift"]

@@ -1,8 +1,8 @@
 # PORTS THAT CARRY NO INFORMATION
 [[allow]]
 what = "constant_output"
-names = ["ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp", "ahb_hreadyout"]
-reason = "no register has a one in these read-data bits, and the slave has zero wait states and always answers OKAY"
+names = ["ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]", "ahb_hresp"]
+reason = "no register has a one in these read-data bits, and the slave always answers OKAY"
 
 [[allow]]
 what = "unread_input"
