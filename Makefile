@@ -196,12 +196,13 @@ endif
 # crb-eco1, and crb1k and then crb1k-metal1 and crb1k-b0 beside each other. At most SIGNOFF_SLOTS sign-off
 # runs go at once, each on SIGNOFF_CORES cores, and each layout takes 4 threads. A run waits for a free slot,
 # a lock file under build/. Two runs at once on 7 cores each reached 47 GB and lost a synthesis of the rtl
-# check to the out-of-memory killer (runs/signoff_time.rst), so one run goes at a time on all cores while
-# the layouts go on beside it. Each step prints its start and end as signoff-time lines. The checks run
-# with -k, so that a failing check does not keep the ones after it from running.
+# check to the out-of-memory killer (runs/signoff_time.rst), and so did single runs of the 1,024-tag levels
+# on all 15 cores, so one run goes at a time on 8 cores while the layouts go on beside it. Each step prints
+# its start and end as signoff-time lines. The checks run with -k, so that a failing check does not keep
+# the ones after it from running.
 SIGNOFF_LEVELS := crb crb-eco1 crb1k crb1k-metal1 crb1k-b0
 SIGNOFF_SLOTS ?= 1
-SIGNOFF_CORES ?= 15
+SIGNOFF_CORES ?= 8
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 in_slot = while true; do for slot in $$(seq $(SIGNOFF_SLOTS)); do flock -n -E 75 build/.signoff-slot-$$slot $(1); \
 	code=$$?; [ $$code -ne 75 ] && break 2; done; sleep 20; done; exit $$code

@@ -30,10 +30,10 @@ SCHEDULE_RUN := the release 1.4 build in $(B0)
 
 # GOALS OF THE PROJECT'S CHECKS
 # A quarter of crb1k's 14,436 flop inverters in its routed netlist of release 1.2 (14,334 on QN nets, 102
-# behind a repair buffer), and crb1k's standard-cell power in the workload at SS, 30.304 mW in the release
-# 1.5 build, since the power check moved from TT to SS.
+# behind a repair buffer), and crb1k's standard-cell power in the workload at SS, 30.205 mW in the release
+# 1.6 build.
 FLOP_INVERTERS_MAX := 3609
-POWER_MAX_MW := 30.304
+POWER_MAX_MW := 30.205
 endif
 
 # PROJECT CHECKS
