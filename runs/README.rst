@@ -477,3 +477,39 @@ Runs that decided something have a record beside this table.
      - not run
      - 13,253
      - ``port_mends.rst``
+   * - Release 1.6: crb with the first AHB edge served, whole sign-off in ``make signoff`` at ``002e790``
+     - sign-off, SIGNOFF PASS (28)
+     - +42.3
+     - 0
+     - +11.1
+     - 0
+     - 0, deck passes
+     - 11,281
+     - ``first_edge.rst``
+   * - Release 1.6: crb-eco1, whole sign-off in the same run; shift models 10.5 ps off on ``ahb_hrdata[9]``
+     - sign-off, SIGNOFF PASS (29)
+     - +36.0
+     - 0
+     - +8.9 (shift, FF)
+     - 0
+     - 0, deck passes
+     - 11,704
+     - ``first_edge.rst``
+   * - Release 1.6: crb1k, whole sign-off in the same run, ``rtl`` passed on 8 cores; skew 90.7 ps
+     - sign-off, SIGNOFF PASS (28)
+     - +42.8
+     - 0
+     - +8.8 (shift, FF)
+     - 0
+     - 0, deck passes
+     - 13,200
+     - ``first_edge.rst``
+   * - Release 1.6: crb1k-metal1, whole sign-off in the same run
+     - sign-off, SIGNOFF PASS (29)
+     - +35.0
+     - 0
+     - +9.0 (shift, FF)
+     - 0
+     - 0, deck passes
+     - 13,351
+     - ``first_edge.rst``
