@@ -158,16 +158,34 @@ The project's checks found one more miss that is new: crb1k's skew, taken with t
 crb1k-b0 keeps its misses of cell area, flop inverters and power, and its views read 4.1 ps from flat timing on ``hdr_ready``'s hold without a driving cell.
 Delivered with it: the schedule tables and figures of each level from ``make check-clock``, and the idle-to-full ratios of the README.
 
+Release 1.6
+-----------
+
+A transfer at the first ``clk_fab`` edge after a fabric reset is now served with one wait state, in every level: ``rst_fab_n`` is released synchronously to ``clk_fab``, as AHB-Lite requires, and the port's address-phase flops take it directly (*The first AHB edge after a fabric reset, and hold on sign-off's extraction*).
+Two flow faults were mended at their cause.
+The ECO now times hold on wires extracted as sign-off extracts them, with the earlier stages' margin of 8 ps, since the layout tool's own extraction read the north-input hold paths in the shift mode up to 7 ps better than sign-off.
+Port buffers, and inverters that timing repair put at a port, are moved to their pins after the tree's repair and kept from later repair, since the global route's repair had left ``hdr_ready`` on crb1k-b0 on an inverter 38 um inside.
+
+``make signoff SIGNOFF_ARGS=--record`` ran at ``002e790`` from an empty build folder, 03:51 to 07:37 UTC (3 h 46 min): the five layouts on 4 threads each, and the whole sign-off of each level one run at a time on 8 cores, with its project checks on the same database after it.
+crb ended SIGNOFF PASS with 28 checks in 36 minutes: setup +42.3 ps at SS, hold +11.1 ps at FF in both modes, IR drop 2.68%, coverage 99.8% of lines and 99.7% of branches, mutants 93.3% and 100%.
+crb-eco1 ended SIGNOFF PASS with 29 checks in 41 minutes: setup +36.0 ps, hold +8.9 ps in the shift mode at FF, IR drop 2.69%, mutants 100% and 100%.
+crb1k ended SIGNOFF PASS with 28 checks in 51 minutes, its ``rtl`` check among them: setup +42.8 ps, hold +8.8 ps in the shift mode at FF, IR drop 1.96%, mutants 100% and 100%.
+crb1k-metal1 ended SIGNOFF PASS with 29 checks in 44 minutes, its ``rtl`` check among them: setup +35.0 ps, hold +9.0 ps in the shift mode at FF, IR drop 1.97%, mutants 100% and 100%.
+crb1k-b0 ended SIGNOFF OPEN with 27 checks passed in 41 minutes, open on exactly its three rows in ``signoff/pending``: the frozen check, which still cannot read a renamed top (``tool:``), and its goals of cell area (13,319.1 against 11,994 um2) and power (133.07 against 130.876 mW); setup +38.5 ps, hold +9.4 ps in the shift mode at FF, IR drop 1.96%, mutants 100% and 100%, and its views read back in both modes, ``hdr_ready`` among them.
+The project checks pass on crb and crb1k-metal1. They miss crb1k's skew (90.7 ps at SS against 80) and crb-eco1's shift-mode models (``ahb_hrdata[9]``'s setup slack 10.5 ps below flat timing, against 2 ps), and crb1k-b0's flop inverters (12,207 against 3,609) and workload power (31.466 against crb1k's 30.205 mW), as ``signoff/pending`` lists.
+Delivered with it: the schedule tables and figures of each level from ``make check-clock``, and the idle-to-full ratios of the README.
+
 Open items
 ----------
 
-Of the release 1.5 build only crb is signed off, as section Release 1.5 gives, and ``signoff/pending`` lists the misses of crb1k and crb1k-b0.
+Of the release 1.6 build, crb, crb-eco1, crb1k and crb1k-metal1 are signed off, and crb1k-b0 is open on the rows that ``signoff/pending`` lists, with crb1k's skew and crb-eco1's shift-mode models.
 These weaknesses are known and stay as they are:
 
 - The block is about 53% larger in cells than the planned 50,000, mainly from the flop inverters, which synthesis cannot fold into the multiplexers that read the flops (*Inverters behind the QN-only flops*).
 - Hold buffers stay where pairs of gated clock branches differ at FF, on crb on two functional groups and on crb1k on the write queues of data banks 1 and 3 and the parser's skid (*Hold buffers and the hold margin*, *crb1k from placement to GDS*). The flow has no step that balances a pair of gated branches.
-- The smallest hold margin is in the shift mode at FF on a north input (+1.4 ps on crb), since the address-phase flops of the AHB port have no reset gate ahead of them; the levels after crb repair hold on the routed block to 5 ps for it.
-- A transfer at the first ``clk_fab`` edge after ``rst_fab_n`` rises completes with OKAY and no effect, and the interface asks the fabric not to address the block there (*Four mends at the ports, and every level laid out in full*, section The first edge after a fabric reset).
+- The smallest hold slack is in the shift mode at FF on the north inputs, about the ECO's margin of 8 ps, and timing the block flat inside a top level has been seen 4 to 6 ps worse than alone (*Hold buffers and the hold margin*).
+- The hand-off SPEF and the flow's final report come from the layout tool's extraction, which reads clock nets with about a sixth more capacitance than sign-off's; only the ECO extracts as sign-off does (*The first AHB edge after a fabric reset, and hold on sign-off's extraction*). The views' models and flat timing are compared on the same SPEF, so the read-back does not show it.
+- The AHB port's address-phase flops take ``rst_fab_n`` as an asynchronous reset and are in no scan chain.
 - The DRC deck runs on 141 of the die's 704 windows, as sign-off samples them.
 - The SRAM macros have a typical timing view only, so the setup and hold at the macros, the SRAM schedule, the power and the IR drop are estimates.
 - ASAP7 has no antenna rules, and the project lists no faults for the sign-off's fault check.
