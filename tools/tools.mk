@@ -19,8 +19,9 @@ LAYOUT_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS)
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(LAYPNR) EXTRACT_RUN='$(EXTRACT_RUN)'
 
 # EXTRACTION
-# The routed block's wires, for the ECO's timing, are extracted by OpenROAD as sign-off extracts them, since
-# the layout tool's own extraction read clock nets with about a sixth more capacitance (tools/README.rst).
+# The routed block's wires, for the ECO, the finish and the views read-back, are extracted by OpenROAD as
+# sign-off extracts them, since the layout tool's own extraction read clock nets with about a sixth more
+# capacitance (tools/README.rst).
 EXTRACT_RUN = openroad -no_init -no_splash -exit
 
 # EQUIVALENCE
