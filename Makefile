@@ -26,6 +26,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/reports.mk
+include tools/views.mk
 
 # DESIGN
 # crb1k-b0's copy renames the top module's file, so its sources come from its own design file, which names
@@ -72,8 +73,10 @@ CTS_INPUTS = $(ORFS_HOME)/place.stamp flow/cts.tcl flow/sram_clock.tcl flow/scan
 	flow/clock_report.tcl
 ROUTE_INPUTS = $(ORFS_HOME)/cts.stamp
 ECO_INPUTS = $(ORFS_HOME)/route.stamp flow/eco.tcl flow/extract.tcl
-FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/clock_report.tcl flow/clock_util.tcl flow/gds_pins.py
-VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc
+FINISH_INPUTS = $(ORFS_HOME)/eco.stamp flow/final_report.tcl flow/extract.tcl flow/clock_report.tcl flow/clock_util.tcl \
+	flow/gds_pins.py
+VIEWS_INPUTS = $(ORFS_HOME)/finish.stamp flow/views.tcl constraints/crb_func.sdc constraints/crb_shift.sdc \
+	$(VIEWS_TOOL_FILES)
 VIEWS := $(BUILD)/views
 
 .PHONY: synth floorplan place cts route eco finish views views-shift signoff early report congestion cts-aim picture picture-route check-floorplan check-floorplan-cases ci ci-checks ci-checks-cases equivalence clean
@@ -114,11 +117,12 @@ finish: eco
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, a Liberty model and a SPEF file for each corner, and the constraints by mode.
+# The SPEF files and the models come from the finish's extraction, which is sign-off's.
 views: finish
 	$(call stage,$(VIEWS_INPUTS),$(VIEWS)/stamp,views,\
 		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_func.sdc > $(VIEWS)/$(DESIGN_TOP)_model.sdc && \
 		for view in slow fast func shift; do \
-			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(VIEWS) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
+			VIEW=$$view VIEWS_DIR=$(PROJECT_ROOT)/$(VIEWS) $(VIEWS_TOOL_ARGS) $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
 				> $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; done && \
 		cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_TOP).gds)
 
@@ -126,13 +130,14 @@ views: finish
 # A Liberty model of the shift mode at SS and FF, for a top level that times the scan ports in shift. Only this
 # target writes them, so the views above stay as they were. A build with its results elsewhere names its
 # folders by RESULTS and VIEWS.
-SHIFT_VIEWS_INPUTS = $(RESULTS)/6_final.odb flow/views.tcl constraints/crb_shift.sdc
+SHIFT_VIEWS_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/views.tcl constraints/crb_shift.sdc \
+	$(VIEWS_TOOL_FILES)
 
 views-shift: finish
 	$(call stage,$(SHIFT_VIEWS_INPUTS),$(VIEWS)/shift.stamp,views-shift,\
 		mkdir -p $(VIEWS) && sed '/set_driving_cell/d' constraints/crb_shift.sdc > $(VIEWS)/$(DESIGN_TOP)_shift_model.sdc && \
 		for view in shift_slow shift_fast; do \
-			VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS)) $(ORFS) RESULTS_DIR=$(abspath $(RESULTS)) run \
+			VIEW=$$view VIEWS_DIR=$(abspath $(VIEWS)) $(VIEWS_TOOL_ARGS) $(ORFS) RESULTS_DIR=$(abspath $(RESULTS)) run \
 				RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl > $(VIEWS)/$$view.log 2>&1 && grep '^views:' $(VIEWS)/$$view.log || exit 1; \
 		done)
 

@@ -46,9 +46,9 @@ A case whose edit stops the check's session before its verdict fails too, since 
      - routed DEF
      - the floorplan cases (a cell in a channel, a macro turned, a die a tenth too short)
    * - ``views``
-     - the hand-off views agree with each other and with flat timing
-     - ``build/flow/views``
-     - a pin moved to the wrong edge, M8 blocked, the slow model as the fast one, a tap in the netlist
+     - the hand-off views agree with each other, the SPEF files with sign-off's extraction, and the models with flat timing on it
+     - ``build/flow/views`` and the routed DEF
+     - a pin moved to the wrong edge, M8 blocked, the slow model as the fast one, a tap in the netlist, clock nets a sixth heavier in the SPEF
 
 Layout rules and views
 ----------------------
@@ -63,6 +63,8 @@ Their floorplan stops when the die, the core or a pin comes out other than in th
 ``make crb1k-b0-check-frozen`` (or ``crb-eco1-check-frozen``, ``crb1k-metal1-check-frozen``) then compares the placed DEF (``FROZEN_STAGE=6_final`` once it is routed) with that routed DEF: the die, the extent of the rows, every pin's direction, layer, shape, place and status, and the order of the signal pins along each edge (``scripts/check_frozen``).
 ``make crb1k-b0-check-frozen-cases`` widens the die, swaps the places of two address pins and draws ``scan_en`` on M3, and the comparison must refuse each.
 ``make views-readback`` reads the hand-off views as the top level does and fails on any disagreement (``runs/views_readback.rst``); ``make views-readback-cases`` runs its bad inputs.
+Its timing part extracts the routed DEF as sign-off does (``flow/extract.tcl``) and times the flat netlist on that, not on the SPEF among the views, so views made from another extraction fail it.
+Each SPEF file must hold the same nets as that extraction, each within 0.01 fF of total capacitance.
 
 ``make hold-classes`` and ``make worst-paths`` are reports, not checks: the hold buffers by the path they serve, and the worst paths of a sign-off output (``runs/hold_buffers.rst``, ``runs/worst_paths.rst``).
 
@@ -102,7 +104,7 @@ Clock tree and schedule
 -----------------------
 
 ``scripts/check_clock`` times the database at SS and at FF, each corner in a session of its own, with the functional constraints and propagated clocks.
-Parasitics are the routed database's extracted ones, or before routing estimated from the placement with clock wires on M5, as the tree was built.
+Parasitics are the routed database's, extracted as sign-off extracts them, or before routing estimated from the placement with clock wires on M5, as the tree was built.
 It reads the rising arrival at every ``clk_core`` register and macro clock pin.
 The constraints carry the sign-off's 5% derate, so each pin has a late and an early arrival.
 Offsets use each pin's arrival midway between the two, as sign-off does.
@@ -150,7 +152,7 @@ A first run of each must pass and gives its window from its FIGURE lines (``idle
 A second run writes the switching activity of every net over that window.
 The timer takes activity by pin, so each pin is given its net's, and at least 95% of the pins must have some.
 
-Power is analysed at SS (0.63 V, 100 C), the corner of the targets, on the routed database with its extracted parasitics.
+Power is analysed at SS (0.63 V, 100 C), the corner of the targets, on the routed database with its parasitics extracted as sign-off extracts them.
 The standard cells' power (total less macros and pads) counts the clock tree, and at idle it must stay within 15% of the workload's.
 Before routing the check runs on the placed database with parasitics estimated from the placement and with no clock tree, and says so in its output.
 Its ratio is then an estimate.

@@ -129,7 +129,7 @@ Views
    * - ``crb_slow.lib``, ``crb_fast.lib``
      - timing models of the functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session of its own corner
    * - ``crb_slow.spef``, ``crb_fast.spef``
-     - extracted parasitics, the same wires in both, since the kit has one set of extraction rules
+     - extracted parasitics, the same wires in both, since the kit has one set of extraction rules; extracted as sign-off extracts them, and the timing models are written on them
    * - ``crb_func.sdc``, ``crb_shift.sdc``
      - the constraints of the two modes
    * - ``crb_model.sdc``

@@ -356,7 +356,7 @@ Hold repair
 ~~~~~~~~~~~
 
 The flow repairs hold at FF with a margin of 8 ps after the tree, after global routing and in the ECO on the routed block.
-The ECO times the routed block on wires extracted as sign-off extracts them (``flow/extract.tcl``), since the layout tool's own extraction read the shift-mode hold paths from the north inputs up to 7 ps better than sign-off.
+The ECO, the final report, the hand-off views and the project's clock and power checks time the routed block on wires extracted as sign-off extracts them (``flow/extract.tcl``), since the layout tool's own extraction read the shift-mode hold paths from the north inputs up to 7 ps better than sign-off.
 The margin covers the move from the global route's estimate to the extraction (1.9 ps) and leaves about 4 ps for timing the block flat inside the top level, where hold has been seen 4 to 6 ps worse than for the block alone.
 The derates and the 10 ps hold uncertainty are in the flow's constraints already.
 ``runs/hold_buffers.rst`` gives the figures.

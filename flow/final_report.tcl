@@ -1,5 +1,11 @@
 # PARASITICS BY CORNER
-# The stock report reads the extracted file once, which leaves the fast corner's hold a few ps off.
+# The stock report extracts the block with the layout tool, whose clock nets read about a sixth heavier than
+# sign-off's. The routed DEF is extracted again as sign-off extracts it, into the same file, so the hand-off
+# views and the project's checks all read sign-off's wires. The stock report also reads the file once, which
+# leaves the fast corner's hold a few ps off.
+set ::env(EXTRACT_DEF) $::env(RESULTS_DIR)/6_final.def
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_final.spef
+exec {*}$::env(EXTRACT_RUN) $::env(PROJECT_ROOT)/flow/extract.tcl > $::env(LOG_DIR)/6_extract.log 2>@1
 foreach scene {slow fast} {
     read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
 }

@@ -53,15 +53,20 @@ foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(LAYER_PARASITICS_FILE)
 
 # PARASITICS
-# The kit has one set of extraction rules, so both corners' files hold the same wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${top}_$view.spef
-read_spef $views/${top}_$view.spef
+# The finish extracted the block as sign-off does. The kit has one set of extraction rules, so both corners'
+# files hold the same wires.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$view in {slow fast}} {
+    file copy -force $::env(RESULTS_DIR)/6_final.spef $views/${top}_$view.spef
+}
 set ::clock_tree_built 1
+
+# Timing settings of the layout tool, from tools/views.mk.
+if {[info exists ::env(VIEWS_TIMING_HOOK)] && $::env(VIEWS_TIMING_HOOK) ne ""} {
+    source $::env(VIEWS_TIMING_HOOK)
+}
 
 switch $view {
     slow - fast {
@@ -87,7 +92,6 @@ switch $view {
         set_propagated_clock [all_clocks]
         set_clock_latency -source 0 [all_clocks]
         write_timing_model -library_name ${top}_$view $views/${top}_$view.lib
-        file delete $views/${top}_$view.spef
     }
     func - shift {
         # CONSTRAINTS BY MODE
@@ -95,7 +99,6 @@ switch $view {
         read_sdc $::env(PROJECT_ROOT)/constraints/crb_$view.sdc
         set_propagated_clock [all_clocks]
         write_sdc $views/${top}_$view.sdc
-        file delete $views/${top}_$view.spef
     }
     default {
         error "unknown view $view"

@@ -172,30 +172,39 @@ worst-paths:
 	@echo "worst paths: runs/worst_paths.rst from $(WORST_SIGNOFF)"
 
 # VIEWS READ-BACK
-# The hand-off views read as the top level reads them: the abstract against the GDS, the timing models
-# against flat timing of the netlist, and each mode's constraints on the netlist. The tables land in
+# The hand-off views read as the top level reads them: the abstract against the GDS, the SPEF files and the
+# timing models against sign-off's extraction of the routed DEF and flat timing of the netlist on it, and each
+# mode's constraints on the netlist. The tables land in
 # build/checks/views/tables.rst. Each case in tests/cases/scripts/views_*.sh damages a linked copy of the
 # views and must make the read-back fail.
 .PHONY: views-readback views-readback-cases views-readback-shift views-readback-shift-cases
 views-readback views-readback-cases views-readback-shift views-readback-shift-cases: THREADS = 4
+
+# The timing part extracts the routed DEF as sign-off does, with the tool that tools/tools.mk names.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+READBACK_ENV = EXTRACT_RUN="$(EXTRACT_RUN)" TECH_LEF=$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	SC_LEF="$(foreach vt,R L SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	ADDITIONAL_LEFS="$(PLATFORM_LEF)/fakeram7_256x256.lef $(PLATFORM_LEF)/fakeram7_256x32.lef" \
+	RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(VIEWS_TOOL_ARGS)
+READBACK_DEF = --def $(RESULTS)/6_final.def
 
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef _func.sdc \
 	_shift.sdc)
 
 views-readback:
 	$(call need,$(VIEW_FILES))
-	$(call run_check,views,$(PYTHON_EXE) scripts/read_views $(VIEWS) $(CHECK_BUILD)/views,.)
+	$(call run_check,views,$(READBACK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CHECK_BUILD)/views $(READBACK_DEF),.)
 
 views-readback-cases:
 	$(call need,$(VIEW_FILES))
 	@mkdir -p $(CASE_BUILD)
-	@$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CASE_BUILD)/clean_views > $(CASE_BUILD)/clean_views.txt 2>&1; \
+	@$(CHECK_ENV) $(READBACK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CASE_BUILD)/clean_views $(READBACK_DEF) > $(CASE_BUILD)/clean_views.txt 2>&1; \
 	for case in tests/cases/scripts/views_*.sh; do \
 		name=$$(basename $$case .sh); \
 		rm -rf $(CASE_BUILD)/$$name && mkdir -p $(CASE_BUILD)/$$name/views && \
 		ln -s $(abspath $(VIEW_FILES)) $(CASE_BUILD)/$$name/views/ && \
 		sh $$case $(CASE_BUILD)/$$name/views || { echo "$$case: does not apply"; exit 1; }; \
-		$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(CASE_BUILD)/$$name/views $(CASE_BUILD)/$$name \
+		$(CHECK_ENV) $(READBACK_ENV) $(PYTHON_EXE) scripts/read_views $(CASE_BUILD)/$$name/views $(CASE_BUILD)/$$name $(READBACK_DEF) \
 			> $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,views,$(CASE_BUILD)/$$name.txt); done
 
@@ -208,7 +217,7 @@ SHIFT_VIEW_FILES = $(VIEW_FILES) $(addprefix $(VIEWS)/$(DESIGN_TOP),_shift_slow.
 views-readback-shift:
 	$(call need,$(SHIFT_VIEW_FILES))
 	@mkdir -p $(CHECK_BUILD)
-	@$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CHECK_BUILD)/views_shift --shift-models \
+	@$(CHECK_ENV) $(READBACK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CHECK_BUILD)/views_shift --shift-models $(READBACK_DEF) \
 		> $(CHECK_BUILD)/views_shift.txt 2>&1; status=$$?; \
 		cat $(CHECK_BUILD)/views_shift.txt; [ $$status -eq 0 ] && grep -q '^check views: pass' $(CHECK_BUILD)/views_shift.txt
 
@@ -216,13 +225,13 @@ views-readback-shift-cases: CASE_BUILD = $(CHECK_BUILD)/cases/shift
 views-readback-shift-cases:
 	$(call need,$(SHIFT_VIEW_FILES))
 	@mkdir -p $(CASE_BUILD)
-	@$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CASE_BUILD)/clean_views --shift-models \
+	@$(CHECK_ENV) $(READBACK_ENV) $(PYTHON_EXE) scripts/read_views $(VIEWS) $(CASE_BUILD)/clean_views --shift-models $(READBACK_DEF) \
 		> $(CASE_BUILD)/clean_views.txt 2>&1; \
 	for case in tests/cases/scripts/shift_views_*.sh; do \
 		name=$$(basename $$case .sh); \
 		rm -rf $(CASE_BUILD)/$$name && mkdir -p $(CASE_BUILD)/$$name/views && \
 		ln -s $(abspath $(SHIFT_VIEW_FILES)) $(CASE_BUILD)/$$name/views/ && \
 		sh $$case $(CASE_BUILD)/$$name/views || { echo "$$case: does not apply"; exit 1; }; \
-		$(CHECK_ENV) $(PYTHON_EXE) scripts/read_views $(CASE_BUILD)/$$name/views $(CASE_BUILD)/$$name --shift-models \
+		$(CHECK_ENV) $(READBACK_ENV) $(PYTHON_EXE) scripts/read_views $(CASE_BUILD)/$$name/views $(CASE_BUILD)/$$name --shift-models $(READBACK_DEF) \
 			> $(CASE_BUILD)/$$name.txt 2>&1; \
 		$(call expect_failure,$$case,views,$(CASE_BUILD)/$$name.txt); done

@@ -31,6 +31,10 @@ switch $::env(SESSION) {
         puts "read_views: sdc begin"
         read_sdc $::env(SDC)
         puts "read_views: sdc end"
+        # The timing settings that the models were written with.
+        if {[info exists ::env(VIEWS_TIMING_HOOK)] && $::env(VIEWS_TIMING_HOOK) ne ""} {
+            source $::env(VIEWS_TIMING_HOOK)
+        }
 
         # CHECKS
         # The reports go into the log between markers, and the loads behind each listed pin into the table, so
@@ -44,10 +48,11 @@ switch $::env(SESSION) {
             set loads [expr {$net eq "" ? 0 : [loads $net]}]
             puts $out [join [list port [get_full_name $port] [get_property $port direction] $loads] "\t"]
         }
+        # An input port that nothing reads has no wire in the extraction, and is listed by its name alone.
         foreach line [split $annotation \n] {
-            if {![regexp {^\s+(\S+/\S+)$} $line -> name]} continue
-            set pin [get_pins $name]
-            puts $out [join [list unannotated $name [loads [get_nets -of_objects $pin]]] "\t"]
+            if {![regexp {^\s+(\S+)$} $line -> name]} continue
+            set pin [expr {[string match */* $name] ? [get_pins $name] : [get_ports $name]}]
+            puts $out [join [list unannotated $name [loads [get_nets -quiet -of_objects $pin]]] "\t"]
         }
 
         # CLOCKS
