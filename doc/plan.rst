@@ -343,8 +343,10 @@ Its insertion delay must stay within 350 ps at SS, to balance with the controlle
 
 The SRAMs take their clock from a tree level above the clock gates, which gives the early arrival.
 Their clock pins leave the net while the tree is built, and each then gets a branch of its own from the nearest tap that arrives early enough: a strong buffer beside the tap, delay buffers behind it, and a channel buffer at the mouth of the macro's pin channel.
+The branch's first buffer loads its tap, which the tree was not balanced for, so a tap is taken only where every register below it still arrives no later than the latest register did without the branches; on crb1k three branches on the tap above the release engine's flag registers had set the latest arrival and widened the skew by about 2 ps.
 A structural offset scales with the corner (cells run about twice as fast at FF, a wire not at all), so the one target sits between what SS and FF give.
 After routing, the ECO sets each branch on extracted wires to the delay buffers and the sizes and thresholds (LVT or RVT) of its head and channel buffers that bring the pin nearest the target at the worse corner, because RVT cells slow down more than LVT ones from FF to SS and so set the ratio between the corners.
+It refuses a choice that makes a register below the tap arrive after the latest register does, by the same rule.
 Every offset stays within 100 ps of nominal and is reached within 25 ps of its target at SS and at FF, and we aim at 15 ps.
 
 The schedule table gives every scheduled clock pin and the groups held at nominal, with the achieved arrival relative to the mean arrival at the registers without an offset, at SS and FF on the routed database's extracted parasitics, each corner in a session of its own.

@@ -45,3 +45,34 @@ proc remove_clock_buffer {buffer} {
     delete_net $output_net
     foreach load $loads { connect_pin $input_net $load }
 }
+
+# Register clock pins below a clock net, through buffers, inverters and clock gates.
+proc registers_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match ICG* $master]} {
+            set output [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+        } else {
+            if {[$iterm isClocked]} { lappend pins "[$inst getName]/[[$iterm getMTerm] getName]" }
+            continue
+        }
+        if {$output ne "NULL"} { lappend pins {*}[registers_below $output] }
+    }
+    return $pins
+}
+
+# Latest slow-corner mid arrival among the registers below a clock net.
+proc latest_below {net} {
+    set latest -1e9
+    foreach pin [registers_below $net] {
+        set arrival [clock_arrival [get_pins $pin] slow]
+        if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+    }
+    return $latest
+}

@@ -29,11 +29,13 @@ set_propagated_clock [all_clocks]
 # clock pin nearest the target at the worse of the two corners. RVT cells slow down more than LVT ones from
 # the fast to the slow corner, and a wire not at all, so their mix sets the ratio between the corners as well
 # as the delay. A delay buffer's wire is a few microns beside the head buffer, so the timer's unwired
-# estimate of it holds.
+# estimate of it holds. A choice that loads the tap so that a register below it arrives after the latest
+# register does now is refused, since that widens the skew.
 set sram_offset -35.0
 foreach scene {slow fast} {
     set register_mean($scene) [lindex [clock_spread [clock_register_pins clk_core] $scene] 0]
 }
+set register_latest [lindex [clock_spread [clock_register_pins clk_core] slow] 2]
 
 proc schedule_error {pin} {
     upvar #0 register_mean mean sram_offset offset
@@ -88,6 +90,8 @@ foreach name $macros {
     set head [clock_driver [get_pins $mouth/A]]
     unset_dont_touch [get_cells [list $head $mouth]]
     set before [offsets $pin]
+    set first [lindex [concat [list $head] [delay_buffers $name $head]] end]
+    set tap [sta::sta_to_db_net [get_nets -of_objects [get_pins $first/A]]]
     set delays [lreverse [lmap buffer [delay_buffers $name $head] { cell_of $buffer }]]
     set best [list [schedule_error $pin] $delays [cell_of $head] [cell_of $mouth]]
     foreach delays [concat [list $delays] $delay_choices] {
@@ -97,7 +101,9 @@ foreach name $macros {
             foreach mouth_cell $mouth_choices {
                 replace_cell [get_cells $mouth] $mouth_cell
                 set error [schedule_error $pin]
-                if {$error < [lindex $best 0] - 0.1} { set best [list $error $delays $head_cell $mouth_cell] }
+                if {$error < [lindex $best 0] - 0.1 && [latest_below $tap] <= $register_latest} {
+                    set best [list $error $delays $head_cell $mouth_cell]
+                }
             }
         }
     }

@@ -105,9 +105,18 @@ proc build_branch {name tap tap_location location} {
     return [list $buffers $error]
 }
 
+proc remove_branch {name buffers} {
+    foreach buffer [lreverse $buffers] { remove_clock_buffer $buffer }
+    set pin [get_pins $name/clk]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+}
+
 # BRANCHES
-# Each macro takes the nearest tap that arrives early enough. Routed wires change the arrivals, so flow/eco.tcl
-# sizes the branches again on extracted parasitics.
+# Each macro takes the nearest tap that arrives early enough. A branch's head loads its tap and delays every
+# register below it, which the tree was not balanced for, so a tap is taken only where its registers still
+# arrive no later than the latest register did without the branches. Routed wires change the arrivals, so
+# flow/eco.tcl sizes the branches again on extracted parasitics.
+set register_latest [lindex [clock_spread [clock_register_pins clk_core] slow] 2]
 set sram_buffers {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -116,22 +125,39 @@ foreach inst [$block getInsts] {
     lassign [clear_of_keep_outs [$box xMin] [$box yMin]] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
-    set nearest ""
+    set candidates {}
     dict for {tap_name tap} $taps {
         lassign $tap net tap_x tap_y arrival
         if {$arrival > $register_mean(slow) + $sram_offset - 80.0} continue
-        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $tap_name [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]]
-        }
+        lappend candidates [list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $tap_name \
+            [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]]
     }
-    if {$nearest eq ""} { error "no tap of the tree arrives early enough for $name" }
-    lassign $nearest distance tap_name tap_location
+    if {![llength $candidates]} { error "no tap of the tree arrives early enough for $name" }
+    set taken ""
+    set least ""
+    foreach candidate [lsort -real -index 0 $candidates] {
+        lassign $candidate distance tap_name tap_location
+        lassign [build_branch $name [get_nets $tap_name] $tap_location $location] buffers error
+        estimate_parasitics -placement
+        set late [expr {[latest_below [sta::sta_to_db_net [get_nets $tap_name]]] - $register_latest}]
+        if {$late <= 0.0} {
+            set taken $tap_name
+            break
+        }
+        puts [format "sram_clock: %s not from %s, whose registers would arrive %.1f ps after the latest" $name $tap_name $late]
+        remove_branch $name $buffers
+        if {$least eq "" || $late < [lindex $least 0]} { set least [list $late $tap_name $tap_location] }
+    }
 
-    lassign [build_branch $name [get_nets $tap_name] $tap_location $location] buffers error
+    # Where every tap would delay its registers, the branch goes where that costs least.
+    if {$taken eq ""} {
+        lassign $least late taken tap_location
+        lassign [build_branch $name [get_nets $taken] $tap_location $location] buffers error
+        puts [format "sram_clock: %s from %s, the least late tap, %.1f ps" $name $taken $late]
+    }
     lappend sram_buffers {*}$buffers
     set pin [get_pins $name/clk]
-    puts [format "sram_clock: %s from %s, %d buffers, slow %+.1f ps, fast %+.1f ps" $name $tap_name [llength $buffers] \
+    puts [format "sram_clock: %s from %s, %d buffers, slow %+.1f ps, fast %+.1f ps" $name $taken [llength $buffers] \
         [expr {[clock_arrival $pin slow] - $register_mean(slow)}] [expr {[clock_arrival $pin fast] - $register_mean(fast)}]]
 }
 set_dont_touch [get_cells $sram_buffers]
