@@ -36,6 +36,14 @@ Up to release 1.4 a new level left the earlier ones as they were. Release 1.5 me
      - all five
      - four mends at the ports in every level that has them, and crb-eco1 and crb1k-metal1 laid out in full
      - the five above
+   * - 1.6
+     - all five
+     - a transfer at the first ``clk_fab`` edge after a fabric reset served with one wait state, and hold repaired on sign-off's extraction
+     - the five above
+   * - 1.7
+     - all five
+     - the hand-off views and the project's figures on sign-off's extraction, the SRAM clock branches kept off the taps of the latest registers, and the timing models written as sign-off times joined inputs
+     - the five above
 
 A release's figures come from one ``make signoff`` in a fresh clone with an empty build folder, which rebuilds every level to GDS and views.
 Its release run, ``signoff run CONFIG --release`` on that build, allows nothing open.
@@ -175,16 +183,33 @@ crb1k-b0 ended SIGNOFF OPEN with 27 checks passed in 41 minutes, open on exactly
 The project checks pass on crb and crb1k-metal1. They miss crb1k's skew (90.7 ps at SS against 80) and crb-eco1's shift-mode models (``ahb_hrdata[9]``'s setup slack 10.5 ps below flat timing, against 2 ps), and crb1k-b0's flop inverters (12,207 against 3,609) and workload power (31.466 against crb1k's 30.205 mW), as ``signoff/pending`` lists.
 Delivered with it: the schedule tables and figures of each level from ``make check-clock``, and the idle-to-full ratios of the README.
 
+Release 1.7
+-----------
+
+The RTL is that of release 1.6. Three flow faults were mended at their cause (*Sign-off's extraction for the hand-off, crb1k's skew, and joint inputs in the timing models*).
+The finish extracts the routed block as sign-off does, so the hand-off SPEF files, the timing models, the final report and the project's clock and power checks read sign-off's wires; the views read-back extracts the routed DEF itself and times the flat block on that.
+SRAM clock branches take a tap only where the registers below it stay within the latest arrival, at the tree and in the ECO, which brings crb1k's skew from 87.7 ps (on sign-off's extraction of release 1.6's layout) to 77.9 ps.
+The timing models and the read-back's flat timing take inputs that carry one signal one at a time, as sign-off does, which mends the shift-mode models of ``ahb_hrdata[9]`` on crb and crb-eco1.
+
+``make signoff SIGNOFF_ARGS=--record`` ran at ``2646409`` from an empty build folder, 09:24 to 12:31 UTC (3 h 7 min): the five layouts on 4 threads each, and the whole sign-off of each level one run at a time on 8 cores, with its project checks on the same database after it.
+crb ended SIGNOFF PASS with 28 checks in 29 minutes: setup +50.8 ps at SS, hold +11.0 ps at FF in both modes, IR drop 2.68%, coverage 99.8% of lines and 99.7% of branches, mutants 93.3% and 100%.
+crb-eco1 ended SIGNOFF PASS with 29 checks in 33 minutes: setup +52.9 ps, hold +9.6 ps in the shift mode at FF, IR drop 2.69%, mutants 100% and 100%.
+crb1k ended SIGNOFF PASS with 28 checks in 35 minutes: setup +26.7 ps, hold +10.7 ps in the shift mode at FF, IR drop 1.96%, mutants 100% and 100%.
+Its setup path runs from ``rel_tready`` to ``u_out_align.count[1]``, whose clock arrives 43 ps before the register that the east budgets count from and whose D input carries two hold buffers (83 ps at SS) from the repair at FF.
+crb1k-metal1 ended SIGNOFF PASS with 29 checks in 39 minutes: setup +31.1 ps, hold +8.8 ps in the shift mode at FF, IR drop 1.97%, mutants 100% and 100%.
+crb1k-b0 ended SIGNOFF OPEN with 27 checks passed in 39 minutes, open on exactly its three rows in ``signoff/pending``: the frozen check, which still cannot read a renamed top (``tool:``, tried again with the same error), and its goals of cell area (13,257.8 against 11,994 um2) and power (132.80 against 130.876 mW, where crb1k of the same build reads 132.90 mW); setup +56.7 ps, hold +11.3 ps at FF in both modes, IR drop 1.96%, mutants 100% and 100%.
+The project's checks pass on crb, crb-eco1, crb1k and crb1k-metal1, with the views read back in both modes on all but crb, whose checks read the functional models only. On crb1k-b0 they miss the flop inverters (12,204 against 3,609) and the workload power (30.682 against 30.205 mW, where crb1k of the same build reads 29.848 mW), and its views read back in both modes.
+Delivered with it: the schedule tables and figures of each level from ``make check-clock``, and the idle-to-full ratios of the README.
+
 Open items
 ----------
 
-Of the release 1.6 build, crb, crb-eco1, crb1k and crb1k-metal1 are signed off, and crb1k-b0 is open on the rows that ``signoff/pending`` lists, with crb1k's skew and crb-eco1's shift-mode models.
+Of the release 1.7 build, crb, crb-eco1, crb1k and crb1k-metal1 are signed off: SIGNOFF PASS and every project check passing on the same database. crb1k-b0 is not: its sign-off is open on the frozen check (a ``tool:`` row) and its goals of cell area and power, and its project checks miss the flop inverters and the workload power, as ``signoff/pending`` lists.
 These weaknesses are known and stay as they are:
 
 - The block is about 53% larger in cells than the planned 50,000, mainly from the flop inverters, which synthesis cannot fold into the multiplexers that read the flops (*Inverters behind the QN-only flops*).
 - Hold buffers stay where pairs of gated clock branches differ at FF, on crb on two functional groups and on crb1k on the write queues of data banks 1 and 3 and the parser's skid (*Hold buffers and the hold margin*, *crb1k from placement to GDS*). The flow has no step that balances a pair of gated branches.
 - The smallest hold slack is in the shift mode at FF on the north inputs, about the ECO's margin of 8 ps, and timing the block flat inside a top level has been seen 4 to 6 ps worse than alone (*Hold buffers and the hold margin*).
-- The hand-off SPEF and the flow's final report come from the layout tool's extraction, which reads clock nets with about a sixth more capacitance than sign-off's; only the ECO extracts as sign-off does (*The first AHB edge after a fabric reset, and hold on sign-off's extraction*). The views' models and flat timing are compared on the same SPEF, so the read-back does not show it.
 - The AHB port's address-phase flops take ``rst_fab_n`` as an asynchronous reset and are in no scan chain.
 - The DRC deck runs on 141 of the die's 704 windows, as sign-off samples them.
 - The SRAM macros have a typical timing view only, so the setup and hold at the macros, the SRAM schedule, the power and the IR drop are estimates.

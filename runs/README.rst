@@ -513,3 +513,66 @@ Runs that decided something have a record beside this table.
      - 0, deck passes
      - 13,351
      - ``first_edge.rst``
+   * - Release 1.6's crb-eco1 views read back on their own extraction of the routed DEF (before the mend)
+     - views read-back
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - 
+     - ``handoff_extraction.rst``
+   * - crb1k trial: release 1.6's placement, SRAM branches kept off the taps of the latest registers, sign-off's extraction in the finish
+     - GDS and clock check
+     - +24.8 (flow's report)
+     - 0
+     - +10.1 (flow's report)
+     - 
+     - not run
+     - 
+     - ``handoff_extraction.rst``
+   * - Release 1.7: crb, whole sign-off in ``make signoff`` at ``2646409``
+     - sign-off, SIGNOFF PASS (28)
+     - +50.8
+     - 0
+     - +11.0
+     - 0
+     - 0, deck passes
+     - 11,212
+     - ``handoff_extraction.rst``
+   * - Release 1.7: crb-eco1, whole sign-off in the same run; shift models read back
+     - sign-off, SIGNOFF PASS (29)
+     - +52.9
+     - 0
+     - +9.6 (shift, FF)
+     - 0
+     - 0, deck passes
+     - 11,711
+     - ``handoff_extraction.rst``
+   * - Release 1.7: crb1k, whole sign-off in the same run; skew 77.9 ps
+     - sign-off, SIGNOFF PASS (28)
+     - +26.7
+     - 0
+     - +10.7 (shift, FF)
+     - 0
+     - 0, deck passes
+     - 13,278
+     - ``handoff_extraction.rst``
+   * - Release 1.7: crb1k-metal1, whole sign-off in the same run
+     - sign-off, SIGNOFF PASS (29)
+     - +31.1
+     - 0
+     - +8.8 (shift, FF)
+     - 0
+     - 0, deck passes
+     - 13,309
+     - ``handoff_extraction.rst``
+   * - Release 1.7: crb1k-b0, whole sign-off in the same run
+     - sign-off, SIGNOFF OPEN (27 passed; frozen, goals)
+     - +56.7
+     - 0
+     - +11.3
+     - 0
+     - 0, deck passes
+     - 13,258
+     - ``handoff_extraction.rst``

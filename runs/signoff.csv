@@ -8,19 +8,19 @@ crb,bench_latency_cycles,11
 crb,bench_link_mbps,68013
 crb,bench_workload_end_ns,3653
 crb,bench_workload_start_ns,830
-crb,cell_area_um2,11281
+crb,cell_area_um2,11211.8
 crb,core_area_um2,65294.7
 crb,die_area_um2,66426
 crb,excepted_endpoints,182
 crb,exceptions,12
-crb,hold_slack_ns,0.011118
+crb,hold_slack_ns,0.011043
 crb,max_delays_ns,0.941
 crb,period_ns,0.941
-crb,power_mw,130.916
-crb,setup_slack_ns,0.042341
+crb,power_mw,130.821
+crb,setup_slack_ns,0.050767
 crb,synth_cells,63721
 crb,timed_endpoints,66858
-crb,wire_length_um,1.14165e+06
+crb,wire_length_um,1.13914e+06
 crb-eco1,bench_held_line_latency_cycles,11
 crb-eco1,bench_held_release_cycles,190
 crb-eco1,bench_held_release_random_cycles,465
@@ -32,19 +32,19 @@ crb-eco1,bench_short_read_mbps,32372
 crb-eco1,bench_short_unaligned_mbps,32131
 crb-eco1,bench_workload_end_ns,3653
 crb-eco1,bench_workload_start_ns,830
-crb-eco1,cell_area_um2,11704.2
+crb-eco1,cell_area_um2,11711.2
 crb-eco1,core_area_um2,65294.7
 crb-eco1,die_area_um2,66426
 crb-eco1,excepted_endpoints,182
 crb-eco1,exceptions,12
-crb-eco1,hold_slack_ns,0.008882
+crb-eco1,hold_slack_ns,0.009595
 crb-eco1,max_delays_ns,0.941
 crb-eco1,period_ns,0.941
-crb-eco1,power_mw,130.659
-crb-eco1,setup_slack_ns,0.036028
+crb-eco1,power_mw,131.157
+crb-eco1,setup_slack_ns,0.052868
 crb-eco1,synth_cells,65812
 crb-eco1,timed_endpoints,69006
-crb-eco1,wire_length_um,1.16844e+06
+crb-eco1,wire_length_um,1.16743e+06
 crb1k,bench_held_line_latency_cycles,11
 crb1k,bench_held_release_cycles,190
 crb1k,bench_held_release_random_cycles,460
@@ -56,19 +56,19 @@ crb1k,bench_short_read_mbps,45342
 crb1k,bench_short_unaligned_mbps,32182
 crb1k,bench_workload_end_ns,3653
 crb1k,bench_workload_start_ns,830
-crb1k,cell_area_um2,13199.5
+crb1k,cell_area_um2,13278.3
 crb1k,core_area_um2,68447
 crb1k,die_area_um2,69605.3
 crb1k,excepted_endpoints,178
 crb1k,exceptions,12
-crb1k,hold_slack_ns,0.008819
+crb1k,hold_slack_ns,0.010666
 crb1k,max_delays_ns,0.941
 crb1k,period_ns,0.941
-crb1k,power_mw,132.694
-crb1k,setup_slack_ns,0.04281
+crb1k,power_mw,132.898
+crb1k,setup_slack_ns,0.026743
 crb1k,synth_cells,74439
 crb1k,timed_endpoints,75204
-crb1k,wire_length_um,1.32225e+06
+crb1k,wire_length_um,1.3228e+06
 crb1k-b0,bench_held_line_latency_cycles,11
 crb1k-b0,bench_held_release_cycles,190
 crb1k-b0,bench_held_release_random_cycles,460
@@ -80,19 +80,19 @@ crb1k-b0,bench_short_read_mbps,45342
 crb1k-b0,bench_short_unaligned_mbps,32182
 crb1k-b0,bench_workload_end_ns,3653
 crb1k-b0,bench_workload_start_ns,830
-crb1k-b0,cell_area_um2,13319.1
+crb1k-b0,cell_area_um2,13257.8
 crb1k-b0,core_area_um2,68447
 crb1k-b0,die_area_um2,69605.3
 crb1k-b0,excepted_endpoints,180
 crb1k-b0,exceptions,12
-crb1k-b0,hold_slack_ns,0.00944
+crb1k-b0,hold_slack_ns,0.011299
 crb1k-b0,max_delays_ns,0.941
 crb1k-b0,period_ns,0.941
-crb1k-b0,power_mw,133.074
-crb1k-b0,setup_slack_ns,0.038534
+crb1k-b0,power_mw,132.802
+crb1k-b0,setup_slack_ns,0.056715
 crb1k-b0,synth_cells,73013
 crb1k-b0,timed_endpoints,75215
-crb1k-b0,wire_length_um,1.28907e+06
+crb1k-b0,wire_length_um,1.29635e+06
 crb1k-metal1,bench_held_line_latency_cycles,11
 crb1k-metal1,bench_held_release_cycles,190
 crb1k-metal1,bench_held_release_random_cycles,460
@@ -104,16 +104,16 @@ crb1k-metal1,bench_short_read_mbps,45342
 crb1k-metal1,bench_short_unaligned_mbps,32182
 crb1k-metal1,bench_workload_end_ns,3653
 crb1k-metal1,bench_workload_start_ns,830
-crb1k-metal1,cell_area_um2,13350.9
+crb1k-metal1,cell_area_um2,13309.2
 crb1k-metal1,core_area_um2,68447
 crb1k-metal1,die_area_um2,69605.3
 crb1k-metal1,excepted_endpoints,180
 crb1k-metal1,exceptions,12
-crb1k-metal1,hold_slack_ns,0.008951
+crb1k-metal1,hold_slack_ns,0.008795
 crb1k-metal1,max_delays_ns,0.941
 crb1k-metal1,period_ns,0.941
-crb1k-metal1,power_mw,132.411
-crb1k-metal1,setup_slack_ns,0.035001
+crb1k-metal1,power_mw,132.59
+crb1k-metal1,setup_slack_ns,0.031093
 crb1k-metal1,synth_cells,74407
 crb1k-metal1,timed_endpoints,75215
-crb1k-metal1,wire_length_um,1.28984e+06
+crb1k-metal1,wire_length_um,1.28593e+06
